@@ -438,8 +438,9 @@ per cycle, so the rate table of the Specification, section 5.2, holds. The
 four extra cycles only keep four more words of a read in flight, and the
 room test of each data FIFO counts every granted word until it is written.
 The level and the words owed are both taken two cycles late, so the test
-sees one consistent cycle, and a port is masked for the four cycles that a
-grant needs to reach its eligibility.
+sees one consistent cycle. Each client's eligibility is formed beside its
+own state and copied once more beside the arbiter, and a client is masked
+for the five cycles that a grant needs to reach that copy.
 
 The I/O cell models used in simulation (OFS1P3DX, OFS1P3BX, ODDRX1F and
 IFS1P3DX) carry an output delay of 3.0 to 4.5 ns and an input delay of

@@ -253,9 +253,9 @@ the 70% that the bandwidth budget of section 5.2 assumes.
 ===========================  ==========
 Traffic                      Efficiency
 ===========================  ==========
-Mixed lengths                90.3%
-60-byte packets              75.4%
-Saturated readers            98.7%
+Mixed lengths                89.4%
+60-byte packets              79.9%
+Saturated readers            98.1%
 ===========================  ==========
 
 3.4 Booking

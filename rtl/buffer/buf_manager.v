@@ -329,10 +329,14 @@ module buf_manager #(
         end
     endgenerate
 
-    // Requests are the set, the abort, then one release per port. Round
-    // robin keeps a mask of the clients above the last grant, and the
-    // slices hold nothing in reset, so the requests need no reset gate.
+    // Requests are the set, the abort, then one release per port. The set
+    // goes first. A set and a release can wait in their slices together, and
+    // the booking step counts the set as done when its slice takes it, so a
+    // release taken after that must never overtake it. The others take turns
+    // by round robin, which keeps a mask of the clients above the last grant.
+    // The slices hold nothing in reset, so the requests need no reset gate.
     wire [CLIENTS-1:0] op_req = {free_valid, abort_req, set_valid} & {CLIENTS{pool_ready}};
+    wire [CLIENTS-1:0] rr_req = op_req & {{(CLIENTS-1){!op_req[0]}}, 1'b0};
 
     function [CLIENTS-1:0] lowest(input [CLIENTS-1:0] bits);
         integer n;
@@ -346,8 +350,9 @@ module buf_manager #(
 
     reg  [CLIENTS-1:0] rr_above;
     reg  [CLIENTS-1:0] grant_above;
-    wire [CLIENTS-1:0] upper = op_req & rr_above;
-    wire [CLIENTS-1:0] grant = lowest(upper) | (lowest(op_req) & {CLIENTS{~|upper}});
+    wire [CLIENTS-1:0] upper = rr_req & rr_above;
+    wire [CLIENTS-1:0] grant = {{(CLIENTS-1){1'b0}}, op_req[0]} |
+                               lowest(upper) | (lowest(rr_req) & {CLIENTS{~|upper}});
 
     always @(*) begin
         grant_above = {CLIENTS{1'b0}};

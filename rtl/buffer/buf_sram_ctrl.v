@@ -184,14 +184,18 @@ module buf_sram_ctrl #(
     // Arbiter
     // ========================================================================
 
-    // The next burst is chosen a cycle ahead from registered eligibility. A
-    // grant takes four cycles to reach the eligibility register, so the
-    // client loaded in each of the last four cycles is masked.
+    // The next burst is chosen a cycle ahead from registered eligibility.
+    // Each client's eligibility is formed beside its own state and copied
+    // once more beside the arbiter, because a port's state is pulled towards
+    // its FIFO. A grant takes five cycles to reach the copy, so the client
+    // loaded in each of the last five cycles is masked.
+    reg  [CLIENTS-1:0]  ready;
     reg  [CLIENTS-1:0]  eligible;
     reg  [CLIENTS-1:0]  loaded_1;
     reg  [CLIENTS-1:0]  loaded_2;
     reg  [CLIENTS-1:0]  loaded_3;
     reg  [CLIENTS-1:0]  loaded_4;
+    reg  [CLIENTS-1:0]  loaded_5;
     reg  [CLIENTS-1:0]  above;
     reg  [CLIENTS-1:0]  pick;
     reg                 pick_any;
@@ -207,7 +211,7 @@ module buf_sram_ctrl #(
         end
     endfunction
 
-    wire [CLIENTS-1:0]  candidates = eligible & ~(loaded_1 | loaded_2 | loaded_3 | loaded_4);
+    wire [CLIENTS-1:0]  candidates = eligible & ~(loaded_1 | loaded_2 | loaded_3 | loaded_4 | loaded_5);
     wire [CLIENTS-1:0]  upper      = candidates & above;
     wire [CLIENTS-1:0]  choice     = lowest(upper) | (lowest(candidates) & {CLIENTS{~|upper}});
 
@@ -296,11 +300,13 @@ module buf_sram_ctrl #(
             loaded_2   <= {CLIENTS{1'b0}};
             loaded_3   <= {CLIENTS{1'b0}};
             loaded_4   <= {CLIENTS{1'b0}};
+            loaded_5   <= {CLIENTS{1'b0}};
         end else begin
             loaded_1 <= pick & {CLIENTS{load}};
             loaded_2 <= loaded_1;
             loaded_3 <= loaded_2;
             loaded_4 <= loaded_3;
+            loaded_5 <= loaded_4;
 
             last_write <= last_next;
             idle_run   <= idle_next;
@@ -359,6 +365,7 @@ module buf_sram_ctrl #(
         if (rst_main) begin
             port_active   <= {PORTS{1'b0}};
             port_stamp_ok <= {PORTS{1'b0}};
+            ready         <= {CLIENTS{1'b0}};
             eligible      <= {CLIENTS{1'b0}};
             done_stamp    <= 16'd0;
             owed_add      <= {PORTS{1'b0}};
@@ -368,7 +375,8 @@ module buf_sram_ctrl #(
             if (issue_w && word_eop)
                 done_stamp <= done_stamp + 16'd1;
 
-            eligible[0] <= word_valid;
+            ready[0]    <= word_valid;
+            eligible    <= ready;
             owed_add    <= pick[PORTS:1] & {PORTS{load}};
 
             for (p = 0; p < PORTS; p = p + 1) begin
@@ -385,7 +393,7 @@ module buf_sram_ctrl #(
                               - {{DATA_LOG2{1'b0}}, pushed[p]};
 
                 // room for a whole burst, whatever its length
-                eligible[p + 1] <= port_active[p] && port_stamp_ok[p] && port_more[p] &&
+                ready[p + 1] <= port_active[p] && port_stamp_ok[p] && port_more[p] &&
                     !room_seen[p][ROOM_TOP] && ({1'b0, level_seen[p]} <= room_seen[p]);
             end
         end
@@ -572,7 +580,8 @@ module buf_sram_ctrl #(
     // the port's FIFO, which may sit beside the port. The first is one copy
     // per port, kept apart from the others, and no enable reaches it from the
     // middle of the die. The push into the FIFO has its own register beside
-    // the FIFO, and a twin in the middle counts the word off the port.
+    // the FIFO, and a twin in the middle counts the word off the port. That
+    // register needs no reset, because its input is held low in reset.
     genvar port;
     generate
         for (port = 0; port < PORTS; port = port + 1) begin : g_deliver
@@ -590,7 +599,7 @@ module buf_sram_ctrl #(
             );
             buf_copy u_write (
                 .clk (clk_sram),
-                .rst (rst_main),
+                .rst (1'b0),
                 .d   (deliver[port]),
                 .q   (rd_push[port])
             );
