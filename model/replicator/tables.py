@@ -53,12 +53,12 @@ class CopyLists:
         if not (0 <= group < GROUPS and 0 <= port < PORTS and 0 <= onu < ONUS):
             return BAD_ARGUMENT
         current = self.members[port].setdefault(group, [])
-        if onu in current:
-            return DUPLICATE
         if len(current) >= self.fanout_limit[port]:
             return FANOUT_LIMIT
         if self.pool_free(port) == 0:
             return POOL_EMPTY
+        if onu in current:
+            return DUPLICATE
         current.append(onu)
         return LIST_OK
 

@@ -35,6 +35,14 @@ class CopyListTest(unittest.TestCase):
         self.assertEqual(lists.insert(3, 1, 10), tables.FANOUT_LIMIT)
         self.assertEqual(lists.insert(3, 2, 10), tables.LIST_OK)
 
+    def test_limit_before_duplicate(self):
+        # The bank checks the limit and the pool before its search, so a
+        # present ONU in a full group is refused with FANOUT_LIMIT.
+        lists = CopyLists()
+        for onu in range(10):
+            lists.insert(3, 1, onu)
+        self.assertEqual(lists.insert(3, 1, 4), tables.FANOUT_LIMIT)
+
     def test_pool_empty(self):
         lists = CopyLists()
         for group in range(tables.NODES // 10):
