@@ -42,7 +42,7 @@ MODEL_TARGETS += model-bank
 
 LISTS_RTL := rtl/lists/lists_top.v rtl/lists/lists_bank.v rtl/lists/lists_ram.v rtl/lists/lists_tdp.v
 
-.PHONY: lists-lint lists-test lists-ooc
+.PHONY: lists-lint lists-test lists-mutants lists-ooc
 
 lists-lint:
 	verilator --lint-only -Wall -Irtl/include --top-module lists_top $(LISTS_RTL)
@@ -50,22 +50,39 @@ lists-lint:
 LINT_TARGETS += lists-lint
 
 # ----------------------------------------------------------------------------
-# Testbench (Verilator, timing mode)
+# Testbenches (Verilator, timing mode)
 # ----------------------------------------------------------------------------
 
 LISTS_SEED ?= 1
+LISTS_VLT  := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl/include
 
+# The store bench runs whole, then its four-port bound case alone with a walk
+# output held past the bound, which must fail. The register bench drives
+# list commands through the QSPI pins of the register port.
 lists-test:
 	@mkdir -p $(LISTS_BUILD)
-	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
-	    -Irtl/include --top-module tb_lists -Mdir $(LISTS_BUILD)/vobj \
+	$(LISTS_VLT) --top-module tb_lists -Mdir $(LISTS_BUILD)/vobj \
 	    $(LISTS_RTL) tests/lists/tb_lists.sv > $(LISTS_BUILD)/verilate.log 2>&1 \
 	    || { tail -30 $(LISTS_BUILD)/verilate.log; exit 1; }
+	$(LISTS_VLT) --top-module tb_lists_regs -Mdir $(LISTS_BUILD)/regs \
+	    $(LISTS_RTL) $(REGS_RTL) tests/lists/tb_lists_regs.sv > $(LISTS_BUILD)/verilate_regs.log 2>&1 \
+	    || { tail -30 $(LISTS_BUILD)/verilate_regs.log; exit 1; }
 	$(LISTS_BUILD)/vobj/Vtb_lists +seed=$(LISTS_SEED) | tee $(LISTS_BUILD)/tb.log
 	@grep -q "^LISTS TB PASS" $(LISTS_BUILD)/tb.log
 	@! grep -q "ERROR" $(LISTS_BUILD)/tb.log
+	-$(LISTS_BUILD)/vobj/Vtb_lists +seed=$(LISTS_SEED) +only=bound +stall_walk > $(LISTS_BUILD)/tb_stall.log
+	@grep -q "^LISTS TB FAIL" $(LISTS_BUILD)/tb_stall.log && grep -m1 "delete took .* bound 9268" $(LISTS_BUILD)/tb_stall.log \
+	    || { echo "lists-test: the bound case passed a walk output held past the bound"; exit 1; }
+	$(LISTS_BUILD)/regs/Vtb_lists_regs | tee $(LISTS_BUILD)/tb_regs.log
+	@grep -q "^LISTS REGS TB PASS" $(LISTS_BUILD)/tb_regs.log
+	@! grep -q "ERROR" $(LISTS_BUILD)/tb_regs.log
 
 TEST_STEPS += lists-test
+
+# Planted faults in copies of the store and the register port, each of which
+# a named case must catch. Outside CI, because each fault is a fresh build.
+lists-mutants:
+	$(PYTHON) tests/lists/mutants.py --build $(LISTS_BUILD)/mutants --jobs 2
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, one bank with its walker and edit engine

@@ -230,6 +230,8 @@ module tb_lists;
     int       bk_wait     = 0;
     bit       bk_pushing  = 0;
     int       book_delay  = -1;
+    int       book_low    = 8;
+    int       book_high   = 18;
     bit       book_hold   = 0;
     bit [3:0] push_mask   = 0;
 
@@ -261,6 +263,18 @@ module tb_lists;
             start_seq[id][p] = -1;
         end
         rq_ids.push_back(id);
+    endtask
+
+    task automatic request_at(input int g, input int tag);
+        request(g);
+        pkt_tag[(next_pkt - 1) % PKTS] = tag % 8;
+    endtask
+
+    // requests of group g not yet offered to the store are taken back
+    task automatic withdraw(input int g);
+        for (int i = rq_ids.size() - 1; i >= 1; i--)
+            if (rq_ids[i] >= 0 && pkt_group[rq_ids[i]] == g)
+                rq_ids.delete(i);
     endtask
 
     // ========================================================================
@@ -339,6 +353,30 @@ module tb_lists;
     endtask
 
     int freed_at_done = 0;
+
+    // Takes of the store. A command is outstanding from its take to the
+    // bank's result, which the store reports on cmd_done one cycle later. A
+    // held command is presented while another runs, and it enters the
+    // reference once the result of the one before it has been checked.
+    wire    bank_result  = (|dut.bank_done) || dut.bad_pending;
+    bit     outstanding  = 0;
+    longint take_cycle   = 0;
+    longint take_length  = 0;
+    longint result_cycle = 0;
+    longint last_take    = 0;
+    bit     held_armed   = 0;
+    bit     held_taken   = 0;
+    int     held_op, held_port, held_group, held_onu;
+    longint held_gap     = 0;
+    int     held_pool    = 0;
+
+    task automatic enter_held();
+        expect_cmd(held_op, held_port, held_group, held_onu);
+        cmd_busy    = 1;
+        cmd_applied = 0;
+        cmd_start   = take_cycle;
+        held_taken  = 0;
+    endtask
 
     // ========================================================================
     // Clocked model: booking, checker, command tracking
@@ -431,6 +469,34 @@ module tb_lists;
                     max_length = last_length;
                 cmd_busy     = 0;
                 done_count++;
+                take_length  = cycle - (held_taken ? last_take : take_cycle);
+                if (held_taken)
+                    enter_held();
+            end
+
+            // --- takes: one command at a time, never before the bank's
+            // result of the one before it
+            if (bank_result) begin
+                outstanding  = 0;
+                result_cycle = cycle;
+            end
+            if (cmd_valid && cmd_ready) begin
+                checks++;
+                if (outstanding)
+                    fail("command taken before the result of the one before it");
+                outstanding = 1;
+                last_take   = take_cycle;
+                take_cycle  = cycle;
+                if (held_armed) begin
+                    held_armed = 0;
+                    held_gap   = cycle - result_cycle;
+                    held_pool  = pool_free[held_port*13 +: 13];
+                    cmd_valid <= 1'b0;
+                    if (cmd_busy)
+                        held_taken = 1;
+                    else
+                        enter_held();
+                end
             end
 
             // The store accepts a reference count only after the take of its
@@ -458,7 +524,8 @@ module tb_lists;
                         fail($sformatf("packet %0d: request fields differ", id));
                     bk_busy = 1;
                     bk_id   = id;
-                    bk_wait = (book_delay >= 0) ? book_delay : 8 + $urandom_range(10);
+                    bk_wait = (book_delay >= 0) ? book_delay :
+                              book_low + $urandom_range(book_high - book_low);
                     for (p = 0; p < PORTS; p++)
                         push_mask[p] = !pkt_drop[id] && (bk_count[p*8 +: 8] != 0);
                 end
@@ -649,6 +716,39 @@ module tb_lists;
     task automatic run_cmd(input int op, input int p, input int g, input int o);
         issue_cmd(op, p, g, o);
         wait_cmd();
+    endtask
+
+    // Present the next command from the next cycle on, while the last one
+    // may still run. It is held until the store takes it. The falling edge
+    // keeps the arming out of the rising edge at which the last command may
+    // just have been taken.
+    task automatic hold_cmd(input int op, input int p, input int g, input int o);
+        @(negedge clk);
+        held_op    = op;
+        held_port  = p;
+        held_group = g;
+        held_onu   = o;
+        held_armed = 1;
+        cmd_valid  = 1'b1;
+        cmd_op     = op[1:0];
+        cmd_port   = p[1:0];
+        cmd_group  = g[11:0];
+        cmd_onu    = o[7:0];
+    endtask
+
+    // until the held command is taken and the result before it checked
+    task automatic wait_held(input int limit = 40000);
+        int n = 0;
+        while ((held_armed || held_taken) && n < limit) begin
+            tick();
+            n++;
+        end
+        if (held_armed || held_taken) begin
+            fail("held command never taken");
+            held_armed = 0;
+            held_taken = 0;
+            cmd_valid <= 1'b0;
+        end
     endtask
 
     // requests still in the source, the booking stage or booking
@@ -1280,6 +1380,157 @@ module tb_lists;
         drop_percent = 10;
     endtask
 
+    // DELETE and INSERT of one ONU back to back on a bank with no free node.
+    // The insert is presented while the delete runs, so the store takes it
+    // at the first cycle it can, and it must find the deleted node back in
+    // the pool. The head, a middle member and the tail are deleted in turn,
+    // with older handles of the group queued behind long walks.
+    task automatic case_full_pool_reinsert();
+        int g    = 2100;
+        int n    = 0;
+        int base = walk_base_tag[8:6];
+        int onu;
+        longint gaps [3];
+        fanout_limit[23:16] = 8'd200;
+        for (int o = 0; o < 200; o++)
+            run_cmd(OP_INSERT, 2, 2099, o);
+        fanout_limit[23:16] = 8'd10;
+        while (ref_free[2] > 0) begin
+            run_cmd(OP_INSERT, 2, g, 100 + n % 10);
+            n++;
+            if (n % 10 == 0)
+                g++;
+        end
+        check_pools();
+        checks++;
+        if (pool_free[2*13 +: 13] != 13'd0)
+            fail("pool of port 2 not full before the back-to-back edits");
+
+        drop_percent = 0;
+        for (int k = 0; k < 3; k++) begin
+            onu = ref_onu[2][2100][(k == 0) ? 0 : (k == 1) ? 5 : 9];
+            force_tag = (base + 1) % 8;
+            request(2099);
+            request(2099);
+            force_tag = (base + 2) % 8;
+            request(2100);
+            request(2100);
+            force_tag = -1;
+            while (rq_ids.size() != 0) tick();
+
+            issue_cmd(OP_DELETE, 2, 2100, onu);
+            hold_cmd(OP_INSERT, 2, 2100, onu);
+            while (!cmd_applied) tick();
+            request(2100);
+            wait_held();
+            expect_status("delete on a full pool", ST_OK, 9);
+            gaps[k] = held_gap;
+            checks++;
+            if (held_pool != 1)
+                fail($sformatf("insert taken with %0d free nodes, expected the deleted one", held_pool));
+
+            while (!cmd_applied && cmd_busy) tick();
+            request(2100);
+            wait_cmd();
+            expect_status("insert back to back on a full pool", ST_OK, 10);
+            checks++;
+            if (pool_free[2*13 +: 13] != 13'd0)
+                fail($sformatf("pool of port 2 holds %0d nodes after the insert", pool_free[2*13 +: 13]));
+        end
+        drain();
+        check_pools();
+        $display("  insert taken %0d, %0d and %0d cycles after the delete result (head, middle, tail)",
+                 gaps[0], gaps[1], gaps[2]);
+
+        run_cmd(OP_CLEAR, 2, 2099, 0);
+        for (int k = 2100; k <= g; k++)
+            run_cmd(OP_CLEAR, 2, k, 0);
+        check_pools();
+        drop_percent = 10;
+    endtask
+
+    // Edit bound from take to result, the four ports' commands back to back.
+    // While a port's edits run it gets all the walk work that its frame
+    // budget allows, 1,344 copies: ten handles of 112 in the five frames
+    // after the map frame, then one-copy handles of the map frame at the
+    // booking rate, each of which sets a long walk aside. Each port deletes
+    // the tail of a list of 255 and inserts it again.
+    bit stall_walk = 0;
+
+    task automatic case_bound_four_ports();
+        longint lengths [2*PORTS];
+        longint longest = 0;
+        int     base;
+        fanout_limit = {PORTS{8'd255}};
+        for (int p = 0; p < PORTS; p++) begin
+            for (int o = 0; o < 255; o++)
+                run_cmd(OP_INSERT, p, 1600 + p, o);
+            for (int o = 0; o < 112; o++)
+                run_cmd(OP_INSERT, p, 1610 + p, o);
+            run_cmd(OP_INSERT, p, 1620 + p, 7);
+        end
+        drain();
+        drop_percent = 0;
+        book_low     = 10;
+        book_high    = 16;
+
+        // illegal back-pressure, for the run that must fail
+        if (stall_walk)
+            fork
+                begin
+                    we_ready[0] = 1'b0;
+                    tick(EDIT_BOUND + 500);
+                    we_ready[0] = 1'b1;
+                end
+            join_none
+
+        issue_cmd(OP_DELETE, 0, 1600, 254);
+        for (int p = 0; p < PORTS; p++) begin
+            base = walk_base_tag[p*3 +: 3];
+            for (int k = 0; k < 10; k++)
+                request_at(1610 + p, base + 1 + k / 2);
+            for (int k = 0; k < 224; k++)
+                request_at(1620 + p, base);
+
+            hold_cmd(OP_INSERT, p, 1600 + p, 254);
+            wait_held();
+            expect_status("delete of the tail of 255", ST_OK, 254);
+            lengths[2*p] = take_length;
+
+            if (p + 1 < PORTS) begin
+                hold_cmd(OP_DELETE, p + 1, 1601 + p, 254);
+                wait_held();
+            end else begin
+                wait_cmd();
+            end
+            expect_status("insert into a list of 254", ST_OK, 255);
+            lengths[2*p + 1] = take_length;
+            withdraw(1620 + p);
+        end
+        drain();
+
+        for (int i = 0; i < 2*PORTS; i++) begin
+            if (lengths[i] > longest)
+                longest = lengths[i];
+            checks++;
+            if (lengths[i] > EDIT_BOUND)
+                fail($sformatf("port %0d %s took %0d cycles from its take, bound %0d",
+                               i / 2, (i % 2) ? "insert" : "delete", lengths[i], EDIT_BOUND));
+        end
+        $display("  four ports back to back, take to result in cycles: %0d %0d, %0d %0d, %0d %0d, %0d %0d (bound %0d)",
+                 lengths[0], lengths[1], lengths[2], lengths[3], lengths[4], lengths[5],
+                 lengths[6], lengths[7], EDIT_BOUND);
+
+        for (int p = 0; p < PORTS; p++)
+            for (int g = 1600; g <= 1620; g += 10)
+                run_cmd(OP_CLEAR, p, g + p, 0);
+        check_pools();
+        fanout_limit = {PORTS{8'd10}};
+        book_low     = 8;
+        book_high    = 18;
+        drop_percent = 10;
+    endtask
+
     // The map frame moves on, as the scheduler does, once no handle of it is
     // queued, walked or waiting in booking.
     function automatic bit base_may_advance();
@@ -1345,14 +1596,15 @@ module tb_lists;
     // ========================================================================
 
     always @(posedge clk)
-        if (cycle > 1500000) begin
+        if (cycle > 4000000) begin
             $display("ERROR cycle %0d: watchdog", cycle);
             $display("LISTS TB FAIL: %0d errors in %0d checks", errors + 1, checks);
             $finish;
         end
 
     initial begin
-        int seed;
+        int    seed;
+        string only;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
@@ -1372,35 +1624,55 @@ module tb_lists;
             fail("ready before the reset sweep ends");
         check_pools();
 
-        $display("case status codes");
-        case_status_codes();
-        $display("case read during edit");
-        case_read_during_edit();
-        $display("case edit behind walk");
-        case_edit_behind_walk();
-        $display("case frame order");
-        case_frame_order();
-        $display("case suspend");
-        case_suspend();
-        $display("case edit beside queued");
-        case_edit_beside_queued();
-        $display("case edit behind suspended");
-        case_edit_behind_suspended();
-        $display("case window across commit");
-        case_window_across_commit();
-        $display("case head skip aside");
-        case_head_skip_aside();
-        $display("case unlink at walk start");
-        case_unlink_at_start();
-        $display("case pool empty");
-        case_pool_empty();
-        $display("case live edit");
-        case_live_edit(48);
-        $display("case edit bound");
-        case_edit_bound();
-        $display("case random");
-        fanout_limit = {PORTS{8'd12}};
-        case_random(40000);
+        // +only=pool or +only=bound runs that case alone, and +stall_walk
+        // holds a walk output in the bound case, which must then fail
+        if (!$value$plusargs("only=%s", only))
+            only = "";
+        stall_walk = $test$plusargs("stall_walk");
+
+        if (only == "") begin
+            $display("case status codes");
+            case_status_codes();
+            $display("case read during edit");
+            case_read_during_edit();
+            $display("case edit behind walk");
+            case_edit_behind_walk();
+            $display("case frame order");
+            case_frame_order();
+            $display("case suspend");
+            case_suspend();
+            $display("case edit beside queued");
+            case_edit_beside_queued();
+            $display("case edit behind suspended");
+            case_edit_behind_suspended();
+            $display("case window across commit");
+            case_window_across_commit();
+            $display("case head skip aside");
+            case_head_skip_aside();
+            $display("case unlink at walk start");
+            case_unlink_at_start();
+            $display("case pool empty");
+            case_pool_empty();
+        end
+        if (only == "" || only == "pool") begin
+            $display("case full pool reinsert");
+            case_full_pool_reinsert();
+        end
+        if (only == "") begin
+            $display("case live edit");
+            case_live_edit(48);
+            $display("case edit bound");
+            case_edit_bound();
+        end
+        if (only == "" || only == "bound") begin
+            $display("case bound four ports");
+            case_bound_four_ports();
+        end
+        if (only == "") begin
+            $display("case random");
+            fanout_limit = {PORTS{8'd12}};
+            case_random(40000);
+        end
 
         check_walks();
         check_pools();
