@@ -212,12 +212,16 @@ yet passed. The faults are listed below.
 |     | edit node read could follow a walk's last  |          | and when an edit node read may   | unlink cycles                    |                     |
 |     | read.                                      |          | be issued.                       |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R30 | Back-to-back edits: when the next edit may | Medium   | The next command is taken only   | None yet. A lists-test case of   | Fixed (text), not   |
-|     | start was open, and so was the time from   |          | after the result of the previous | DELETE and INSERT of one ONU on  | covered             |
-|     | which the 103.0 us bound counts, for one   |          | one, a command written while     | a full pool, and a top-level     |                     |
-|     | engine serving four ports.                 |          | BUSY is dropped, and D counts    | case timing edits on two ports,  |                     |
-|     |                                            |          | from the command taken to its    | are not written                  |                     |
-|     |                                            |          | result.                          |                                  |                     |
+| R30 | Back-to-back edits: when the next edit may | Medium   | The next command is taken only   | lists-test:                      | Fixed, passed       |
+|     | start was open, and so was the time from   |          | after the bank's result of the   | case_full_pool_reinsert,         | (unit)              |
+|     | which the 103.0 us bound counts, for one   |          | previous one, a command written  | case_bound_four_ports (longest   |                     |
+|     | engine serving four ports.                 |          | while BUSY is dropped and sets   | 2,275 of 9,268 cycles, fails     |                     |
+|     |                                            |          | DROPPED, and D counts from the   | with a walk output held),        |                     |
+|     |                                            |          | command taken to its result. The | tb_lists_regs                    |                     |
+|     |                                            |          | store can take the next command  | case_write_while_busy. make      |                     |
+|     |                                            |          | in the cycle of the bank's       | lists-mutants. No top-level case |                     |
+|     |                                            |          | result, one cycle before the     | times edits on two ports         |                     |
+|     |                                            |          | register port sees it.           |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R31 | Membership was read twice. A packet        | Medium   | The text gives the classifier    | None. No case deletes the last   | Fixed, not covered  |
 |     | dropped as NO_MEMBER at the classifier     |          | read the NO_MEMBER decision. A   | member inside the window, so the |                     |
@@ -227,12 +231,14 @@ yet passed. The faults are listed below.
 |     | reads reached booking with zero counts and |          | counted in INGRESS_NO_MEMBER     |                                  |                     |
 |     | was counted nowhere.                       |          | (commit cdd1352).                |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R32 | Nothing at the pins shows whether a packet | Medium   | The window is stated from the    | None. A checker that uses only   | Open                |
-|     | was counted before or after an edit, and   |          | LISTS_COMMAND write and the      | uplink times and register        |                     |
-|     | no port-level window was given in which    |          | LISTS_STATUS read. The longest   | accesses needs that time         |                     |
-|     | the order is free.                         |          | time from a packet's last byte   |                                  |                     |
-|     |                                            |          | to its booking read is not       |                                  |                     |
-|     |                                            |          | derived.                         |                                  |                     |
+| R32 | Nothing at the pins shows whether a packet | Medium   | W is the end of the              | lists-test: tb_lists_regs checks | Fixed (text), L not |
+|     | was counted before or after an edit, and   |          | LISTS_COMMAND write and R the    | every commit between W and R at  | covered by a test   |
+|     | no port-level window was given in which    |          | 18th clock of the LISTS_STATUS   | the QSPI pins. No test checks L. |                     |
+|     | the order is free.                         |          | read that shows BUSY clear,      | Top-level count reads came at    |                     |
+|     |                                            |          | because a commit can follow the  | most 4.63 us after the last byte |                     |
+|     |                                            |          | first clock of that read by 0.1  | (r1_back_to_back_cutoff,         |                     |
+|     |                                            |          | us. L = 4.75 us is derived in    | r5_epoch_tag)                    |                     |
+|     |                                            |          | the Specification, section 6.5.  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R33 | A copy of frame S - 1 held in the          | High     | None needed in the RTL. The      | sched-test: copy slice at a key  | Not a fault         |
 |     | scheduler's one-entry copy slice could     |          | dispatch frame does not advance  | switch. tests/sched/mutants.py:  |                     |
@@ -292,4 +298,7 @@ regs-test, top-smoke and top-smoke-selftest were run on the current tree
 and passed (117,518 checks in the lists testbench, 43 smoke checks, and the
 selftest caught the unknown lanes). model-bank was not run again for this
 table, and its figures are those of the Specification, section 13.2. None of
-the top-level cases was run.
+the top-level cases was run. For R30 and R32, make lists-test and make
+lists-mutants were run on the current tree and passed, and the top-level
+cases r1_back_to_back_cutoff, r5_epoch_tag, live_edit_ci and
+line_rate_mixed_ci were run on commit c7180cd for the count read times.

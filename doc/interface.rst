@@ -398,14 +398,15 @@ same group                             counted before the commit gets the old li
                                        insert commits before its booking read. A packet whose members are all deleted after
                                        its classifier read is dropped at booking with its slot freed and is counted in
                                        INGRESS_NO_MEMBER as well.
-Uplink packet against a list edit,     The order is free for a packet whose first byte reaches the uplink pins before the
-seen at the pins                       LISTS_STATUS read that shows BUSY clear and whose last byte arrives later than L before
-                                       the end of the LISTS_COMMAND write, L being the longest time from a packet's last byte
-                                       to its booking read (Specification, section 3.5). A packet that starts after that read
-                                       gets the new list.
+Uplink packet against a list edit,     Let W be the last qspi_sck clock of the LISTS_COMMAND write and R the 18th clock of the
+seen at the pins                       first LISTS_STATUS read that shows BUSY clear. A packet whose last byte reaches the uplink
+                                       pins more than 4.75 us before W gets the old list, and one whose first byte reaches them
+                                       after R gets the new list. For every other packet the order is free (Specification,
+                                       sections 3.5 and 6.5).
 Edit against edit                      Commands are taken one at a time for all four ports. A second command written while BUSY
-                                       is dropped and sets DROPPED. An insert written after the BUSY of a delete has cleared
-                                       finds the deleted node back in the free pool.
+                                       is dropped and sets DROPPED, and the next accepted command clears it. An insert written
+                                       after the BUSY of a delete has cleared finds the deleted node back in the free pool,
+                                       also when the delete freed its only node.
 Insert against a lookup of the         The order is free. A packet that meets the insert finds either no group or the new group,
 same group                             never another. A packet whose lookup starts after BUSY of the insert has cleared finds it.
 Lookup against a cuckoo move           A group in the move register is compared too, so a placed group is found during

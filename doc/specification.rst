@@ -502,8 +502,12 @@ The sum gives D <= 803 + 2,904 + 9 D / 15, so D <= 9,268 cycles (103.0 us),
 which is less than one 125 us frame. D runs from the cycle in which the bank
 takes the command to the cycle of its result. The store runs one command at
 a time for all four banks, and a command written while LISTS_STATUS.BUSY is
-set is dropped, so no command waits in the store behind another. Software
-that polls BUSY sees an edit end within D plus its own polling time.
+set is dropped, so no command waits in the store behind another. The store
+can take the next command in the cycle in which a bank reports its result,
+one cycle before that result reaches the register port. The register port
+passes a command on only while BUSY is clear, so this cycle is seen only at
+the store's own interface. Software that polls BUSY sees an edit end within
+D plus its own polling time.
 
 The frame count of the six-frame term assumes the 125 us frame of the
 requirements. A MAC that sends frames closer together, down to the 450
@@ -511,16 +515,16 @@ cycles that sync accepts, puts more cutoffs into one busy period, and the
 bound then does not hold.
 
 At the pins, an edit takes effect after the last clock of the QSPI write of
-LISTS_COMMAND (W) and before the first clock of the LISTS_STATUS read that
-returns BUSY clear (R). A packet whose first byte reaches the uplink pins
-after R is counted after the edit, since both its reads follow R. A packet
-whose booking read precedes W is counted before it, which holds when its last
-byte reaches the uplink pins before W - L, L being the longest time from a
-packet's last byte at the uplink pins to its booking read. For every other
-packet the order is free, and either a copy list of the version before or of
-the version after is correct. L is not derived in this version of the
-specification, so a checker can use the window only with L taken from its
-own measurement.
+LISTS_COMMAND (W) and before the 18th clock of the first LISTS_STATUS read
+that returns BUSY clear (R). That read loads its answer at the 18th clock,
+the last dummy clock, and the commit can follow its first clock by about
+0.1 us, so the first clock does not bound the edit. A packet whose first byte
+reaches the uplink pins after R is counted after the edit, since both its
+reads follow R. A packet whose booking read precedes W is counted before it,
+which holds when its last byte reaches the uplink pins before W - L, L being
+the longest time from a packet's last byte at the uplink pins to its booking
+read, 4.75 us (section 6.5). For every other packet the order is free, and
+either a copy list of the version before or of the version after is correct.
 
 After a core reset the store chains its free pools and clears its tables in
 4,096 cycles, with ready low.
@@ -1247,6 +1251,47 @@ The largest legal budget is 16,162 B (1.034 Gb/s). At that value A(16,162) =
 of 15,625 B, A(15,625) = 120.91 us, 4.09 us inside the frame. A larger value
 must not be programmed, because copies would then be allowed to arrive after
 their frame.
+
+6.5 Latest Count Read
+~~~~~~~~~~~~~~~~~~~~~
+
+Booking reads the member counts of a packet at most L = 4.75 us after the
+packet's last byte reaches the uplink pins. The longest case is a 1,522-byte
+frame whose last byte arrives together with that of a 1,522-byte frame on
+the other uplink, which the merge takes first, just after a cutoff whose
+marker the other uplink has not yet presented. The terms are listed below.
+
+==========================================  ================================================  ========
+Term                                        Derivation                                        Bound
+==========================================  ================================================  ========
+Receive domain to the crossing FIFO         Capture 2, frame end 1, tail word 2, marker 1,    0.06 us
+                                            end entry and write 2, 8 rx cycles
+Crossing into the core                      Two synchronizer stages, empty flag, output       0.06 us
+                                            register and a cycle of phase, 5 cycles
+Store commit and read start                 Descriptor 2, RAM read and skid 3                 0.06 us
+Marker of the other uplink                  Epoch into rx1 and its marker back (0.08 us),     0.09 us
+                                            merged marker 1 cycle
+Frame of the other uplink                   190 words and a store restart                     2.12 us
+Own frame                                   190 words                                         2.11 us
+Lookup lag in the classifier                Key at word 4, 11 probe stages and result FIFO,   0.19 us
+                                            17 cycles held for the whole packet
+Booking request and count read              Manager register, slice, stage, read request      0.06 us
+                                            and bank read, 5 cycles
+Total                                                                                         4.75 us
+==========================================  ================================================  ========
+
+The merge takes whole packets in turn, so a packet at the head of its store
+waits for the packet being merged and at most one packet of the other
+uplink. An uplink delivers a 1,522-byte frame at most once per 12.3 us, and
+the merge moves it in 2.1 us, so no older frame is still waiting. A 64-byte
+packet whose last byte follows both frames by 0.67 us waits less, 4.3 us,
+because booking serves the one request ahead of it within 21 cycles.
+Booking needs at most 21 cycles per request against 30.2 cycles per packet
+at full rate (section 3.4), so requests do not build up in front of it. The
+SRAM write FIFO of 512 words takes both frames (380 words) without filling,
+so the buffer manager never holds the merge. A table command delays a packet
+lookup by at most two probe slots, which a 1,522-byte frame hides and which
+leaves the 64-byte case below 4.75 us.
 
 7 Buffers and Credits
 ---------------------
