@@ -1,5 +1,5 @@
 // ============================================================================
-// regs_counters.v : 64-bit event counters in block RAM
+// regs_counters.v : 64-bit event counters and register copies in block RAM
 // ============================================================================
 
 module regs_counters #(
@@ -19,8 +19,14 @@ module regs_counters #(
     // free-running counts of the SRAM group, which the counters follow
     input  wire [RUNNING*RUN_W-1:0]  running_count,
 
-    // register bus reads, held until read_done
+    // register copies, index and data held for two cycles after the write
+    input  wire                      copy_write,
+    input  wire [INDEX_W-1:0]        copy_index,
+    input  wire [31:0]               copy_data,
+
+    // register bus reads of a counter or a copy, held until read_done
     input  wire                      read_valid,
+    input  wire                      read_copy,
     input  wire [INDEX_W-1:0]        read_index,
     input  wire                      read_high,
     output reg                       read_done,
@@ -234,11 +240,14 @@ module regs_counters #(
     // Counter RAM
     // ------------------------------------------------------------------------
 
-    // Writes land on scan slots and bus reads fall between them, and the
-    // scan never reads the counter it is writing, so no port ever meets
-    // another on one address and collisions need no bypass logic.
+    // The upper half of the RAM holds a copy of each configuration register,
+    // so the register file reads them back from here instead of through its
+    // own read mux. Scan writes land on scan slots, and copy writes and bus
+    // reads fall between them. The scan never reads the counter it is
+    // writing and a copy is read back only by a later bus access, so no port
+    // ever meets another on one address and collisions need no bypass logic.
     (* no_rw_check *)
-    reg [63:0] counter_ram [0:(1<<INDEX_W)-1];
+    reg [63:0] counter_ram [0:(2<<INDEX_W)-1];
 
     reg                cpu_read;
     reg                ram_write;
@@ -246,19 +255,38 @@ module regs_counters #(
     reg  [63:0]        sum;
     reg  [63:0]        ram_read_raw;
     reg  [63:0]        ram_rd_data;
+    reg                scan_first;
+    reg                copy_pending;
 
     wire               ram_rd_en   = scan_slot || cpu_read;
-    wire [INDEX_W-1:0] ram_rd_addr = scan_slot ? scan_index : read_index;
+    wire [INDEX_W:0]   ram_rd_addr = scan_slot ? {1'b0, scan_index} :
+                                     read_copy ? {1'b1, copy_index} : {1'b0, read_index};
+    wire [INDEX_W:0]   ram_wr_addr = ram_write ? {1'b0, ram_write_index} : {1'b1, copy_index};
+    wire [31:0]        ram_wr_low  = ram_write ? sum[31:0] : copy_data;
 
     always @(posedge clk_core) begin
-        if (ram_write)
-            counter_ram[ram_write_index] <= sum;
+        if (ram_write || copy_pending)
+            counter_ram[ram_wr_addr] <= {sum[63:32], ram_wr_low};
     end
 
     always @(posedge clk_core) begin
+        if (rst_core)
+            copy_pending <= 1'b0;
+        else if (copy_write)
+            copy_pending <= 1'b1;
+        else if (!ram_write)
+            copy_pending <= 1'b0;
+    end
+
+    // The first pass reads zero in place of the RAM word, cleared in the
+    // output register rather than gated after it.
+    always @(posedge clk_core) begin
         if (ram_rd_en)
             ram_read_raw <= counter_ram[ram_rd_addr];
-        ram_rd_data <= ram_read_raw;
+        if (scan_first)
+            ram_rd_data <= 64'd0;
+        else
+            ram_rd_data <= ram_read_raw;
     end
 
     // ------------------------------------------------------------------------
@@ -268,13 +296,10 @@ module regs_counters #(
     reg  [WIDE_W-1:0]  take_amount;
     reg  [INDEX_W-1:0] take_index;
     reg  [2:0]         scan_valid;
-    reg  [1:0]         scan_first;
     reg  [INDEX_W-1:0] stage_index [1:2];
     reg  [WIDE_W-1:0]  stage_amount;
     reg  [32:0]        sum_low;
     reg  [31:0]        word_high;
-
-    wire [63:0]        ram_word = scan_first[1] ? 64'd0 : ram_rd_data;
 
     always @(posedge clk_core) begin
         take_amount <= offer;
@@ -285,8 +310,8 @@ module regs_counters #(
         stage_index[2]  <= stage_index[1];
         ram_write_index <= stage_index[2];
 
-        sum_low   <= {1'b0, ram_word[31:0]} + {{(33-WIDE_W){1'b0}}, stage_amount};
-        word_high <= ram_word[63:32];
+        sum_low   <= {1'b0, ram_rd_data[31:0]} + {{(33-WIDE_W){1'b0}}, stage_amount};
+        word_high <= ram_rd_data[63:32];
         sum       <= {word_high + {31'd0, sum_low[32]}, sum_low[31:0]};
     end
 
@@ -295,11 +320,11 @@ module regs_counters #(
     always @(posedge clk_core) begin
         if (rst_core) begin
             scan_valid <= 3'd0;
-            scan_first <= 2'd0;
+            scan_first <= 1'b0;
             ram_write  <= 1'b0;
         end else begin
             scan_valid <= {scan_valid[1:0], scan_slot};
-            scan_first <= {scan_first[0], scan_slot && first_pass};
+            scan_first <= scan_slot && first_pass;
             ram_write  <= scan_valid[2];
         end
     end
@@ -322,10 +347,10 @@ module regs_counters #(
             cpu_valid <= {cpu_valid[1:0], cpu_read};
 
             if (read_valid && !read_done && cpu_valid == 3'd0 && !cpu_read) begin
-                if (read_high) begin
+                if (read_high && !read_copy) begin
                     read_done <= 1'b1;
                     read_data <= latched_high;
-                end else if (!index_valid || first_pass) begin
+                end else if (!read_copy && (!index_valid || first_pass)) begin
                     read_done    <= 1'b1;
                     read_data    <= 32'd0;
                     latched_high <= 32'd0;
@@ -335,9 +360,10 @@ module regs_counters #(
             end
 
             if (cpu_valid[1]) begin
-                read_done    <= 1'b1;
-                read_data    <= ram_rd_data[31:0];
-                latched_high <= ram_rd_data[63:32];
+                read_done <= 1'b1;
+                read_data <= ram_rd_data[31:0];
+                if (!read_copy)
+                    latched_high <= ram_rd_data[63:32];
             end
         end
     end

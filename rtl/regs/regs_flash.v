@@ -11,7 +11,6 @@ module regs_flash (
     input  wire        address_write,
     input  wire        data_write,
     input  wire [31:0] wdata,
-    output reg  [23:0] address,
     output reg  [31:0] data,
     output reg         busy,
     output reg         dropped,
@@ -27,6 +26,9 @@ module regs_flash (
 );
 
 `include "regmap.vh"
+
+    // The CPU reads ADDRESS back from its copy in the counter RAM.
+    reg [23:0] address;
 
     localparam [2:0] OP_READ    = REG_FLASH_COMMAND_OP_READ;
     localparam [2:0] OP_PROGRAM = REG_FLASH_COMMAND_OP_PROGRAM;
@@ -68,20 +70,22 @@ module regs_flash (
     wire       bad_op      = (command_op > OP_READ_ID);
     wire       unaligned   = word_access && (address[1:0] != 2'b00);
     wire       above_slot  = writes && (address >= FALLBACK_BASE);
+    wire       accepted    = command_write && command_op != 3'd0 && !busy &&
+                             !bad_op && !unaligned && !above_slot;
 
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
 
     reg [2:0]  op;
-    reg [23:0] op_address;
-    reg [31:0] op_data;
     reg [1:0]  step;
     reg        launch;
     reg        in_transfer;
     reg [3:0]  gap;
 
-    reg [63:0] tx_shift;
+    reg [8:0]  tx_instruction;
+    reg [55:0] tx_payload;
+    reg        tx_sends_payload;
     reg [31:0] rx_shift;
     reg [6:0]  bits_left;
     reg [1:0]  quarter;
@@ -121,8 +125,6 @@ module regs_flash (
                     busy       <= 1'b1;
                     result     <= RESULT_BUSY;
                     op         <= command_op;
-                    op_address <= address;
-                    op_data    <= data;
                     step       <= writes ? STEP_WRITE_EN : STEP_MAIN;
                     launch     <= 1'b1;
                 end
@@ -170,34 +172,34 @@ module regs_flash (
     // Transfer contents
     // ------------------------------------------------------------------------
 
-    reg [63:0] tx_load;
-    reg [6:0]  bits_load;
+    reg [7:0] instruction;
+    reg [6:0] bits_load;
 
     always @(*) begin
-        tx_load   = {FLASH_READ_STATUS, 56'd0};
-        bits_load = 7'd16;
+        instruction = FLASH_READ_STATUS;
+        bits_load   = 7'd16;
         case (step)
             STEP_WRITE_EN: begin
-                tx_load   = {FLASH_WRITE_EN, 56'd0};
-                bits_load = 7'd8;
+                instruction = FLASH_WRITE_EN;
+                bits_load   = 7'd8;
             end
             STEP_MAIN: begin
                 case (op)
                     OP_READ: begin
-                        tx_load   = {FLASH_READ, op_address, 32'd0};
-                        bits_load = 7'd64;
+                        instruction = FLASH_READ;
+                        bits_load   = 7'd64;
                     end
                     OP_PROGRAM: begin
-                        tx_load   = {FLASH_PROGRAM, op_address, op_data};
-                        bits_load = 7'd64;
+                        instruction = FLASH_PROGRAM;
+                        bits_load   = 7'd64;
                     end
                     OP_ERASE: begin
-                        tx_load   = {FLASH_ERASE, op_address, 32'd0};
-                        bits_load = 7'd32;
+                        instruction = FLASH_ERASE;
+                        bits_load   = 7'd32;
                     end
                     default: begin
-                        tx_load   = {FLASH_READ_ID, 56'd0};
-                        bits_load = 7'd32;
+                        instruction = FLASH_READ_ID;
+                        bits_load   = 7'd32;
                     end
                 endcase
             end
@@ -216,6 +218,11 @@ module regs_flash (
     // Deselected from configuration, before clk_core runs to apply the reset
     initial flash_cs_n = 1'b1;
 
+    // The instruction carries a marker bit below it, so the instruction
+    // phase lasts while any bit under the top one is set.
+    wire instruction_phase = |tx_instruction[7:0];
+    wire bit_end           = in_transfer && quarter == 2'd3;
+
     always @(posedge clk_core) begin
         if (rst_core) begin
             in_transfer <= 1'b0;
@@ -223,12 +230,10 @@ module regs_flash (
             flash_clk   <= 1'b0;
             quarter     <= 2'd0;
             bits_left   <= 7'd0;
-            tx_shift    <= 64'd0;
         end else if (launch) begin
             in_transfer <= 1'b1;
             flash_cs_n  <= 1'b0;
             quarter     <= 2'd0;
-            tx_shift    <= tx_load;
             bits_left   <= bits_load;
         end else if (in_transfer) begin
             quarter <= quarter + 2'd1;
@@ -239,7 +244,6 @@ module regs_flash (
             endcase
             if (quarter == 2'd3) begin
                 flash_clk <= 1'b0;
-                tx_shift  <= {tx_shift[62:0], 1'b0};
                 bits_left <= bits_left - 7'd1;
                 if (bits_left == 7'd1) begin
                     in_transfer <= 1'b0;
@@ -249,8 +253,38 @@ module regs_flash (
         end
     end
 
+    // Instruction and payload shift registers
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            tx_instruction   <= 9'd0;
+            tx_sends_payload <= 1'b0;
+        end else if (launch) begin
+            tx_instruction   <= {instruction, 1'b1};
+            tx_sends_payload <= step == STEP_MAIN && op != OP_READ_ID;
+        end else if (bit_end && instruction_phase) begin
+            tx_instruction <= {tx_instruction[7:0], 1'b0};
+        end
+    end
+
+    // Only a program sends data, so the data half is cleared for the others.
+    always @(posedge clk_core) begin
+        if (accepted)
+            tx_payload[55:32] <= address;
+        else if (bit_end && !instruction_phase && tx_sends_payload)
+            tx_payload[55:32] <= tx_payload[54:31];
+
+        if (rst_core || (accepted && command_op != OP_PROGRAM))
+            tx_payload[31:0] <= 32'd0;
+        else if (accepted)
+            tx_payload[31:0] <= data;
+        else if (bit_end && !instruction_phase && tx_sends_payload)
+            tx_payload[31:0] <= {tx_payload[30:0], 1'b0};
+    end
+
+    wire tx_bit = instruction_phase ? tx_instruction[8] : tx_sends_payload && tx_payload[55];
+
     // io2 and io3 are write protect and hold, kept high
-    assign flash_io_out = {2'b11, 1'b0, tx_shift[63]};
+    assign flash_io_out = {2'b11, 1'b0, tx_bit};
     assign flash_io_oe  = 4'b1101;
 
     wire unused = &{1'b0, flash_io_in[3:2], flash_io_in[0]};

@@ -60,7 +60,7 @@ module regs_mdio (
     // Frame engine
     // ------------------------------------------------------------------------
 
-    reg [63:0] frame;
+    reg [31:0] frame;
     reg        bus;
     reg        reading;
     reg [6:0]  bit_index;
@@ -70,6 +70,9 @@ module regs_mdio (
     wire       sampled  = bus ? mdio_sync[1] : mdio_sync[0];
     wire       drive    = !reading || bit_index < READ_DRIVEN;
     wire       bit_last = (bit_index == 7'd63) && (cycle == LAST_CYCLE);
+
+    // The 32 preamble ones come from the bit index, not the shift register
+    wire       preamble = !bit_index[6] && !bit_index[5];
 
     always @(posedge clk_core) begin
         done <= 1'b0;
@@ -93,7 +96,7 @@ module regs_mdio (
                     result    <= RESULT_BUSY;
                     bus       <= command_bus;
                     reading   <= (command_op == OP_READ);
-                    frame     <= {32'hFFFF_FFFF, 2'b01, command_op == OP_READ ? 2'b10 : 2'b01,
+                    frame     <= {2'b01, command_op == OP_READ ? 2'b10 : 2'b01,
                                   command_phy, command_reg, 2'b10, command_dat};
                     bit_index <= 7'd0;
                     cycle     <= 6'd0;
@@ -106,7 +109,7 @@ module regs_mdio (
                 // clock and data of the selected bus
                 if (cycle == 6'd0) begin
                     phy_mdc               <= 2'b00;
-                    phy_mdio_out[bus]     <= frame[63];
+                    phy_mdio_out[bus]     <= preamble || frame[31];
                     phy_mdio_oe[bus]      <= drive;
                 end
                 if (cycle == HALF_PERIOD)
@@ -120,7 +123,8 @@ module regs_mdio (
                 end
 
                 if (cycle == LAST_CYCLE) begin
-                    frame     <= {frame[62:0], 1'b1};
+                    if (!preamble)
+                        frame <= {frame[30:0], 1'b1};
                     bit_index <= bit_index + 7'd1;
                 end
 

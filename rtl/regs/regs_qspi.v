@@ -13,7 +13,7 @@ module regs_qspi (
     input  wire        qspi_sck,
     input  wire        qspi_cs_n,
     input  wire [3:0]  qspi_io_in,
-    output reg  [3:0]  qspi_io_out,
+    output wire [3:0]  qspi_io_out,
     output reg  [3:0]  qspi_io_oe,
 
     // ------------------------------------------------------------------------
@@ -36,7 +36,7 @@ module regs_qspi (
     // ------------------------------------------------------------------------
 
     // Rising edges are numbered from 1. The read data is loaded at the last
-    // dummy edge and leaves on the falling edges that follow.
+    // dummy edge, which also launches its first nibble.
     localparam [4:0] EDGE_OPCODE  = 5'd2;
     localparam [4:0] EDGE_ADDRESS = 5'd6;
     localparam [4:0] EDGE_WDATA   = 5'd14;
@@ -102,7 +102,6 @@ module regs_qspi (
         read_sent       = 1'b0;
         read_status     = 1'b0;
         read_word       = 32'd0;
-        qspi_io_out     = 4'h0;
         qspi_io_oe      = 4'h0;
     end
 
@@ -193,17 +192,20 @@ module regs_qspi (
     end
 
     // ------------------------------------------------------------------------
-    // Read data out on the falling edge
+    // Read data out
     // ------------------------------------------------------------------------
 
-    always @(negedge qspi_sck or posedge qspi_cs_n) begin
-        if (qspi_cs_n) begin
-            qspi_io_out <= 4'h0;
-            qspi_io_oe  <= 4'h0;
-        end else if (op_read && edge_count >= EDGE_LOAD) begin
-            qspi_io_out <= read_word[31:28];
-            qspi_io_oe  <= 4'hF;
-        end
+    // Each nibble is launched by the rising edge before the one at which the
+    // CPU samples it. The clock insertion and pad delays of this path exceed
+    // half an SCK period, so a launch from the falling edge misses the CPU's
+    // setup at 50 MHz.
+    assign qspi_io_out = read_word[31:28];
+
+    always @(posedge qspi_sck or posedge qspi_cs_n) begin
+        if (qspi_cs_n)
+            qspi_io_oe <= 4'h0;
+        else if (op_read && edge_now == EDGE_LOAD)
+            qspi_io_oe <= 4'hF;
     end
 
     // ------------------------------------------------------------------------
@@ -244,7 +246,7 @@ module regs_qspi (
             if (rb_valid && rb_ready) begin
                 rb_valid        <= 1'b0;
                 response_toggle <= request_taken;
-                response_data   <= rb_write ? 32'd0 : rb_rdata;
+                response_data   <= rb_rdata;
                 response_ok     <= 1'b1;
             end
         end

@@ -223,6 +223,7 @@ module regs_top #(
 
     wire        counter_done;
     wire [31:0] counter_data;
+    wire        copy_read;
 
     // Address decode
     reg  [10:0] block_hit;
@@ -282,7 +283,7 @@ module regs_top #(
             end
 
             if (access) begin
-                if (counter_in_ram && !req_write)
+                if ((counter_in_ram || copy_read) && !req_write)
                     counter_wait <= 1'b1;
                 else
                     answer <= 1'b1;
@@ -306,6 +307,84 @@ module regs_top #(
     wire read_cycle  = access && !req_write;
 
     // ------------------------------------------------------------------------
+    // Register copies
+    // ------------------------------------------------------------------------
+
+    // Configuration registers that only the CPU writes are read back from a
+    // copy in the counter RAM, which saves their terms of the read mux. The
+    // copy index is the block and the low three offset bits, so every word
+    // listed must sit below offset 8 of its block. A copy is stale until its
+    // word is written after a reset, and the reset value is read until then.
+    localparam COPIES = 20;
+
+    localparam [16*COPIES-1:0] COPY_ADDRESS = {
+        REG_FLASH_ADDRESS,              REG_ONU_ADDRESS,
+        REG_KEYS_ARM_FRAME_HIGH,        REG_KEYS_ARM_FRAME_LOW,
+        REG_SCHEDULER_SKEW_LIMIT,       REG_SCHEDULER_CUTOFF_LEAD,
+        REG_SCHEDULER_FRAME_BUDGET_3,   REG_SCHEDULER_FRAME_BUDGET_2,
+        REG_SCHEDULER_FRAME_BUDGET_1,   REG_SCHEDULER_FRAME_BUDGET_0,
+        REG_LISTS_FANOUT_LIMIT_3,       REG_LISTS_FANOUT_LIMIT_2,
+        REG_LISTS_FANOUT_LIMIT_1,       REG_LISTS_FANOUT_LIMIT_0,
+        REG_CLASSIFIER_GROUP,           REG_CLASSIFIER_KEY_DA,
+        REG_CLASSIFIER_KEY_VID,         REG_GLOBAL_FAULT_ENABLE,
+        REG_GLOBAL_IRQ_ENABLE,          REG_GLOBAL_SCRATCH
+    };
+
+    localparam [32*COPIES-1:0] COPY_RESET = {
+        REG_FLASH_ADDRESS_RESET,        REG_ONU_ADDRESS_RESET,
+        REG_KEYS_ARM_FRAME_HIGH_RESET,  REG_KEYS_ARM_FRAME_LOW_RESET,
+        REG_SCHEDULER_SKEW_LIMIT_RESET, REG_SCHEDULER_CUTOFF_LEAD_RESET,
+        {4{REG_SCHEDULER_FRAME_BUDGET_RESET}},
+        {4{REG_LISTS_FANOUT_LIMIT_RESET}},
+        REG_CLASSIFIER_GROUP_RESET,     REG_CLASSIFIER_KEY_DA_RESET,
+        REG_CLASSIFIER_KEY_VID_RESET,   REG_GLOBAL_FAULT_ENABLE_RESET,
+        REG_GLOBAL_IRQ_ENABLE_RESET,    REG_GLOBAL_SCRATCH_RESET
+    };
+
+    // Bits held by each register, as written to its copy
+    localparam [32*COPIES-1:0] COPY_MASK = {
+        32'h00FF_FFFF, 32'h0000_03FF,
+        32'h0000_FFFF, 32'hFFFF_FFFF,
+        32'h0000_FFFF, 32'h0000_FFFF,
+        {4{32'h0000_FFFF}},
+        {4{32'h0000_00FF}},
+        32'h0000_0FFF, 32'hFFFF_FFFF,
+        32'h0000_0FFF, 32'h003F_FFFF,
+        32'h0000_7FFF, 32'hFFFF_FFFF
+    };
+
+    wire [COPIES-1:0] copy_hit;
+    reg  [COPIES-1:0] copy_written;
+    reg  [31:0]       copy_mask;
+    reg  [31:0]       copy_reset;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : g_copy
+            assign copy_hit[copy] = `REGS_AT(COPY_ADDRESS[16*copy +: 16]);
+        end
+    endgenerate
+
+    always @(*) begin : copy_fields
+        integer i;
+        copy_mask  = 32'd0;
+        copy_reset = 32'd0;
+        for (i = 0; i < COPIES; i = i + 1) begin
+            copy_mask  = copy_mask  | ({32{copy_hit[i]}} & COPY_MASK[32*i +: 32]);
+            copy_reset = copy_reset | ({32{copy_hit[i] && !copy_written[i]}} & COPY_RESET[32*i +: 32]);
+        end
+    end
+
+    assign copy_read = |(copy_hit & copy_written);
+
+    always @(posedge clk_core) begin
+        if (rst_core)
+            copy_written <= {COPIES{1'b0}};
+        else if (write_cycle)
+            copy_written <= copy_written | copy_hit;
+    end
+
+    // ------------------------------------------------------------------------
     // Global
     // ------------------------------------------------------------------------
 
@@ -318,7 +397,6 @@ module regs_top #(
         .q   ({locks_sync, resets_sync})
     );
 
-    reg [31:0] scratch;
     reg [14:0] irq_status;
     reg [14:0] irq_enable;
     reg [14:0] irq_set;
@@ -334,15 +412,12 @@ module regs_top #(
 
     always @(posedge clk_core) begin
         if (rst_core) begin
-            scratch    <= REG_GLOBAL_SCRATCH_RESET;
             irq_status   <= 15'd0;
             irq_enable   <= 15'd0;
             fault_status <= 22'd0;
             fault_enable <= 22'd0;
             cpu_irq_n    <= 1'b1;
         end else begin
-            if (write_cycle && `REGS_AT(REG_GLOBAL_SCRATCH))
-                scratch <= req_wdata;
             if (write_cycle && `REGS_AT(REG_GLOBAL_IRQ_ENABLE))
                 irq_enable <= req_wdata[14:0];
             irq_status <= (irq_status & ~((write_cycle && `REGS_AT(REG_GLOBAL_IRQ_STATUS)) ?
@@ -716,7 +791,6 @@ module regs_top #(
     // Flash bridge and MDIO master
     // ------------------------------------------------------------------------
 
-    wire [23:0] flash_address;
     wire [31:0] flash_data;
     wire        flash_busy;
     wire        flash_dropped;
@@ -730,7 +804,6 @@ module regs_top #(
         .address_write (write_cycle && `REGS_AT(REG_FLASH_ADDRESS)),
         .data_write    (write_cycle && `REGS_AT(REG_FLASH_DATA)),
         .wdata         (req_wdata),
-        .address       (flash_address),
         .data          (flash_data),
         .busy          (flash_busy),
         .dropped       (flash_dropped),
@@ -899,7 +972,11 @@ module regs_top #(
         .event_strobe  (event_strobe),
         .event_amount  (event_amount),
         .running_count (buffer_stat_counts),
+        .copy_write    (write_cycle && |copy_hit),
+        .copy_index    ({req_addr[11:8], req_addr[2:0]}),
+        .copy_data     (req_wdata & copy_mask),
         .read_valid    (counter_wait),
+        .read_copy     (copy_read),
         .read_index    (req_addr[CNT_INDEX_BITS:1]),
         .read_high     (req_addr[0]),
         .read_done     (counter_done),
@@ -914,17 +991,14 @@ module regs_top #(
     // costs fewer LUTs than a mux tree on the offset.
     always @(*) begin : read_or
         integer i;
-        read_value = 32'd0;
+        read_value = copy_reset;
 
         // global
         read_value = read_value | ({32{`REGS_AT(REG_GLOBAL_ID)}}         & REG_GLOBAL_ID_RESET)
                                 | ({32{`REGS_AT(REG_GLOBAL_VERSION)}}    & REG_GLOBAL_VERSION_RESET)
                                 | ({32{`REGS_AT(REG_GLOBAL_STATUS)}}     & global_status)
-                                | ({32{`REGS_AT(REG_GLOBAL_SCRATCH)}}    & scratch)
                                 | ({32{`REGS_AT(REG_GLOBAL_IRQ_STATUS)}} & {17'd0, irq_status})
-                                | ({32{`REGS_AT(REG_GLOBAL_IRQ_ENABLE)}} & {17'd0, irq_enable})
-                                | ({32{`REGS_AT(REG_GLOBAL_FAULT_STATUS)}} & {10'd0, fault_status})
-                                | ({32{`REGS_AT(REG_GLOBAL_FAULT_ENABLE)}} & {10'd0, fault_enable});
+                                | ({32{`REGS_AT(REG_GLOBAL_FAULT_STATUS)}} & {10'd0, fault_status});
 
         // uplink
         for (i = 0; i < 2; i = i + 1)
@@ -936,9 +1010,6 @@ module regs_top #(
 
         // classifier
         read_value = read_value
-            | ({32{`REGS_AT(REG_CLASSIFIER_KEY_VID)}}      & {20'd0, classifier_vid})
-            | ({32{`REGS_AT(REG_CLASSIFIER_KEY_DA)}}       & classifier_da)
-            | ({32{`REGS_AT(REG_CLASSIFIER_GROUP)}}        & {20'd0, classifier_group})
             | ({32{`REGS_AT(REG_CLASSIFIER_STATUS)}}       & {4'd0, classifier_found, 8'd0, classifier_result,
                                                         2'd0, classifier_dropped, classifier_busy})
             | ({32{`REGS_AT(REG_CLASSIFIER_OCCUPANCY)}}    & {11'd0, classifier_overflow_used, 3'd0, classifier_entries})
@@ -955,26 +1026,20 @@ module regs_top #(
                                               2'd0, lists_dropped, lists_busy});
         for (i = 0; i < 4; i = i + 1)
             read_value = read_value
-                | ({32{`REGS_AT(REG_LISTS_FANOUT_LIMIT + i[15:0])}} & {24'd0, fanout[i]})
                 | ({32{`REGS_AT(REG_LISTS_POOL_FREE + i[15:0])}}    & {19'd0, lists_pool_free[13*i +: 13]});
 
         // scheduler
         for (i = 0; i < 4; i = i + 1)
             read_value = read_value
-                | ({32{`REGS_AT(REG_SCHEDULER_FRAME_BUDGET + i[15:0])}}    & {16'd0, budget[i]})
                 | ({32{`REGS_AT(REG_SCHEDULER_SYNC_STATE + i[15:0])}}      & {8'd0, sched_period[16*i +: 16], 5'd0,
                                                                          sched_sync_state[3*i +: 3]})
                 | ({32{`REGS_AT(REG_SCHEDULER_LAST_FRAME_LOW + i[15:0])}}  & sched_last_frame[48*i +: 32])
                 | ({32{`REGS_AT(REG_SCHEDULER_LAST_FRAME_HIGH + i[15:0])}} & {16'd0, last_frame_high[i]});
         read_value = read_value
-            | ({32{`REGS_AT(REG_SCHEDULER_CUTOFF_LEAD)}} & {16'd0, sched_cutoff_lead})
-            | ({32{`REGS_AT(REG_SCHEDULER_SKEW_LIMIT)}}  & {16'd0, sched_skew_limit})
             | ({32{`REGS_AT(REG_SCHEDULER_SKEW_ALARM)}}  & {23'd0, sched_skew_last, 4'd0, skew_alarm});
 
         // keys
         read_value = read_value
-            | ({32{`REGS_AT(REG_KEYS_ARM_FRAME_LOW)}}  & arm_frame_low)
-            | ({32{`REGS_AT(REG_KEYS_ARM_FRAME_HIGH)}} & {16'd0, arm_frame_high})
             | ({32{`REGS_AT(REG_KEYS_STATUS)}}         & {22'd0, keys_current, keys_armed, keys_result,
                                                     2'd0, keys_dropped, keys_busy});
         for (i = 0; i < 4; i = i + 1)
@@ -983,7 +1048,6 @@ module regs_top #(
 
         // ONU tables
         read_value = read_value
-            | ({32{`REGS_AT(REG_ONU_ADDRESS)}} & {22'd0, onu_port, onu_index})
             | ({32{`REGS_AT(REG_ONU_DATA)}}    & onu_data)
             | ({32{`REGS_AT(REG_ONU_STATUS)}}  & {31'd0, onu_busy});
 
@@ -1000,7 +1064,6 @@ module regs_top #(
 
         // flash and PHY management
         read_value = read_value
-            | ({32{`REGS_AT(REG_FLASH_ADDRESS)}} & {8'd0, flash_address})
             | ({32{`REGS_AT(REG_FLASH_DATA)}}    & flash_data)
             | ({32{`REGS_AT(REG_FLASH_STATUS)}}  & {24'd0, flash_result, 2'd0, flash_dropped, flash_busy})
             | ({32{`REGS_AT(REG_MDIO_STATUS)}}   & {mdio_data, 8'd0, mdio_result, 2'd0, mdio_dropped, mdio_busy});

@@ -371,6 +371,17 @@ module tb_regs;
 
     localparam real HALF_SCK = 10.0;
 
+    // The image's slowest read path and the CPU's setup take 13.43 ns from
+    // the launching SCK edge at the CPU (Clock and Reset Plan, section 6.5).
+    // This bench has no pad delays, so a nibble must sit on the lines that
+    // long before the edge that samples it.
+    localparam real READ_SETTLE = 13.43;
+
+    realtime read_changed_at = 0.0;
+
+    always @(qspi_io_out or qspi_io_oe)
+        read_changed_at = $realtime;
+
     // A nonzero cut ends the transaction after that many clocks.
     task qspi;
         input  [7:0]  opcode;
@@ -403,9 +414,24 @@ module tb_regs;
                         errors = errors + 1;
                         $display("ERROR %0t ns: data lines driven in dummy clock %0d", $time, k);
                     end
-                    if (reading && k >= 19)
+                    if (reading && k >= 19) begin
                         rdata = {rdata[27:0], qspi_bus};
-                    #(HALF_SCK) qspi_sck = 1'b0;
+                        if ($realtime - read_changed_at < READ_SETTLE) begin
+                            errors = errors + 1;
+                            $display("ERROR %0t ns: read nibble of clock %0d changed %0.2f ns before its edge",
+                                     $time, k, $realtime - read_changed_at);
+                        end
+                    end
+                    #(HALF_SCK);
+                    if (reading && k >= 7 && k <= 17 && |qspi_io_oe) begin
+                        errors = errors + 1;
+                        $display("ERROR %0t ns: data lines driven before the last dummy edge", $time);
+                    end
+                    if (reading && k >= 18 && qspi_io_oe != 4'hF) begin
+                        errors = errors + 1;
+                        $display("ERROR %0t ns: data lines not driven after rising edge %0d", $time, k);
+                    end
+                    qspi_sck = 1'b0;
                 end
             end
             master_drive = 1'b0;
@@ -637,6 +663,48 @@ module tb_regs;
         end
     endtask
 
+    // Every configuration register, as address, bits held and reset value
+    localparam CONFIGS = 26;
+
+    reg [15:0] config_address [0:CONFIGS-1];
+    reg [31:0] config_mask    [0:CONFIGS-1];
+    reg [31:0] config_reset   [0:CONFIGS-1];
+
+    task config_entry;
+        input integer index;
+        input [15:0]  address;
+        input [31:0]  mask;
+        input [31:0]  reset_value;
+        begin
+            config_address[index] = address;
+            config_mask[index]    = mask;
+            config_reset[index]   = reset_value;
+        end
+    endtask
+
+    initial begin : config_table
+        integer i;
+        config_entry(0,  REG_GLOBAL_SCRATCH,         32'hFFFF_FFFF, 32'd0);
+        config_entry(1,  REG_GLOBAL_IRQ_ENABLE,      32'h0000_7FFF, 32'd0);
+        config_entry(2,  REG_GLOBAL_FAULT_ENABLE,    32'h003F_FFFF, 32'd0);
+        config_entry(3,  REG_CLASSIFIER_KEY_VID,     32'h0000_0FFF, 32'd0);
+        config_entry(4,  REG_CLASSIFIER_KEY_DA,      32'hFFFF_FFFF, 32'd0);
+        config_entry(5,  REG_CLASSIFIER_GROUP,       32'h0000_0FFF, 32'd0);
+        config_entry(6,  REG_SCHEDULER_CUTOFF_LEAD,  32'h0000_FFFF, 32'd1440);
+        config_entry(7,  REG_SCHEDULER_SKEW_LIMIT,   32'h0000_FFFF, 32'd180);
+        config_entry(8,  REG_KEYS_ARM_FRAME_LOW,     32'hFFFF_FFFF, 32'd0);
+        config_entry(9,  REG_KEYS_ARM_FRAME_HIGH,    32'h0000_FFFF, 32'd0);
+        config_entry(10, REG_ONU_ADDRESS,            32'h0000_03FF, 32'd0);
+        config_entry(11, REG_FLASH_ADDRESS,          32'h00FF_FFFF, 32'd0);
+        config_entry(12, REG_UPLINK_CONTROL_0,       32'h0000_0001, 32'd1);
+        config_entry(13, REG_UPLINK_CONTROL_1,       32'h0000_0001, 32'd1);
+        for (i = 0; i < 4; i = i + 1) begin
+            config_entry(14 + i, REG_LISTS_FANOUT_LIMIT_0 + i,     32'h0000_00FF, 32'd10);
+            config_entry(18 + i, REG_SCHEDULER_FRAME_BUDGET_0 + i, 32'h0000_FFFF, 32'd15625);
+            config_entry(22 + i, REG_LINK_CONTROL_0 + i,           32'h0000_0001, 32'd1);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
@@ -680,6 +748,23 @@ module tb_regs;
         expect_reg(16'h0A7F, 32'd0, "unused address reads zero");
         check(sched_frame_budget == {4{16'd15625}} && lists_fanout_limit == {4{8'd10}},
               "configuration outputs at reset");
+
+        // configuration registers: reset value, own bits only, then a pattern
+        for (n = 0; n < CONFIGS; n = n + 1)
+            expect_reg(config_address[n], config_reset[n], "configuration register at its reset value");
+        for (n = 0; n < CONFIGS; n = n + 1) begin
+            write_reg(config_address[n], 32'hFFFF_FFFF);
+            expect_reg(config_address[n], config_mask[n], "configuration register holds its own bits");
+        end
+        for (n = 0; n < CONFIGS; n = n + 1)
+            write_reg(config_address[n], 32'h5AC3_3CA5 ^ n);
+        for (n = 0; n < CONFIGS; n = n + 1)
+            expect_reg(config_address[n], (32'h5AC3_3CA5 ^ n) & config_mask[n],
+                       "configuration register keeps its own value");
+        check(sched_frame_budget[16*2 +: 16] == (16'h3CA5 ^ 16'd20) && lists_fanout_limit[8*3 +: 8] == (8'hA5 ^ 8'd17),
+              "configuration outputs follow their registers");
+        for (n = 0; n < CONFIGS; n = n + 1)
+            write_reg(config_address[n], config_reset[n]);
 
         // skew alarm per port, its summary interrupt and the latest outcome
         @(negedge clk_core) sched_skew_event = 4'b0100; sched_skew_last = 1'b1;
@@ -785,7 +870,9 @@ module tb_regs;
         expect_reg(REG_GLOBAL_SCRATCH, 32'h1234_5678, "unknown opcode has no effect");
 
         // core reset alone between transactions: nothing is replayed
+        write_reg(REG_LISTS_FANOUT_LIMIT_2, 32'h0000_0033);
         write_reg(REG_GLOBAL_SCRATCH, 32'hA5A5_A5A5);
+        #200;
         baseline = bus_accesses;
         words  = mailbox_writes;
         core_reset(30);
@@ -793,6 +880,7 @@ module tb_regs;
         check(bus_accesses == baseline && mailbox_writes == words, "no replay after core reset");
         expect_reg(REG_GLOBAL_SCRATCH, 32'd0, "SCRATCH back at reset value");
         check(bus_accesses == baseline + 1, "first access after core reset, one bus access");
+        expect_reg(REG_LISTS_FANOUT_LIMIT_2, 32'd10, "FANOUT_LIMIT back at reset value");
         expect_reg(REG_UPLINK_TX_STATUS_0, 32'd0, "mailbox count cleared by core reset");
 
         // accesses while the core is in reset
