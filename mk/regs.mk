@@ -13,7 +13,7 @@ REGS_FREQ  ?= 120
 REGS_LUT_BUDGET := 2500
 REGS_RAM_BUDGET := 6
 
-.PHONY: regs-test regs-lint regs-ooc regs-stat
+.PHONY: regs-test regs-lint regs-mutants regs-ooc regs-stat
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -32,6 +32,11 @@ regs-test: $(REGS_BUILD)/tb_regs.vvp
 	@grep -q "^regs-tb: PASS$$" $(REGS_BUILD)/tb_regs.log
 
 TEST_STEPS += regs-test
+
+# Planted faults, each of which must fail the check named for it. The ten
+# runs take about three minutes on two cores, so this stays outside CI.
+regs-mutants:
+	$(PYTHON) tests/regs/check_mutants.py --work $(REGS_BUILD)/mutants --jobs 2
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_mutants.py : register testbench against planted status faults
+# check_mutants.py : register testbench against planted faults
 # ============================================================================
 import argparse
+import concurrent.futures
 import pathlib
 import shutil
 import subprocess
@@ -43,6 +44,19 @@ FAULTS = [
      "wire [RUN_W-1:0] change = now - last;",
      "wire [RUN_W-1:0] change = {1'b0, now[RUN_W-2:0] - last[RUN_W-2:0]};",
      "counter value at full rate"),
+    ("read nibble launched from the falling edge", "regs_qspi.v",
+     "assign qspi_io_out = read_word[31:28];",
+     "reg [3:0] late_nibble;\n    always @(negedge qspi_sck) late_nibble <= read_word[31:28];\n"
+     "    assign qspi_io_out = late_nibble;",
+     "read nibble of clock"),
+    ("copy read before its word is written", "regs_top.v",
+     "assign copy_read = |(copy_hit & copy_written);",
+     "assign copy_read = |copy_hit;",
+     "configuration register at its reset value"),
+    ("FANOUT_LIMIT copy one bit too wide", "regs_top.v",
+     "{4{32'h0000_00FF}},",
+     "{4{32'h0000_01FF}},",
+     "configuration register holds its own bits"),
 ]
 
 
@@ -64,10 +78,29 @@ def run(rtl, work, name):
     return result.stdout, ""
 
 
+def plant(rtl, work, number):
+    title, unit, old, new, expect = FAULTS[number]
+    copy = work / f"fault{number}"
+    if copy.exists():
+        shutil.rmtree(copy)
+    copy.mkdir()
+    for name in UNITS:
+        shutil.copy(rtl / name, copy / name)
+    text = (copy / unit).read_text()
+    if text.count(old) != 1:
+        return None, f"fault '{title}' finds its line {text.count(old)} times"
+    (copy / unit).write_text(text.replace(old, new))
+    log, error = run(copy, work, f"fault{number}")
+    if log is None:
+        return None, f"fault '{title}': {error.strip()}"
+    return "regs-tb: FAIL" in log and "ERROR" in log and f": {expect}" in log, ""
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Plant status faults in the register port and run its testbench.")
+    parser = argparse.ArgumentParser(description="Plant faults in the register port and run its testbench.")
     parser.add_argument("--rtl", default=str(ROOT / "rtl/regs"), help="folder of the register port sources")
     parser.add_argument("--work", default=str(ROOT / "build/regs/mutants"))
+    parser.add_argument("--jobs", type=int, default=1, help="testbench runs at a time")
     args = parser.parse_args()
     rtl = pathlib.Path(args.rtl)
     work = pathlib.Path(args.work)
@@ -78,24 +111,14 @@ def main():
         print(f"check_mutants: cannot run: the unchanged testbench does not pass {error}".rstrip())
         return 2
 
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(lambda number: plant(rtl, work, number), range(len(FAULTS))))
+
     missed = 0
-    for number, (title, unit, old, new, expect) in enumerate(FAULTS):
-        copy = work / f"fault{number}"
-        if copy.exists():
-            shutil.rmtree(copy)
-        copy.mkdir()
-        for name in UNITS:
-            shutil.copy(rtl / name, copy / name)
-        text = (copy / unit).read_text()
-        if text.count(old) != 1:
-            print(f"check_mutants: cannot run: fault '{title}' finds its line {text.count(old)} times")
+    for (title, *_), (caught, error) in zip(FAULTS, results):
+        if caught is None:
+            print(f"check_mutants: cannot run: {error}")
             return 2
-        (copy / unit).write_text(text.replace(old, new))
-        log, error = run(copy, work, f"fault{number}")
-        if log is None:
-            print(f"check_mutants: cannot run: fault '{title}': {error.strip()}")
-            return 2
-        caught = "regs-tb: FAIL" in log and "ERROR" in log and f": {expect}" in log
         missed += not caught
         print(f"{'caught' if caught else 'MISSED':<8} {title}")
     print(f"check_mutants: {len(FAULTS) - missed} of {len(FAULTS)} faults caught")
