@@ -73,8 +73,12 @@ the uplink transmitter.
 
 ## Placement
 
-`pnr-7-seed1.png` shows seed 1. The ports sit beside their links, port 0
-and 1 on the left, 2 and 3 on the right, with the shared units between them.
+`pnr-7-seed1.png` shows seed 1, each tile coloured by its unit as in
+pnr-4. Ports 0 (red) and 1 (orange) hold the left edge and ports 2 (blue)
+and 3 (cyan) the right, the uplinks (black) and register port (olive) sit
+at the top middle, the scheduler (green) fills the middle, the lists
+(purple) and classifier (brown) the bottom middle, and the buffer (pink) is
+spread through the middle rows.
 
 ## Not checked
 
