@@ -140,6 +140,37 @@ pnr-seeds:
 FORCE:
 
 # ----------------------------------------------------------------------------
+# Pin budgets
+# ----------------------------------------------------------------------------
+
+.PHONY: io-budget io-budget-negative
+
+IO_SDF        ?= $(FLOW_BUILD)/seed$(SEED)/replicator.sdf
+IO_BUDGET_DIR := $(FLOW_BUILD)/io_budget
+
+# Budgets of every pin interface from the routed SDF of one seed, with the
+# PLL C phase of the RTL. Any miss fails the target.
+io-budget:
+	@test -s $(IO_SDF) || { echo "io-budget: no routed SDF at $(IO_SDF), run make pnr SEED=$(SEED) first"; exit 1; }
+	@mkdir -p $(IO_BUDGET_DIR)
+	set -o pipefail; $(PYTHON) scripts/io_budget.py --sdf $(IO_SDF) | tee $(IO_BUDGET_DIR)/seed$(SEED).txt
+
+# The same SDF without the PADDI arc of rgmii0_rxd[0] must stop the script.
+io-budget-negative:
+	@test -s $(IO_SDF) || { echo "io-budget-negative: no routed SDF at $(IO_SDF), run make pnr SEED=$(SEED) first"; exit 1; }
+	@mkdir -p $(IO_BUDGET_DIR)
+	grep -vF 'INTERCONNECT rgmii0_rxd\[0\]\$$tr_io/O ' $(IO_SDF) > $(IO_BUDGET_DIR)/missing_arc.sdf
+	@test $$(($$(wc -l < $(IO_SDF)) - $$(wc -l < $(IO_BUDGET_DIR)/missing_arc.sdf))) -eq 1 \
+	    || { echo "io-budget-negative: the PADDI arc of rgmii0_rxd[0] was not found once"; exit 1; }
+	@$(PYTHON) scripts/io_budget.py --sdf $(IO_BUDGET_DIR)/missing_arc.sdf > $(IO_BUDGET_DIR)/negative.log 2>&1; \
+	    code=$$?; rm -f $(IO_BUDGET_DIR)/missing_arc.sdf; \
+	    if [ $$code -eq 2 ] && grep -q 'cannot run: routed SDF has no arc rgmii0_rxd\[0\]' $(IO_BUDGET_DIR)/negative.log; then \
+	        cat $(IO_BUDGET_DIR)/negative.log; echo "io-budget-negative: the missing arc is caught"; \
+	    else \
+	        cat $(IO_BUDGET_DIR)/negative.log; echo "io-budget-negative: exit $$code without the missing arc"; exit 1; \
+	    fi
+
+# ----------------------------------------------------------------------------
 # Top shell smoke test, four-state
 # ----------------------------------------------------------------------------
 

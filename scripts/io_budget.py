@@ -10,6 +10,8 @@ import sys
 from collections import defaultdict
 
 TRELLIS = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
+CLOCKS_RTL = "rtl/top/top_clocks.v"
+OSC_MHZ = 125.0
 
 
 class Missing(Exception):
@@ -38,6 +40,42 @@ def cell_check(cells, key, pin):
         if entry.get("type") == "SetupHold" and entry["pin"] == pin:
             return max(entry["setup"]) / 1000.0, max(entry["hold"]) / 1000.0
     raise Missing(f"{key} {pin} setup/hold not in cells.json")
+
+
+# ----------------------------------------------------------------------------
+# PLL C settings
+# ----------------------------------------------------------------------------
+
+PLL_BLOCK = re.compile(r"EHXPLLL\s*#\((?P<params>(?:(?!EHXPLLL).)*?)\)\s*(?P<name>\w+)\s*\(", re.S)
+PLL_PARAM = re.compile(r"\.(\w+)\s*\(\s*\"?([\w.]+)\"?\s*\)")
+
+
+def sram_clocks(path):
+    with open(path) as handle:
+        text = handle.read()
+    blocks = {m.group("name"): dict(PLL_PARAM.findall(m.group("params"))) for m in PLL_BLOCK.finditer(text)}
+    if "u_pll_c" not in blocks:
+        raise Missing(f"{path} has no EHXPLLL instance u_pll_c")
+    pll = blocks["u_pll_c"]
+    names = ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOS_DIV", "CLKOS2_DIV",
+             "CLKOS_CPHASE", "CLKOS_FPHASE", "CLKOS2_CPHASE", "CLKOS2_FPHASE")
+    absent = [name for name in names if name not in pll]
+    if absent or pll.get("FEEDBK_PATH") != "CLKOP":
+        raise Missing(f"u_pll_c in {path} lacks {', '.join(absent) or 'FEEDBK_PATH CLKOP'}")
+    value = {name: int(pll[name]) for name in names}
+    if value["CLKOS2_DIV"] != value["CLKOS_DIV"]:
+        raise Missing("u_pll_c CLKOS and CLKOS2 dividers differ, so their phase is not fixed")
+
+    # One CPHASE step is a VCO period and one FPHASE step an eighth of one.
+    vco = 1000.0 * value["CLKI_DIV"] / (OSC_MHZ * value["CLKFB_DIV"] * value["CLKOP_DIV"])
+    steps = (value["CLKOS2_CPHASE"] + value["CLKOS2_FPHASE"] / 8.0) \
+        - (value["CLKOS_CPHASE"] + value["CLKOS_FPHASE"] / 8.0)
+    period = vco * value["CLKOS_DIV"]
+    phase = vco * steps
+    if not 0.0 <= phase < period:
+        raise Missing(f"u_pll_c CLKOS2 phase of {steps} VCO periods is outside one clk_sram period")
+    label = f"CLKOS2 CPHASE {value['CLKOS2_CPHASE']} FPHASE {value['CLKOS2_FPHASE']}"
+    return period, phase, label
 
 
 # ----------------------------------------------------------------------------
@@ -155,7 +193,7 @@ class Sdf:
 # Budgets
 # ----------------------------------------------------------------------------
 
-def budgets(cells, sdf):
+def budgets(cells, sdf, sram_timing):
     figures = []
     slacks = []
 
@@ -229,24 +267,21 @@ def budgets(cells, sdf):
         slack("RGMII transmit", check, 2.0 - tx_spread - 0.5 - mismatch - 1.0)
 
     # SRAM
-    period = 20.0 / 3.0
-    phase = 0.75 * 2.0 / 0.9
+    period, phase, label = sram_timing
+    figure("SRAM period T", period, period, "u_pll_c CLKOS")
+    figure("SRAM clock phase p", phase, phase, f"u_pll_c {label}")
     address = figure("SRAM address ball, after clk_sram", oreg[0] + ioldo[0] + pio_out[0],
                      oreg[1] + ioldo[1] + pio_out[1], "sum")
     clock = figure("SRAM clock ball, after clk_sram90", oddrx1[0] + ioldo[0] + pio_out[0],
                    oddrx1[1] + ioldo[1] + pio_out[1], "sum")
     tree_skew = 0.4
 
-    def sram(phi, label):
-        slack(label, "write setup", phi + clock[0] - address[1] - tree_skew - mismatch - 1.5)
-        slack(label, "write hold", period - phi + address[0] - clock[1] - tree_skew - mismatch - 0.5)
-        arrive = phi + clock[1] + trace + 3.2 + trace + pio_in[1] + paddi[1] + tree_skew
-        change = period + phi + clock[0] + trace + 0.5 + trace + pio_in[0] + paddi[0] - tree_skew
-        slack(label, "read setup", 2 * period - ireg[0] - arrive)
-        slack(label, "read hold", change - 2 * period - ireg[1])
-
-    sram(phase, "SRAM")
-    sram(11 * (2.0 / 0.9) / 8, "SRAM, CLKOS2 CPHASE 3 FPHASE 3")
+    slack("SRAM", "write setup", phase + clock[0] - address[1] - tree_skew - mismatch - 1.5)
+    slack("SRAM", "write hold", period - phase + address[0] - clock[1] - tree_skew - mismatch - 0.5)
+    arrive = phase + clock[1] + trace + 3.2 + trace + pio_in[1] + paddi[1] + tree_skew
+    change = period + phase + clock[0] + trace + 0.5 + trace + pio_in[0] + paddi[0] - tree_skew
+    slack("SRAM", "read setup", 2 * period - ireg[0] - arrive)
+    slack("SRAM", "read hold", change - 2 * period - ireg[1])
 
     # QSPI
     sck_half = 10.0
@@ -294,15 +329,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", default=TRELLIS)
     parser.add_argument("--sdf", required=True, help="routed SDF of a full run")
+    parser.add_argument("--rtl", default=CLOCKS_RTL, help="file holding the PLL C instance")
     args = parser.parse_args()
 
+    # Exit 2 when the budgets cannot be formed, 1 when one of them misses
     try:
         cells = load_cells(args.cells)
+        sram_timing = sram_clocks(args.rtl)
         sdf = Sdf(args.sdf)
-        figures, slacks = budgets(cells, sdf)
+        figures, slacks = budgets(cells, sdf, sram_timing)
     except (Missing, OSError, ValueError, KeyError) as error:
-        print(f"io_budget: {error}", file=sys.stderr)
-        return 1
+        print(f"io_budget: cannot run: {error}", file=sys.stderr)
+        return 2
 
     print(f"{'Figure':40s} {'min ns':>8s} {'max ns':>8s}  Source")
     for name, low, high, source in figures:
@@ -312,6 +350,13 @@ def main():
     for interface, check, value in slacks:
         mark = "" if value >= 0 else "  MISS"
         print(f"{interface:34s} {check:36s} {value:8.3f}{mark}")
+
+    misses = [f"{interface} {check}" for interface, check, value in slacks if value < 0]
+    print()
+    if misses:
+        print(f"io_budget: {len(misses)} of {len(slacks)} checks miss: {'; '.join(misses)}")
+        return 1
+    print(f"io_budget: all {len(slacks)} checks met")
     return 0
 
 
