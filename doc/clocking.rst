@@ -32,7 +32,7 @@ Domain     Clock net                 Rate     Source                         Res
 =========  ========================  =======  =============================  ==========================================
 core       clk_core                  90 MHz   PLL C CLKOP                    PLL C unlocked
 sram       clk_sram                  150 MHz  PLL C CLKOS                    PLL C unlocked
-sram       clk_sram90 (90 degrees)   150 MHz  PLL C CLKOS2                   No logic, drives the SRAM clock balls only
+sram       clk_sram90 (165 degrees)  150 MHz  PLL C CLKOS2                   No logic, drives the SRAM clock balls only
 link_l     clk_link_l, eclk_link_l   150 MHz  PLL L, ECLKSYNCB, CLKDIVF      PLL L unlocked or start-up not finished
 link_r     clk_link_r, eclk_link_r   150 MHz  PLL R, ECLKSYNCB, CLKDIVF      PLL R unlocked or start-up not finished
 tx         clk_tx, clk_tx90          125 MHz  PLL T CLKOP and CLKOS          PLL T unlocked
@@ -43,6 +43,8 @@ osc        osc_125                   125 MHz  Board oscillator               No 
 =========  ========================  =======  =============================  ==========================================
 
 Every clock has a FREQUENCY line in the LPF, the edge clocks at 300 MHz.
+The net clk_sram90 keeps its name from an earlier phase of 90 degrees. It
+lags clk_sram by 165 degrees (section 6.2).
 
 3 PLL Settings
 --------------
@@ -55,7 +57,7 @@ the ecppll calculator applies.
 =====  =========  ========  =========  =======  =======  ==================================================
 PLL    Site       CLKI_DIV  CLKFB_DIV  PFD      VCO      Outputs (divider, CPHASE, FPHASE)
 =====  =========  ========  =========  =======  =======  ==================================================
-C      EHXPLL_LL  25        18         5 MHz    450 MHz  CLKOP 90 MHz (5, 2, 0), CLKOS 150 MHz (3, 2, 0), CLKOS2 150 MHz at 90 degrees (3, 2, 6)
+C      EHXPLL_LL  25        18         5 MHz    450 MHz  CLKOP 90 MHz (5, 2, 0), CLKOS 150 MHz (3, 2, 0), CLKOS2 150 MHz at 165 degrees (3, 3, 3)
 T      EHXPLL_LR  1         1          125 MHz  625 MHz  CLKOP 125 MHz (5, 2, 0), CLKOS 125 MHz at 90 degrees (5, 3, 2)
 L      EHXPLL_UL  5         12         25 MHz   600 MHz  CLKOP 300 MHz (2, 1, 0)
 R      EHXPLL_UR  5         12         25 MHz   600 MHz  CLKOP 300 MHz (2, 1, 0)
@@ -63,10 +65,21 @@ R      EHXPLL_UR  5         12         25 MHz   600 MHz  CLKOP 300 MHz (2, 1, 0)
 
 The VCO is the PFD times CLKFB_DIV times the CLKOP divider, for PLL C
 5 MHz x 18 x 5 = 450 MHz. The gcd of 125 and 90 MHz is 5 MHz, so PLL C
-cannot run its phase detector any faster. A phase step is one VCO period
-(CPHASE) or an eighth of one (FPHASE). The 90 degree outputs are 1.25 VCO
-periods (2.0 ns) after CLKOP in PLL T and 0.75 VCO periods (1.67 ns) after
-CLKOS in PLL C.
+cannot run its phase detector any faster.
+
+CPHASE delays an output by whole VCO periods and FPHASE by eighths of one.
+The settings follow the convention of the Project Trellis PLL calculator
+(ecppll, function generate_secondary_output), which gives an unshifted
+secondary output the CPHASE of CLKOP and adds the shift to it, whole VCO
+periods to CPHASE and the remaining eighths to FPHASE. nextpnr writes both
+values into the bitstream unchanged (ecp5/bitstream.cc, seven CPHASE bits
+and three FPHASE bits per output). Two outputs of one PLL with the same
+divider are therefore apart by the difference of their CPHASE + FPHASE / 8
+in VCO periods, whatever the absolute reference. clk_tx90 is 1.25 VCO
+periods (2.0 ns, 90 degrees) after clk_tx, and clk_sram90 is 1.375 VCO
+periods (3.056 ns, 165 degrees) after clk_sram. The simulation model of
+EHXPLLL (tests/sim) starts each output that many VCO periods after CLKOP,
+and gives clk_sram90 3.056 ns after clk_sram.
 
 Although clk_core and clk_sram share a VCO, their edges are up to 2.2 ns
 apart, so the core treats them as unrelated clocks.
@@ -287,10 +300,15 @@ nextpnr does not time the pins, so the budgets below are the only check of
 them. The device figures are taken from the speed grade 8 timing database of
 Project Trellis (ECP5/timing/speed_8/cells.json, cited by its key) and from
 the routed SDF of a full run (seed 1 of commit d6755a4, the only full run
-whose SDF is kept). ``scripts/io_budget.py --sdf <routed SDF>`` reads both
-and prints every figure and slack of this section, and it fails when a key
-or an arc is missing. Figures marked (A) are assumed, and every external
-figure is that of the Specification, section 12, unless stated.
+whose SDF is kept). ``make io-budget SEED=n`` runs scripts/io_budget.py on
+the routed SDF of that seed (build/flow/seed<n>/replicator.sdf, or the file
+named by IO_SDF) and takes the SRAM clock phase from the PLL C instance of
+the RTL. It prints every figure and slack of this section and fails when
+the SDF, a database key or an arc is missing, or when any slack is
+negative. ``make io-budget-negative`` removes the input arc of
+rgmii0_rxd[0] from the same SDF and requires the script to stop on it.
+Figures marked (A) are assumed, and every external figure is that of the
+Specification, section 12, unless stated.
 
 6.1 Device Figures
 ~~~~~~~~~~~~~~~~~~
@@ -336,7 +354,7 @@ included in any budget.
 ~~~~~~~~
 
 The SRAM clocks come from clk_sram90, so each device samples address,
-control and write data p = 1.667 ns after the I/O registers launch them on
+control and write data p = 3.056 ns after the I/O registers launch them on
 clk_sram. A read command taken at device edge t is answered with data that
 the devices drive after edge t + 2. The input registers take that data
 straight from the balls, without a DELAYG, on the second clk_sram edge after
@@ -347,7 +365,7 @@ below, in ns.
 Figure                                               Value          Source
 ===================================================  =============  ======================================
 Period T                                             6.667          PLL C
-Clock phase p                                        1.667          PLL C, CLKOS2 FPHASE 6
+Clock phase p                                        3.056          PLL C, CLKOS2 CPHASE 3, FPHASE 3
 Address and data, clk_sram to ball (OREG)            2.854 - 2.884  Section 6.1
 SRAM clock, clk_sram90 to ball (ODDRX1F)             2.575 - 2.609  Section 6.1
 Ball to input register                               0.876 - 0.926  Section 6.1
@@ -361,33 +379,33 @@ SRAM input setup and hold (A)                        1.5, 0.5       Specificatio
 ===================================================  =============  ======================================
 
 At the SRAM the address has setup slack p + 2.575 - 2.884 - 0.4 - 0.1 -
-1.5 = -0.64 ns, so the budget fails. The output register is 0.28 ns slower
-than the ODDRX1F of the clock pins, and p leaves too little room for the
-SRAM's own setup time. The hold slack is T - p + 2.854 - 2.609 - 0.4 - 0.1 -
-0.5 = 4.25 ns. Write data is launched two cycles after its command and
-sampled at t + 2, so it has the same slacks.
+1.5 = 0.75 ns and hold slack T - p + 2.854 - 2.609 - 0.4 - 0.1 - 0.5 =
+2.86 ns. Write data is launched two cycles after its command and sampled at
+t + 2, so it has the same slacks.
 
 For reads, let L be the clk_sram edge whose clk_sram90 edge becomes device
 edge t + 2. The data reaches the input register no later than
-p + 2.609 + 1.0 + 3.2 + 1.0 + 0.926 + 0.4 = 10.80 ns after L and does not
-change before T + p + 2.575 + 1.0 + 0.5 + 1.0 + 0.876 - 0.4 = 13.89 ns after
-L. The capture edge L + 2T = 13.33 ns therefore has 2.21 ns of setup slack
-and 0.29 ns of hold slack. An input delay would only take from the hold
-side, so none is used.
+p + 2.609 + 1.0 + 3.2 + 1.0 + 0.926 + 0.4 = 12.19 ns after L and does not
+change before T + p + 2.575 + 1.0 + 0.5 + 1.0 + 0.876 - 0.4 = 15.27 ns after
+L. The capture edge L + 2T = 13.33 ns therefore has 0.83 ns of setup slack
+and 1.68 ns of hold slack. An input delay would take from the setup side,
+the smaller of the two, so none is used.
 
-A later SRAM clock closes all four checks, and the best phase that PLL C
-can make is CLKOS2 with CPHASE 3 and FPHASE 3, 1.375 VCO periods (3.056 ns)
-after clk_sram. It leaves the capture edge and READ_LATENCY unchanged. The
-table compares the two settings.
+The phase sets the balance between the write setup at the devices, which
+grows with p, and the read setup at the input registers, which shrinks with
+it. The two are equal at p = 3.10 ns, and 3.056 ns is the nearest FPHASE
+step. The table gives the four slacks at that phase and at the steps on
+either side of it. The phase moves neither the capture edge nor
+READ_LATENCY.
 
-=====================  ===================  ==========================
-Slack (ns)             p = 1.667 (in RTL)   p = 3.056 (recommended)
-=====================  ===================  ==========================
-Write setup at SRAM    -0.64                0.75
-Write hold at SRAM     4.25                 2.86
-Read setup             2.21                 0.83
-Read hold              0.29                 1.68
-=====================  ===================  ==========================
+=====================  ============  ========================  ============
+Slack (ns)             p = 2.778     p = 3.056 (in the RTL)    p = 3.333
+=====================  ============  ========================  ============
+Write setup at SRAM    0.47          0.75                      1.02
+Write hold at SRAM     3.13          2.86                      2.58
+Read setup             1.10          0.83                      0.55
+Read hold              1.40          1.68                      1.96
+=====================  ============  ========================  ============
 
 Counted at the core's SRAM signals, the address reaches the balls one cycle
 after sram_addr, edge t + 2 is launched two cycles later and the capture
@@ -442,13 +460,34 @@ sees one consistent cycle. Each client's eligibility is formed beside its
 own state and copied once more beside the arbiter, and a client is masked
 for the five cycles that a grant needs to reach that copy.
 
-The I/O cell models used in simulation (OFS1P3DX, OFS1P3BX, ODDRX1F and
-IFS1P3DX) carry an output delay of 3.0 to 4.5 ns and an input delay of
-0.8 to 1.3 ns, which cover the figures of section 6.1, at their maximum
-by default and at their minimum when IO_FAST_CORNER is defined. The
-testbench's SRAM model adds the device and board figures, 5.2 ns from its
-clock ball to data and 2.5 ns of hold. The smoke and line-rate cases of the
-top-level testbench pass at both corners with a READ_LATENCY of 5.
+The I/O cell models used in simulation take their delays from the budget.
+The table lists them for the default slow corner and for the fast corner
+that IO_FAST_CORNER selects, in ns.
+
+==========  =====  =====  ===================================================
+Model       Slow   Fast   Delay
+==========  =====  =====  ===================================================
+OFS1P3DX    2.884  2.854  clk_sram to ball through OREG
+OFS1P3BX    3.058  2.854  The same, with the data drive enable through PADDT
+ODDRX1F     2.609  2.575  Clock to ball through ODDRX1F
+IFS1P3DX    1.643  0.218  Ball sampled this long before the clk_sram edge
+==========  =====  =====  ===================================================
+
+The models have no clock trees, so the input register carries the whole
+read window of the budget. Its slow offset is the input delay, setup and
+tree skew (0.926 + 0.317 + 0.4) and its fast offset the input delay less
+hold and skew (0.876 - 0.258 - 0.4). The testbench's SRAM model adds the
+device and board figures, 5.2 ns from its clock ball to data and 2.5 ns of
+hold. The read setup of the slow corner and the read hold of the fast
+corner are therefore those of the budget, 0.83 and 1.68 ns. The SRAM model
+checks no setup or hold time, so the write slacks are shown by the budget
+alone. The smoke and line-rate cases of the top-level testbench pass at
+both corners with a READ_LATENCY of 5. The smoke case also marks the
+limits of the read window. It fails at the slow corner with clk_sram90 at
+the first FPHASE step past the read setup limit (CPHASE 3, FPHASE 6,
+3.889 ns) and passes one step earlier, and it fails at the fast corner at
+the first step short of the read hold limit (CPHASE 2, FPHASE 4, 1.111 ns)
+and passes one step later.
 
 6.3 RGMII Receive
 ~~~~~~~~~~~~~~~~~
@@ -598,8 +637,8 @@ routed SDF named above.
 ===================  =========  =========  =========================================
 Interface            Setup      Hold       Note
 ===================  =========  =========  =========================================
-SRAM write           -0.64      4.25       Fails, CLKOS2 phase of 3.056 ns recommended
-SRAM read            2.21       0.29
+SRAM write           0.75       2.86       CLKOS2 phase of 3.056 ns
+SRAM read            0.83       1.68
 RGMII receive        0.57       0.68       Needs RXC insertion from 1.83 to 4.08 ns
 RGMII transmit       0.37       0.37
 QSPI input           0.79       7.45

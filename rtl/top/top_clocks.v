@@ -29,9 +29,10 @@ module top_clocks (
     // PLL C : core and sram
     // ------------------------------------------------------------------------
 
-    // CLKOS2 is clk_sram delayed by 90 degrees (FPHASE 6 of 8 VCO steps,
-    // 1.67 ns). It drives only the forwarded SRAM clocks and so places the
-    // read data window where the input delay can centre it.
+    // CLKOS2 lags clk_sram by 1.375 VCO periods (3.056 ns, 165 degrees),
+    // one whole step of CPHASE and three eighths of FPHASE. It drives only
+    // the SRAM clock balls, and this phase balances the address setup at
+    // the devices against the read data setup at the input registers.
     (* LOC = "EHXPLL_LL" *)
     EHXPLLL #(
         .CLKI_DIV      (25),
@@ -47,8 +48,8 @@ module top_clocks (
         .CLKOS_FPHASE  (0),
         .CLKOS2_ENABLE ("ENABLED"),
         .CLKOS2_DIV    (3),
-        .CLKOS2_CPHASE (2),
-        .CLKOS2_FPHASE (6)
+        .CLKOS2_CPHASE (3),
+        .CLKOS2_FPHASE (3)
     ) u_pll_c (
         .CLKI         (osc_125),
         .CLKFB        (clk_core),

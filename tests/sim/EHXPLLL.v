@@ -5,8 +5,11 @@
 `timescale 1ns / 1ps
 
 // Output periods follow from the measured CLKI period and the dividers, with
-// CLKOP aligned to CLKI as the feedback path makes it. Lock takes LOCK_EDGES
-// steady input periods and drops when CLKI stops for four periods.
+// CLKOP aligned to CLKI as the feedback path makes it. Each other output
+// starts its CPHASE + FPHASE / 8 less that of CLKOP in VCO periods after
+// CLKOP, as in ecppll, where an unshifted output has the CPHASE of CLKOP.
+// Lock takes LOCK_EDGES steady input periods and drops when CLKI stops for
+// four periods.
 module EHXPLLL #(
     parameter CLKI_DIV         = 1,
     parameter CLKFB_DIV        = 1,

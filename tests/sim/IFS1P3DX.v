@@ -4,11 +4,13 @@
 
 `timescale 1ns / 1ps
 
-// Clock enable SP and asynchronous clear CD, cleared at configuration. D is
-// the ball and reaches the register one input delay later, the assumed
-// maximum of the SRAM timing budget, or its minimum with IO_FAST_CORNER.
-// The register takes the ball value from one input delay before its edge,
-// which holds while the ball changes at most once per input delay.
+// Clock enable SP and asynchronous clear CD, cleared at configuration. The
+// register takes the ball value from SAMPLE_NS before its edge, which holds
+// while the ball changes at most once in that time. The offset carries the
+// whole read window of the SRAM budget, because the models have no clock
+// tree. It is the input delay plus setup plus the assumed 0.4 ns skew
+// between the clk_sram and clk_sram90 trees (0.926 + 0.317 + 0.4), or with
+// IO_FAST_CORNER the input delay less hold and skew (0.876 - 0.258 - 0.4).
 module IFS1P3DX #(
     parameter GSR = "ENABLED"
 ) (
@@ -20,9 +22,9 @@ module IFS1P3DX #(
 );
 
 `ifdef IO_FAST_CORNER
-    localparam real IN_NS = 0.8;
+    localparam real SAMPLE_NS = 0.218;
 `else
-    localparam real IN_NS = 1.3;
+    localparam real SAMPLE_NS = 1.643;
 `endif
 
     reg  ball_now    = 1'b0;
@@ -41,7 +43,7 @@ module IFS1P3DX #(
         if (CD)
             Q <= 1'b0;
         else if (SP)
-            Q <= ($realtime - ball_change >= IN_NS) ? ball_now : ball_before;
+            Q <= ($realtime - ball_change >= SAMPLE_NS) ? ball_now : ball_before;
     end
 
 endmodule

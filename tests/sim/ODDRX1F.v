@@ -6,9 +6,9 @@
 
 // D0 is sent in the high half of the period after the taking edge and D1 in
 // the low half that follows. Q is the ball, one output delay behind the
-// register, as in OFS1P3DX, so a forwarded clock keeps its phase to the
-// data and address balls. Each half is launched by its own process, so the
-// delay may exceed a half period but not a whole one.
+// register (2.609 ns, or 2.575 ns with IO_FAST_CORNER, from the speed 8
+// ODDRX1F, IOLOGIC wire and LVCMOS25 buffer). Each half is launched by its
+// own process, so the delay may exceed a half period but not a whole one.
 module ODDRX1F #(
     parameter GSR = "ENABLED"
 ) (
@@ -20,9 +20,9 @@ module ODDRX1F #(
 );
 
 `ifdef IO_FAST_CORNER
-    localparam real OUT_NS = 3.0;
+    localparam real OUT_NS = 2.575;
 `else
-    localparam real OUT_NS = 4.5;
+    localparam real OUT_NS = 2.609;
 `endif
 
     reg second      = 1'b0;

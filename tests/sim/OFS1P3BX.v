@@ -5,7 +5,9 @@
 `timescale 1ns / 1ps
 
 // Clock enable SP and asynchronous preset PD, set at configuration. Q is the
-// ball, one output delay behind the register, as in OFS1P3DX.
+// ball, one output delay behind the register, as in OFS1P3DX. The maximum
+// is that of the drive enable path through PADDT (3.058 ns), because this
+// cell also drives the tristate of the SRAM data pins.
 module OFS1P3BX #(
     parameter GSR = "ENABLED"
 ) (
@@ -17,9 +19,9 @@ module OFS1P3BX #(
 );
 
 `ifdef IO_FAST_CORNER
-    localparam real OUT_NS = 3.0;
+    localparam real OUT_NS = 2.854;
 `else
-    localparam real OUT_NS = 4.5;
+    localparam real OUT_NS = 3.058;
 `endif
 
     reg held   = 1'b1;

@@ -5,11 +5,11 @@
 `timescale 1ns / 1ps
 
 // Clock enable SP and asynchronous clear CD, cleared at configuration. Q is
-// the ball, one output delay behind the register. The delay is the assumed
-// maximum of the SRAM timing budget, or its minimum with IO_FAST_CORNER.
-// The launch waits in its own process, because an intra-assignment delay
-// does not act as a transport delay under Verilator. The clock period must
-// exceed the delay.
+// the ball, one output delay behind the register. The delay is the speed 8
+// figure of OREG, IOLOGIC wire and LVCMOS25 buffer (2.884 ns), or its
+// minimum (2.854 ns) with IO_FAST_CORNER. The launch waits in its own
+// process, because an intra-assignment delay does not act as a transport
+// delay under Verilator. The clock period must exceed the delay.
 module OFS1P3DX #(
     parameter GSR = "ENABLED"
 ) (
@@ -21,9 +21,9 @@ module OFS1P3DX #(
 );
 
 `ifdef IO_FAST_CORNER
-    localparam real OUT_NS = 3.0;
+    localparam real OUT_NS = 2.854;
 `else
-    localparam real OUT_NS = 4.5;
+    localparam real OUT_NS = 2.884;
 `endif
 
     reg held   = 1'b0;
