@@ -57,6 +57,7 @@ module golden_top (
     wire rst_core;
 
     // PLL C of the primary image with only its core output
+    (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV      (25),
         .CLKFB_DIV     (18),

@@ -33,7 +33,10 @@ module top_clocks (
     // one whole step of CPHASE and three eighths of FPHASE. It drives only
     // the SRAM clock balls, and this phase balances the address setup at
     // the devices against the read data setup at the input registers.
+    // Every PLL carries the loop filter settings that ecppll writes, because
+    // nextpnr otherwise leaves the charge pump current and filter at zero.
     (* LOC = "EHXPLL_LL" *)
+    (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV      (25),
         .CLKFB_DIV     (18),
@@ -80,6 +83,7 @@ module top_clocks (
     // ------------------------------------------------------------------------
 
     (* LOC = "EHXPLL_LR" *)
+    (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV      (1),
         .CLKFB_DIV     (1),
@@ -128,6 +132,7 @@ module top_clocks (
 
     // VCO 600 MHz, 300 MHz out
     (* LOC = "EHXPLL_UL" *)
+    (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV      (5),
         .CLKFB_DIV     (12),
@@ -162,6 +167,7 @@ module top_clocks (
     );
 
     (* LOC = "EHXPLL_UR" *)
+    (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV      (5),
         .CLKFB_DIV     (12),
