@@ -551,10 +551,12 @@ clock delay must be off.
 ~~~~~~~~
 
 The QSPI logic runs in slice registers on qspi_sck, with no I/O register.
-It samples on the rising edge and drives read data from the falling edge,
-and the CPU samples on its rising edge. The pad-to-register and
-register-to-pad delays are traced through the routed SDF, across every LUT
-on the way. The figures are listed below, in ns.
+It samples on the rising edge. Each read nibble is launched by the rising
+edge before the one at which the CPU samples it, and the drivers turn on
+with the first nibble at the rising edge of clock 18, the last dummy clock.
+The pad-to-register and register-to-pad delays are traced through the
+routed SDF, across every LUT on the way. The figures are listed below, in
+ns.
 
 ========================================  =============  ============================================
 Figure                                    Value          Source
@@ -574,14 +576,24 @@ Register to qspi_io ball, enable          3.580 - 4.479  Clock to Q + routed 1.5
 For writes and the command, the input setup slack is
 10.0 - 6.0 - 0.1 - 5.926 + 2.817 = 0.79 ns and the hold slack
 10.0 - 0.1 + 1.731 - 3.953 - 0.231 = 7.45 ns. For reads, the first nibble
-after the turnaround takes the enable path and reaches the CPU
-1.0 + 3.953 + 0.395 + 2.144 + 1.940 + 1.0 = 10.43 ns after the falling edge
-at the CPU, against 10.0 - 3.0 = 7.0 ns, so the output setup slack is
--3.43 ns and the budget fails. Later nibbles take the data path and miss by
-2.55 ns. The hold slack at the CPU is 17.92 ns. With no tree delay at all
-the read would still miss by 1.16 ns, so no register placement closes it at
-50 MHz. The read closes if the CPU samples on the next falling edge instead
-(6.57 ns of setup, 7.92 ns of hold), or at an SCK of 33 MHz or less.
+takes the enable path and reaches the CPU
+1.0 + 3.953 + 0.395 + 2.144 + 1.940 + 1.0 = 10.43 ns after the rising edge
+that launches it, at the CPU. The CPU samples it one period later, so the
+output setup slack is 20.0 - 3.0 - 10.43 = 6.57 ns. Later nibbles take the
+data path and have 7.45 ns. The next nibble leaves on the sampling edge and
+reaches the CPU no earlier than 1.0 + 2.817 + 0.329 + 1.035 + 1.736 + 1.0 =
+7.92 ns after it, which is the hold slack against the CPU's hold of zero.
+Neither slack depends on the duty cycle of qspi_sck. The CPU must release
+qspi_io within 7.92 ns of the rising edge of clock 18, and it stops driving
+after clock 6, eleven clocks earlier.
+
+The register-to-ball figures are those of the falling-edge registers that
+launched read data in the routed run named above, before commit 968c173.
+The rising-edge registers that replaced them have not been placed in a full
+run of the image. In the fallback image built with the register port of
+that commit (make golden-image), their routes take 2.084 - 2.819 ns (data)
+and 2.706 - 3.496 ns (enable), which would leave 5.22 ns of setup and
+8.97 ns of hold with the other figures of the table.
 
 6.6 Configuration Flash
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -642,7 +654,7 @@ SRAM read            0.83       1.68
 RGMII receive        0.57       0.68       Needs RXC insertion from 1.83 to 4.08 ns
 RGMII transmit       0.37       0.37
 QSPI input           0.79       7.45
-QSPI output          -3.43      17.92      Fails at 50 MHz
+QSPI output          6.57       7.92       Routes of the falling-edge registers
 Flash                19.94      0.61       Room for flash and USRMCLK figures
 MAC link lanes       n/a        n/a        1.56 ns window, before MAC figures
 MAC link return      n/a        n/a        4.62 ns of eye margin, before MAC figures

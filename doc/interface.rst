@@ -153,8 +153,9 @@ direction, a write after a read as well as a read after a write, because the
 FPGA's output-enable timing is not bounded against the devices' turn-on and
 turn-off times. Read data is in the input registers 4 sram cycles after the
 address is at the balls. The device clocks are forwarded from clk_sram90,
-the 90-degree output of PLL C, and read data is captured without an input
-delay, both set by the SRAM timing budget of the Clock and Reset Plan. The
+the output of PLL C that lags clk_sram by 3.056 ns (165 degrees), and read
+data is captured without an input delay, both set by the SRAM timing budget
+of the Clock and Reset Plan. The
 device figures are assumed, as listed in the Specification, section 12.
 
 5 Register Port
@@ -165,22 +166,28 @@ device figures are assumed, as listed in the Specification, section 12.
 
 The CPU is the QSPI master in mode 0 at up to 50 MHz, and qspi_sck runs only
 during a transaction. The image samples qspi_io on the rising edge of
-qspi_sck and drives read data after the falling edge. The pin timing is
-listed below, with the CPU's figures assumed.
+qspi_sck. In a read it launches each data nibble on the rising edge before
+the one at which the CPU samples it, so the nibble sampled at the rising
+edge of clock k changes after the rising edge of clock k - 1 and holds past
+the rising edge of clock k. The pin timing is listed below at the image's
+balls, with the CPU's figures assumed.
 
 ========================================  ==========  ==========================================
 Parameter                                 Value       Note
 ========================================  ==========  ==========================================
 qspi_sck period                           20 ns min   CPU, assumed
 CPU data valid after falling qspi_sck     6 ns max    CPU, assumed, gives 4 ns setup at the image
-qspi_io valid after falling qspi_sck      6.5 ns max  Image, the CPU setup is assumed at 3 ns
+qspi_io valid after rising qspi_sck       8.5 ns max  Image, read data for the next rising edge
+qspi_io held after rising qspi_sck        5.9 ns min  Image, read data of that rising edge
 qspi_cs_n high between transactions       50 ns min   CPU, assumed
 qspi_io released after qspi_cs_n high     10 ns max   Image, asynchronous
 ========================================  ==========  ==========================================
 
-The image drives qspi_io only from the falling edge of the last dummy clock
-to the rise of qspi_cs_n, in a read. The dummy clocks are a turnaround in
-which neither side drives.
+The image drives qspi_io only in a read, from the rising edge of the last
+dummy clock (clock 18) to the rise of qspi_cs_n. The CPU stops driving after
+the last address clock, and the dummy clocks before clock 18 are a
+turnaround in which neither side drives. The Clock and Reset Plan, section
+6.5, derives the setup and hold at the CPU.
 
 5.2 Transactions
 ~~~~~~~~~~~~~~~~

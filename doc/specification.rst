@@ -69,7 +69,7 @@ Domain     Frequency               Source                              Contents
 =========  ======================  ==================================  ==========================================
 core       90 MHz                  PLL C, VCO 450 MHz divided by 5     Tables, booking, walkers, framers, cipher lanes
 sram       150 MHz                 PLL C, VCO divided by 3             SRAM controller and SRAM I/O registers
-sram       150 MHz, 90 deg         PLL C, third output                 clk_sram90, drives the SRAM clock balls only
+sram       150 MHz, 165 deg        PLL C, third output                 clk_sram90, drives the SRAM clock balls only
 link_l     150 MHz, eclk 300 MHz   PLL L, ECLKSYNCB, CLKDIVF by 2      Ports 0 and 1 gearing, 8b/10b, return receive
 link_r     150 MHz, eclk 300 MHz   PLL R, ECLKSYNCB, CLKDIVF by 2      Ports 2 and 3, likewise
 tx         125 MHz, 0 and 90 deg   PLL T                               RGMII transmit of both uplinks
@@ -1482,9 +1482,10 @@ A write takes 14 clocks (280 ns) and a read 26 clocks (520 ns).
 
 The request is sent to the core at the rising SCK edge that samples the last
 address nibble (edge 6). With D dummy clocks the CPU samples the first data
-nibble at edge 7 + D. The image drives it after the falling edge of clock
-6 + D, from a shift register loaded at edge 6 + D. The path from edge 6 to
-the shift register is bounded below, with edge k at (k - 6) x 20 ns.
+nibble at edge 7 + D. The image launches it at edge 6 + D, the edge that
+loads the shift register, because its read path takes more than half an SCK
+period. The path from edge 6 to the shift register is bounded below, with
+edge k at (k - 6) x 20 ns.
 
 =====================================================  ===================  ==========
 Step                                                   Cycles               Time
@@ -1532,7 +1533,7 @@ A write answered with the performed bit clear, or refused because the
 previous request is still outstanding, sets REFUSED_WRITE. The synchronizers
 on qspi_sck advance only while the CPU clocks, so an access whose address
 phase ends within 60 ns of a core release may still be answered as in reset.
-The image drives the data lines from the falling edge of clock 18 until
+The image drives the data lines from the rising edge of clock 18 until
 qspi_cs_n rises.
 
 9.4 Counters and Interrupts

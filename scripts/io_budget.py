@@ -299,8 +299,9 @@ def budgets(cells, sdf, sram_timing):
     slack("QSPI", "input hold", sck_half - mismatch + pio_in[0] + route_in[0] - sck[1] - ff_m[1])
     late = trace + sck[1] + ff_q[1] + max(route_out[1] + pio_out[1], route_oe[1] + pio_tri[1]) + trace
     early = trace + sck[0] + ff_q[0] + route_out[0] + pio_out[0] + trace
-    slack("QSPI", "output setup", sck_half - 3.0 - late)
-    slack("QSPI", "output hold", sck_half + early)
+    # Read nibbles leave on the rising edge before the one that samples them.
+    slack("QSPI", "output setup", 2 * sck_half - 3.0 - late)
+    slack("QSPI", "output hold", early)
 
     # Configuration flash
     core = 100.0 / 9.0
