@@ -8,7 +8,7 @@ LINK_RTL   := rtl/link/link_enc_table.v rtl/link/link_enc_disp.v rtl/link/link_e
               rtl/link/link_tx.v rtl/link/link_rx.v rtl/link/link_port.v
 LINK_COMMON:= rtl/common/cdc_sync.v rtl/common/reset_sync.v
 
-.PHONY: model-link link-test link-lint link-ooc link-ooc-logic link-ooc-fifo
+.PHONY: model-link link-test link-fifo-test link-lint link-ooc link-ooc-logic link-ooc-fifo
 
 # ----------------------------------------------------------------------------
 # Murphi model
@@ -44,10 +44,10 @@ MODEL_TARGETS += model-link
 
 LINK_TB := tests/link/tb_link.sv
 
-$(LINK_BUILD)/vl/tb_link: $(LINK_TB) $(LINK_RTL) $(LINK_COMMON)
+$(LINK_BUILD)/vl/tb_link: $(LINK_TB) $(LINK_RTL) $(LINK_COMMON) tests/sim/DP16KD.v
 	@mkdir -p $(LINK_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_link \
-	    -Mdir $(LINK_BUILD)/vl -o tb_link $(LINK_TB) $(LINK_RTL) $(LINK_COMMON) \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -y tests/sim \
+	    --top-module tb_link -Mdir $(LINK_BUILD)/vl -o tb_link $(LINK_TB) $(LINK_RTL) $(LINK_COMMON) \
 	    > $(LINK_BUILD)/vl_build.log 2>&1 || { tail -20 $(LINK_BUILD)/vl_build.log; exit 1; }
 
 link-test: $(LINK_BUILD)/vl/tb_link
@@ -57,13 +57,61 @@ link-test: $(LINK_BUILD)/vl/tb_link
 
 TEST_STEPS += link-test
 
+# link_fifo must match link_fifo_ref, its earlier form with an inferred RAM,
+# on every edge. A FIFO that reads the RAM one row late, a RAM model whose
+# output register ignores its enable, and a mixed register mode must each be
+# caught. The RAM model itself must match the gate-level model in both
+# register modes, and fail with its output register reset ungated.
+LINK_FIFO_BUILD := $(LINK_BUILD)/fifo
+LINK_FIFO_SIM   := iverilog -g2012 -Wall -Wno-timescale -y tests/sim -Y .v
+LINK_FIFO_SRC   := tests/link/tb_link_fifo.sv tests/link/link_fifo_ref.v rtl/common/reset_sync.v
+
+# $(1) run name, $(2) expected verdict line
+define link_fifo_run
+	vvp -n $(LINK_FIFO_BUILD)/$(1).vvp > $(LINK_FIFO_BUILD)/$(1).log 2>&1; \
+	    grep -q "$(2)" $(LINK_FIFO_BUILD)/$(1).log \
+	    || { tail -5 $(LINK_FIFO_BUILD)/$(1).log; echo "link-fifo-test: $(1) did not end in '$(2)'"; exit 1; }
+	@echo "link-fifo-test: $(1) ended in '$(2)'"
+endef
+
+link-fifo-test:
+	@mkdir -p $(LINK_FIFO_BUILD)
+	$(LINK_FIFO_SIM) -o $(LINK_FIFO_BUILD)/fifo.vvp $(LINK_FIFO_SRC) rtl/link/link_fifo.v
+	$(call link_fifo_run,fifo,^PASS tb_link_fifo)
+	@grep "^link-fifo:" $(LINK_FIFO_BUILD)/fifo.log
+	sed 's/rd_row = rd_fetch ? rd_bin_plus1\[8:0\] : rd_addr;/rd_row = rd_addr;/' rtl/link/link_fifo.v \
+	    > $(LINK_FIFO_BUILD)/late_fifo.v
+	! cmp -s rtl/link/link_fifo.v $(LINK_FIFO_BUILD)/late_fifo.v
+	$(LINK_FIFO_SIM) -o $(LINK_FIFO_BUILD)/late.vvp $(LINK_FIFO_SRC) $(LINK_FIFO_BUILD)/late_fifo.v
+	$(call link_fifo_run,late,^FAIL tb_link_fifo)
+	sed 's/^        if (OCEB)$$/        if (1'"'"'b1)/' tests/sim/DP16KD.v > $(LINK_FIFO_BUILD)/DP16KD.v
+	! cmp -s tests/sim/DP16KD.v $(LINK_FIFO_BUILD)/DP16KD.v
+	$(LINK_FIFO_SIM) -o $(LINK_FIFO_BUILD)/enable.vvp $(LINK_FIFO_SRC) $(LINK_FIFO_BUILD)/DP16KD.v rtl/link/link_fifo.v
+	$(call link_fifo_run,enable,^FAIL tb_link_fifo)
+	sed 's/\.REGMODE_A    ("OUTREG")/.REGMODE_A    ("NOREG")/' rtl/link/link_fifo.v > $(LINK_FIFO_BUILD)/mixed_fifo.v
+	! cmp -s rtl/link/link_fifo.v $(LINK_FIFO_BUILD)/mixed_fifo.v
+	$(LINK_FIFO_SIM) -o $(LINK_FIFO_BUILD)/mixed.vvp $(LINK_FIFO_SRC) $(LINK_FIFO_BUILD)/mixed_fifo.v
+	$(call link_fifo_run,mixed,not modelled)
+	sed 's/^module DP16KD (/module DP16KD_gate (/' tests/gate/DP16KD.v > $(LINK_FIFO_BUILD)/DP16KD_gate.v
+	$(LINK_FIFO_SIM) -o $(LINK_FIFO_BUILD)/models.vvp tests/link/tb_dp16kd.v tests/sim/DP16KD.v \
+	    $(LINK_FIFO_BUILD)/DP16KD_gate.v
+	$(call link_fifo_run,models,^PASS tb_dp16kd)
+	@grep "^dp16kd-check:" $(LINK_FIFO_BUILD)/models.log
+	sed 's/^        if (OCEB)$$/        if (OCEB || RSTB)/' tests/sim/DP16KD.v > $(LINK_FIFO_BUILD)/DP16KD_reset.v
+	! cmp -s tests/sim/DP16KD.v $(LINK_FIFO_BUILD)/DP16KD_reset.v
+	$(LINK_FIFO_SIM) -o $(LINK_FIFO_BUILD)/reset.vvp tests/link/tb_dp16kd.v $(LINK_FIFO_BUILD)/DP16KD_reset.v \
+	    $(LINK_FIFO_BUILD)/DP16KD_gate.v
+	$(call link_fifo_run,reset,^FAIL tb_dp16kd)
+
+TEST_STEPS += link-fifo-test
+
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
 
 link-lint:
-	verilator --lint-only -Wall $(wildcard lint/waivers.vlt) --top-module link_port \
-	    $(LINK_RTL) $(LINK_COMMON)
+	verilator --lint-only -Wall --timescale 1ns/1ps $(wildcard lint/waivers.vlt) tests/sim/models.vlt \
+	    -y tests/sim --top-module link_port $(LINK_RTL) $(LINK_COMMON)
 
 LINT_TARGETS += link-lint
 
@@ -102,6 +150,8 @@ link-ooc:
 	yosys -q -l $(LINK_OOC)/synth.log \
 	    -p 'read_verilog -sv $(LINK_RTL) $(LINK_COMMON)' \
 	    -p 'synth_ecp5 -nowidelut -top link_port -json $(LINK_OOC)/link_port.json'
+	@test $$(grep -c '"REGMODE_B": "OUTREG"' $(LINK_OOC)/link_port.json) -eq 2 \
+	    || { echo "link-ooc: the copy and map RAMs are not both yosys DP16KD cells with OUTREG"; exit 1; }
 	yosys -q -l $(LINK_OOC)/stat.log \
 	    -p 'read_verilog -sv $(LINK_RTL) $(LINK_COMMON)' \
 	    -p 'synth_ecp5 -nowidelut -noflatten -top link_port' \

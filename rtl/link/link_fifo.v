@@ -24,7 +24,7 @@ module link_fifo #(
     input  wire             rd_rst,
     output reg              rd_valid,
     input  wire             rd_ready,
-    output reg  [WIDTH-1:0] rd_data
+    output wire [WIDTH-1:0] rd_data
 );
 
     localparam PW = DEPTH_LOG2 + 1;
@@ -65,8 +65,6 @@ module link_fifo #(
     // Storage
     // ------------------------------------------------------------------------
 
-    reg [WIDTH-1:0] mem [0:(1<<DEPTH_LOG2)-1];
-
     reg  [DEPTH_LOG2-1:0] wr_addr;
     reg  [PW-1:0] wr_gray;
     reg  [PW-1:0] wr_bin_plus1;
@@ -82,15 +80,84 @@ module link_fifo #(
     wire wr_push  = wr_valid && wr_ready;
     wire rd_fetch = rd_open && !rd_empty && (!rd_valid || rd_ready);
 
-    always @(posedge wr_clk) begin
-        if (wr_push)
-            mem[wr_addr] <= wr_data;
-    end
+    generate
+        if (WIDTH == 36 && DEPTH_LOG2 == 9) begin : g_block
 
-    always @(posedge rd_clk) begin
-        if (rd_fetch)
-            rd_data <= mem[rd_addr];
-    end
+            // The block RAM is read through its output register, which yosys
+            // never maps, so the DP16KD is instantiated. Its latch reads on
+            // every cycle the row that rd_addr holds after the edge, so it
+            // always holds the head word, and a fetch moves that word into the
+            // output register in the cycle in which the inferred RAM read it.
+            // The latch can read a row while the core side writes it, but that
+            // word is fetched only after its pointer has crossed, at least two
+            // reads later.
+            wire [8:0]  rd_row = rd_fetch ? rd_bin_plus1[8:0] : rd_addr;
+            wire [35:0] ram_out;
+
+            assign rd_data = ram_out;
+
+            DP16KD #(
+                .DATA_WIDTH_A (36),
+                .DATA_WIDTH_B (36),
+                .REGMODE_A    ("OUTREG"),
+                .REGMODE_B    ("OUTREG"),
+                .RESETMODE    ("SYNC"),
+                .GSR          ("DISABLED")
+            ) u_ram (
+                // write port, byte enables on ADA[3:0]
+                .CLKA (wr_clk), .CEA (wr_push), .WEA (1'b1), .OCEA (1'b0), .RSTA (1'b0),
+                .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+                .ADA13 (wr_addr[8]), .ADA12 (wr_addr[7]), .ADA11 (wr_addr[6]), .ADA10 (wr_addr[5]), .ADA9 (wr_addr[4]),
+                .ADA8 (wr_addr[3]),  .ADA7 (wr_addr[2]),  .ADA6 (wr_addr[1]),  .ADA5 (wr_addr[0]),
+                .ADA4 (1'b0), .ADA3 (1'b1), .ADA2 (1'b1), .ADA1 (1'b1), .ADA0 (1'b1),
+                .DIA17 (wr_data[17]), .DIA16 (wr_data[16]), .DIA15 (wr_data[15]), .DIA14 (wr_data[14]),
+                .DIA13 (wr_data[13]), .DIA12 (wr_data[12]), .DIA11 (wr_data[11]), .DIA10 (wr_data[10]),
+                .DIA9 (wr_data[9]),   .DIA8 (wr_data[8]),   .DIA7 (wr_data[7]),   .DIA6 (wr_data[6]),
+                .DIA5 (wr_data[5]),   .DIA4 (wr_data[4]),   .DIA3 (wr_data[3]),   .DIA2 (wr_data[2]),
+                .DIA1 (wr_data[1]),   .DIA0 (wr_data[0]),
+                .DIB17 (wr_data[35]), .DIB16 (wr_data[34]), .DIB15 (wr_data[33]), .DIB14 (wr_data[32]),
+                .DIB13 (wr_data[31]), .DIB12 (wr_data[30]), .DIB11 (wr_data[29]), .DIB10 (wr_data[28]),
+                .DIB9 (wr_data[27]),  .DIB8 (wr_data[26]),  .DIB7 (wr_data[25]),  .DIB6 (wr_data[24]),
+                .DIB5 (wr_data[23]),  .DIB4 (wr_data[22]),  .DIB3 (wr_data[21]),  .DIB2 (wr_data[20]),
+                .DIB1 (wr_data[19]),  .DIB0 (wr_data[18]),
+
+                // read port
+                .CLKB (rd_clk), .CEB (1'b1), .OCEB (rd_fetch), .WEB (1'b0), .RSTB (1'b0),
+                .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+                .ADB13 (rd_row[8]), .ADB12 (rd_row[7]), .ADB11 (rd_row[6]), .ADB10 (rd_row[5]), .ADB9 (rd_row[4]),
+                .ADB8 (rd_row[3]),  .ADB7 (rd_row[2]),  .ADB6 (rd_row[1]),  .ADB5 (rd_row[0]),
+                .ADB4 (1'b0), .ADB3 (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+                .DOA17 (ram_out[17]), .DOA16 (ram_out[16]), .DOA15 (ram_out[15]), .DOA14 (ram_out[14]),
+                .DOA13 (ram_out[13]), .DOA12 (ram_out[12]), .DOA11 (ram_out[11]), .DOA10 (ram_out[10]),
+                .DOA9 (ram_out[9]),   .DOA8 (ram_out[8]),   .DOA7 (ram_out[7]),   .DOA6 (ram_out[6]),
+                .DOA5 (ram_out[5]),   .DOA4 (ram_out[4]),   .DOA3 (ram_out[3]),   .DOA2 (ram_out[2]),
+                .DOA1 (ram_out[1]),   .DOA0 (ram_out[0]),
+                .DOB17 (ram_out[35]), .DOB16 (ram_out[34]), .DOB15 (ram_out[33]), .DOB14 (ram_out[32]),
+                .DOB13 (ram_out[31]), .DOB12 (ram_out[30]), .DOB11 (ram_out[29]), .DOB10 (ram_out[28]),
+                .DOB9 (ram_out[27]),  .DOB8 (ram_out[26]),  .DOB7 (ram_out[25]),  .DOB6 (ram_out[24]),
+                .DOB5 (ram_out[23]),  .DOB4 (ram_out[22]),  .DOB3 (ram_out[21]),  .DOB2 (ram_out[20]),
+                .DOB1 (ram_out[19]),  .DOB0 (ram_out[18])
+            );
+
+        end else begin : g_inferred
+
+            reg [WIDTH-1:0] mem [0:(1<<DEPTH_LOG2)-1];
+            reg [WIDTH-1:0] rd_word;
+
+            assign rd_data = rd_word;
+
+            always @(posedge wr_clk) begin
+                if (wr_push)
+                    mem[wr_addr] <= wr_data;
+            end
+
+            always @(posedge rd_clk) begin
+                if (rd_fetch)
+                    rd_word <= mem[rd_addr];
+            end
+
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Write side

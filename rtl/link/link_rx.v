@@ -322,13 +322,21 @@ module link_rx #(
     wire       d_idle    = d_valid && !d_err && d_comma;
     wire       crc_error;
     wire       d_error   = (d_valid && d_err) || crc_error;
-    // The age of the third error back is compared a cycle ahead. Symbols are
-    // several cycles apart, so at most the symbol of that cycle is missing,
-    // and two errors never fall in adjacent cycles.
-    wire [11:0] burst_age = symbol_index - error_time[2];
-    reg        burst_near;
-    always @(posedge clk_link)
-        burst_near <= (burst_age[11:6] == 6'd0) && !(d_valid && burst_age[5:0] == 6'd63);
+    // The age of the third error back is taken two cycles ahead and compared
+    // one cycle ahead, to keep the subtraction out of the compare. While
+    // locked, symbols are at least five cycles apart (ten bits, at most two
+    // a cycle) and a CRC error follows its symbol by a cycle, so in those two
+    // cycles at most one symbol is counted and no error is taken. The last
+    // term keeps the wrap of the 12-bit age as a one-cycle compare sees it.
+    reg  [11:0] burst_age;
+    reg         age_counted;
+    reg         burst_near;
+    always @(posedge clk_link) begin
+        burst_age   <= symbol_index - error_time[2];
+        age_counted <= d_valid;
+        burst_near  <= ((burst_age[11:6] == 6'd0) && !((age_counted || d_valid) && burst_age[5:0] == 6'd63))
+                       || (age_counted && burst_age == 12'hFFF);
+    end
 
     wire       burst     = d_error && error_seen[2] && burst_near;
     // Symbols are several cycles apart, so the count compared a cycle ahead
@@ -458,6 +466,7 @@ module link_rx #(
     reg         session_same;
     reg         awaiting;
     reg  [14:0] ack_timer;
+    localparam [14:0] ACK_LAST = ACK_TIMEOUT[14:0] - 15'd1;
     reg         recovering;
     reg  [5:0]  fault_pending;
     reg         ready_now;
@@ -483,7 +492,10 @@ module link_rx #(
     // The FIFO's ready is taken through a register, because its full test
     // is too deep to feed the event mux. Events are rare against 16 places.
     wire        ready_rise   = !ready_seen && ready_now;
-    wire        ack_expired  = awaiting && !flush_sent && (ack_timer == ACK_TIMEOUT[14:0]);
+    // ack_at_end holds ack_timer == ACK_TIMEOUT, kept beside the timer so
+    // that no compare sits in front of awaiting.
+    reg         ack_at_end;
+    wire        ack_expired  = awaiting && !flush_sent && ack_at_end;
     wire        status_fault = got_status && msg_body[0];
 
     // causes: comma loss, code-error burst, MAC error, FLUSH_ACK timeout,
@@ -505,6 +517,7 @@ module link_rx #(
             ready_now     <= 1'b0;
             ready_seen    <= 1'b0;
             ack_timer     <= 15'd0;
+            ack_at_end    <= (ACK_TIMEOUT[14:0] == 15'd0);
         end else begin
             ev_valid      <= got_sync || got_status || (credit_new && !credit_same) || ack_match
                           || fault_push;
@@ -517,11 +530,13 @@ module link_rx #(
             if (flush_sent) begin
                 awaiting   <= 1'b1;
                 ack_timer  <= 15'd0;
+                ack_at_end <= (ACK_TIMEOUT[14:0] == 15'd0);
                 recovering <= 1'b1;
             end else if (ack_expired) begin
                 awaiting <= 1'b0;
             end else if (awaiting) begin
-                ack_timer <= ack_timer + 15'd1;
+                ack_timer  <= ack_timer + 15'd1;
+                ack_at_end <= (ack_timer == ACK_LAST);
             end
 
             if (credit_new)

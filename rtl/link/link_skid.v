@@ -2,12 +2,11 @@
 // link_skid.v : two-word buffer behind a crossing FIFO
 // ============================================================================
 
-// The block RAM output reaches only the second word register, with no logic
-// in front of it, because the RAM's clock-to-output leaves no room for any.
-// A word moves on to the head register when that is free, so the head needs
-// no select either. The FIFO is read only into an empty second word, which
-// keeps its ready a plain flag and limits the buffer to a word every other
-// cycle, twice the fastest rate that the framer takes words.
+// The FIFO output reaches only the second word register, with no logic in
+// front of it. A word moves on to the head register when that is free, so
+// the head needs no select either. The FIFO is read only into an empty
+// second word, which keeps its ready a plain flag and limits the buffer to a
+// word every other cycle, twice the fastest rate that the framer takes words.
 module link_skid #(
     parameter WIDTH = 36
 ) (

@@ -6,8 +6,12 @@
 
 // Only the configurations that synth_ecp5 writes for this design are modelled:
 // both ports of one width (1, 2, 4, 9 or 18 bits, or 36 bits with port A
-// writing and port B reading), no output register, no chip-select decode and
-// zero contents. Any other setting stops the simulation.
+// writing and port B reading), no chip-select decode and zero contents. The
+// output register is modelled in the 36-bit mode only, on both halves and
+// with a synchronous reset. Any other setting stops the simulation.
+//
+// The output register loads on CLKB with OCEB, and RSTB clears it only
+// together with OCEB, while the read latch clears whatever CEB.
 module DP16KD (
     input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8,
     input  DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -80,14 +84,18 @@ module DP16KD (
     wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4,
                        ADB3, ADB2, ADB1, ADB0};
 
+    localparam OUTREG = REGMODE_B == "OUTREG";
+
     reg [WIDTH-1:0] mem [0:DEPTH-1];
     reg [17:0]      doa = 18'd0;
     reg [17:0]      dob = 18'd0;
+    reg [17:0]      doa_reg = 18'd0;
+    reg [17:0]      dob_reg = 18'd0;
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8,
-            DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
+            DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = OUTREG ? doa_reg : doa;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8,
-            DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+            DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = OUTREG ? dob_reg : dob;
 
     // ------------------------------------------------------------------------
     // Settings outside the model
@@ -95,7 +103,8 @@ module DP16KD (
     integer i;
 
     initial begin
-        if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
+        if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != REGMODE_B
+            || (REGMODE_B != "NOREG" && !(REGMODE_B == "OUTREG" && WIDE && RESETMODE == "SYNC"))
             || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
             || (WIDTH != 1 && WIDTH != 2 && WIDTH != 4 && WIDTH != 9 && WIDTH != 18 && WIDTH != 36)) begin
             $display("DP16KD %m: configuration not modelled");
@@ -190,6 +199,10 @@ module DP16KD (
         if (reset_b) begin
             dob <= 18'd0;
             if (WIDE) doa <= 18'd0;
+        end
+        if (OUTREG && OCEB) begin
+            dob_reg <= RSTB ? 18'd0 : dob;
+            doa_reg <= RSTB ? 18'd0 : doa;
         end
     end
 
