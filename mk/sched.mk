@@ -7,7 +7,9 @@ SCHED_RTL   := $(sort $(wildcard rtl/sched/*.v)) rtl/common/skid_buffer.v
 SCHED_TB    := tests/sched/tb_sched.sv
 SCHED_FREQ  ?= 120
 
-.PHONY: sched-lint sched-test sched-test-negative sched-copies-check sched-ooc sched-ooc-booking sched-ooc-port sched-ooc-top
+.PHONY: sched-lint sched-test sched-test-negative sched-mutants sched-mutants-selftest \
+        sched-cutoff-formal sched-cutoff-formal-negative sched-copies-check \
+        sched-ooc sched-ooc-booking sched-ooc-port sched-ooc-top
 
 LINT_TARGETS += sched-lint
 TEST_STEPS   += sched-test
@@ -24,7 +26,7 @@ sched-lint:
 # ----------------------------------------------------------------------------
 sched-test:
 	@mkdir -p $(SCHED_BUILD)
-	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps --top-module tb_sched -Mdir $(SCHED_BUILD)/vobj \
 	    $(SCHED_RTL) $(SCHED_TB) > $(SCHED_BUILD)/verilate.log 2>&1 \
 	    || { tail -30 $(SCHED_BUILD)/verilate.log; exit 1; }
@@ -43,7 +45,7 @@ sched-test-negative:
 	    rtl/sched/sched_list_slice.v > $(SCHED_NEG)/sched_list_slice.v
 	@test $$(diff rtl/sched/sched_list_slice.v $(SCHED_NEG)/sched_list_slice.v | grep -c '^<') -eq 3 \
 	    || { echo "sched-test-negative: the walk_empty mask of the slice was not found"; exit 1; }
-	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps --top-module tb_sched -Mdir $(SCHED_NEG)/vobj \
 	    $(filter-out rtl/sched/sched_list_slice.v,$(SCHED_RTL)) $(SCHED_NEG)/sched_list_slice.v $(SCHED_TB) \
 	    > $(SCHED_NEG)/verilate.log 2>&1 || { tail -30 $(SCHED_NEG)/verilate.log; exit 1; }
@@ -53,6 +55,50 @@ sched-test-negative:
 	@echo "sched-test-negative: late walk entry caught"
 
 TEST_STEPS += sched-test-negative
+
+# ----------------------------------------------------------------------------
+# Decoded cutoff timer state, k-induction
+# ----------------------------------------------------------------------------
+sched-cutoff-formal:
+	@mkdir -p $(SCHED_BUILD)
+	rm -rf $(SCHED_BUILD)/cutoff_prove
+	cd tests/sched && timeout 300 sby -f -d $(CURDIR)/$(SCHED_BUILD)/cutoff_prove cutoff.sby > /dev/null
+	@grep -h "summary: successful\|DONE" $(SCHED_BUILD)/cutoff_prove/logfile.txt | tail -2
+	@grep -q "^PASS" $(SCHED_BUILD)/cutoff_prove/status
+
+# A copy in which armed rises one cycle before the holdoff ends must fail.
+SCHED_FNEG := $(SCHED_BUILD)/cutoff_negative
+
+sched-cutoff-formal-negative:
+	rm -rf $(SCHED_FNEG)
+	@mkdir -p $(SCHED_FNEG)
+	sed "s/armed      <= (holdoff == 3'd1);/armed      <= (holdoff == 3'd2);/" \
+	    rtl/sched/sched_cutoff.v > $(SCHED_FNEG)/sched_cutoff.v
+	@! cmp -s rtl/sched/sched_cutoff.v $(SCHED_FNEG)/sched_cutoff.v \
+	    || { echo "sched-cutoff-formal-negative: the armed update was not found"; exit 1; }
+	sed 's#../../rtl/sched/##' tests/sched/cutoff.sby > $(SCHED_FNEG)/cutoff.sby
+	cp tests/sched/cutoff_harness.sv $(SCHED_FNEG)/
+	-cd $(SCHED_FNEG) && timeout 300 sby -f -d prove cutoff.sby > /dev/null
+	@grep -q "^FAIL" $(SCHED_FNEG)/prove/status \
+	    || { echo "sched-cutoff-formal-negative: early armed not rejected"; exit 1; }
+	@echo "sched-cutoff-formal-negative: early armed rejected"
+
+TEST_STEPS += sched-cutoff-formal sched-cutoff-formal-negative
+
+# ----------------------------------------------------------------------------
+# Planted faults (outside CI, about three and a half minutes on two cores)
+# ----------------------------------------------------------------------------
+sched-mutants:
+	$(PYTHON) tests/sched/mutants.py --build $(SCHED_BUILD)/mutants --jobs 2
+
+# A copy that differs only in a comment must be reported as not caught.
+sched-mutants-selftest:
+	@mkdir -p $(SCHED_BUILD)/mutants-selftest
+	! $(PYTHON) tests/sched/mutants.py --selftest --build $(SCHED_BUILD)/mutants-selftest \
+	    > $(SCHED_BUILD)/mutants-selftest/result.log
+	@grep "no_change: 'copy slice at a key switch' passed with the fault planted" \
+	    $(SCHED_BUILD)/mutants-selftest/result.log \
+	    || { cat $(SCHED_BUILD)/mutants-selftest/result.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Reset and register copies in the synthesized image (after make synth)

@@ -15,6 +15,7 @@ module sched_cutoff #(
     input  wire [15:0]                skew_limit,
 
     input  wire [PORTS-1:0]           port_sync,
+    input  wire                       port_sync_any,
     input  wire [PORTS*48-1:0]        port_next_frame,
     input  wire [PORTS*TIME_W-1:0]    port_next_boundary,
     input  wire [PORTS*PERIOD_W-1:0]  port_period,
@@ -52,11 +53,12 @@ module sched_cutoff #(
 
     reg [PORTS*16-1:0]     ahead;
     reg [PORTS*TIME_W-1:0] step;
+    reg [PORTS*16-1:0]     cut_low;
 
     integer p;
     always @(*) begin
         for (p = 0; p < PORTS; p = p + 1) begin
-            ahead[p*16 +: 16] = cut_frame[15:0] - port_next_frame[p*48 +: 16];
+            ahead[p*16 +: 16] = cut_low[p*16 +: 16] - port_next_frame[p*48 +: 16];
             case (ahead[p*16 +: 2])
                 2'd0:    step[p*TIME_W +: TIME_W] = {TIME_W{1'b0}};
                 2'd1:    step[p*TIME_W +: TIME_W] = {{(TIME_W-PERIOD_W){1'b0}}, port_period[p*PERIOD_W +: PERIOD_W]};
@@ -173,11 +175,11 @@ module sched_cutoff #(
 
     // lead and skew compares, registered before the decision
     reg found;
-    reg due;
+    reg found_due;
     reg too_skewed;
     always @(posedge clk_core) begin
         found      <= earliest_found;
-        due        <= signed_less(earliest, lead_ext);
+        found_due  <= earliest_found && signed_less(earliest, lead_ext);
         too_skewed <= (spread > {{(TIME_W-16){1'b0}}, skew_limit}) || any_misaligned;
     end
 
@@ -225,6 +227,19 @@ module sched_cutoff #(
                 first_port = q[1:0];
     end
 
+    // The timer state is also kept decoded, so each decision below is the
+    // AND of three registers: armed is running with the holdoff over, and
+    // armed_fire is armed without a first check pending. The skew flags sit
+    // with the lateness compares, away from the epoch table, so they take
+    // their decision from a copy of armed_fire.
+    reg armed;
+    reg armed_fire;
+    reg armed_fire_skew;
+
+    wire advance   = armed && port_sync_any && found_due;
+    wire fire      = armed_fire && port_sync_any && found_due;
+    wire skew_fire = armed_fire_skew && port_sync_any && found_due;
+
     always @(posedge clk_core) begin
         cutoff     <= 1'b0;
         restart    <= 1'b0;
@@ -238,40 +253,85 @@ module sched_cutoff #(
             epoch_valid <= 4'b0000;
             holdoff     <= 3'd0;
             first_check <= 1'b0;
+            armed       <= 1'b0;
+            armed_fire  <= 1'b0;
             skew_alarm  <= 1'b0;
-        end else if (!running) begin
-            if (|port_sync) begin
-                running     <= 1'b1;
-                restart     <= 1'b1;
-                cut_frame   <= port_next_frame[first_port*48 +: 48];
-                epoch_valid <= 4'b0000;
+        end else begin
+            // The invariant of armed puts the advance ahead of the start,
+            // stop and holdoff tests, which it excludes.
+            if (advance) begin
+                // A cutoff already behind us at start is skipped, so no map
+                // is promised late.
+                cut_frame   <= cut_frame + 48'd1;
                 holdoff     <= HOLDOFF;
-                first_check <= 1'b1;
+                first_check <= 1'b0;
+                armed       <= 1'b0;
+                armed_fire  <= 1'b0;
+            end else if (!running) begin
+                if (port_sync_any) begin
+                    running     <= 1'b1;
+                    restart     <= 1'b1;
+                    cut_frame   <= port_next_frame[first_port*48 +: 48];
+                    epoch_valid <= 4'b0000;
+                    holdoff     <= HOLDOFF;
+                    first_check <= 1'b1;
+                end
+                armed      <= 1'b0;
+                armed_fire <= 1'b0;
+            end else if (!port_sync_any) begin
+                // Pulsed on the stop as well, so booking forgets its closed
+                // frame at once and no port can join on that stale frame
+                // while the start pulse is still on its way.
+                running    <= 1'b0;
+                restart    <= 1'b1;
+                armed      <= 1'b0;
+                armed_fire <= 1'b0;
+            end else if (holdoff != 3'd0) begin
+                holdoff    <= holdoff - 3'd1;
+                armed      <= (holdoff == 3'd1);
+                armed_fire <= (holdoff == 3'd1) && !first_check;
+            end else if (found) begin
+                first_check <= 1'b0;
+                armed_fire  <= 1'b1;
             end
-        end else if (!(|port_sync)) begin
-            // Pulsed on the stop as well, so booking forgets its closed frame
-            // at once and no port can join on that stale frame while the
-            // start pulse is still on its way.
-            running <= 1'b0;
-            restart <= 1'b1;
-        end else if (holdoff != 3'd0) begin
-            holdoff <= holdoff - 3'd1;
-        end else if (found && due) begin
-            // A cutoff already behind us at start is skipped, so no map is promised late.
-            if (!first_check) begin
+
+            // cutoff
+            if (fire) begin
                 cutoff             <= 1'b1;
                 epoch_frame[epoch] <= cut_frame;
                 epoch_valid[epoch] <= 1'b1;
                 epoch              <= {epoch[0], ~epoch[1]};
-                skew_alarm         <= too_skewed;
-                skew_event         <= too_skewed;
-                skew_ports         <= port_late;
             end
-            cut_frame   <= cut_frame + 48'd1;
-            holdoff     <= HOLDOFF;
-            first_check <= 1'b0;
-        end else if (found) begin
-            first_check <= 1'b0;
+            if (skew_fire) begin
+                skew_alarm <= too_skewed;
+                skew_event <= too_skewed;
+                skew_ports <= port_late;
+            end
+        end
+    end
+
+    // Copy of armed_fire for the skew flags. It is written as its own
+    // decision, which keeps yosys from merging it with armed_fire.
+    always @(posedge clk_core) begin
+        if (rst_core || advance || !running || !port_sync_any)
+            armed_fire_skew <= 1'b0;
+        else if (holdoff != 3'd0)
+            armed_fire_skew <= (holdoff == 3'd1) && !first_check;
+        else if (found)
+            armed_fire_skew <= 1'b1;
+    end
+
+    // The low bits of cut_frame are counted again for each port, beside its
+    // stage 1 compare and away from the epoch table that cut_frame feeds.
+    integer c;
+    always @(posedge clk_core) begin
+        for (c = 0; c < PORTS; c = c + 1) begin
+            if (rst_core)
+                cut_low[c*16 +: 16] <= 16'd0;
+            else if (advance)
+                cut_low[c*16 +: 16] <= cut_low[c*16 +: 16] + 16'd1;
+            else if (!running && port_sync_any)
+                cut_low[c*16 +: 16] <= port_next_frame[first_port*48 +: 16];
         end
     end
 

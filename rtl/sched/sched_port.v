@@ -8,7 +8,7 @@ module sched_port #(
     parameter ACQ_TOL     = 90,
     parameter MISS_WINDOW = 180,
     parameter ONU_LATENCY = 2,
-    parameter FLUSH_RETRY = 16'hFFFF,
+    parameter FLUSH_RETRY = 16'd12600,
     parameter MAX_LAG     = 4
 ) (
     input  wire                clk_core,

@@ -9,7 +9,9 @@ module sched_top #(
     parameter ACQ_TOL     = 90,
     parameter MISS_WINDOW = 180,
     parameter ONU_LATENCY = 2,
-    parameter FLUSH_RETRY = 16'hFFFF
+    // Above the link's 125 us FLUSH_ACK timeout plus the longest time a FLUSH
+    // can wait in the link, so the first FLUSH has expired before its retry.
+    parameter FLUSH_RETRY = 16'd12600
 ) (
     input  wire                        clk_core,
     input  wire                        rst_core,
@@ -164,6 +166,7 @@ module sched_top #(
     wire [PORTS*PERIOD_W-1:0] trk_period;
 
     reg  [PORTS-1:0]          cut_sync;
+    reg                       cut_sync_any;
     reg  [PORTS*48-1:0]       cut_next_frame;
     reg  [PORTS*TIME_W-1:0]   cut_next_boundary;
     reg  [PORTS*PERIOD_W-1:0] cut_period;
@@ -172,10 +175,13 @@ module sched_top #(
         cut_next_frame    <= trk_next_frame;
         cut_next_boundary <= trk_next_boundary;
         cut_period        <= trk_period;
-        if (rst_core)
-            cut_sync <= {PORTS{1'b0}};
-        else
-            cut_sync <= trk_sync;
+        if (rst_core) begin
+            cut_sync     <= {PORTS{1'b0}};
+            cut_sync_any <= 1'b0;
+        end else begin
+            cut_sync     <= trk_sync;
+            cut_sync_any <= |trk_sync;
+        end
     end
 
     // ========================================================================
@@ -198,6 +204,7 @@ module sched_top #(
         .cutoff_lead        (cutoff_lead),
         .skew_limit         (skew_limit),
         .port_sync          (cut_sync),
+        .port_sync_any      (cut_sync_any),
         .port_next_frame    (cut_next_frame),
         .port_next_boundary (cut_next_boundary),
         .port_period        (cut_period),

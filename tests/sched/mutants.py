@@ -2,7 +2,7 @@
 # ============================================================================
 # mutants.py : scheduler bench against planted pending and flush faults
 # ============================================================================
-"""Build tb_sched against copies of sched_port.v with one fault planted in
+"""Build tb_sched against copies of the scheduler with one fault planted in
 each, and require the named scenario to report errors. A mutant that no
 longer applies, fails to build or passes makes the script fail."""
 import argparse
@@ -12,21 +12,38 @@ import subprocess
 import sys
 
 PORT = "rtl/sched/sched_port.v"
+TOP = "rtl/sched/sched_top.v"
 
-# name, text to replace, replacement, scenario that must show errors
+# name, file, text to replace, replacement, scenario that must show errors
 MUTANTS = [
-    ("advance_past_slice",
+    ("advance_past_slice", PORT,
      "(maps_ahead != 3'd0) && !cp_valid;",
      "(maps_ahead != 3'd0);",
      "copy slice at a key switch"),
-    ("slice_not_pending",
+    ("slice_not_pending", PORT,
      "disp_hold || cp_valid;",
      "disp_hold;",
      "copy slice at a key switch"),
-    ("flush_ignores_booking",
+    ("flush_ignores_booking", PORT,
      "FL_BOOKWAIT: if (book_idle_q) fl_state <= FL_DRAIN;",
      "FL_BOOKWAIT: fl_state <= FL_DRAIN;",
      "leave around a booking start"),
+    ("ack_any_session", PORT,
+     "fa_valid && (fa_session == flush_session);",
+     "fa_valid;",
+     "lost FLUSH_ACK on port 2"),
+    ("flush_retry_728us", TOP,
+     "parameter FLUSH_RETRY = 16'd12600",
+     "parameter FLUSH_RETRY = 16'hFFFF",
+     "lost FLUSH_ACK on port 2"),
+]
+
+# A change that alters nothing, which the script must report as not caught.
+SELFTEST = [
+    ("no_change", PORT,
+     "// a copy in the slice counts as pending",
+     "// a copy held in the slice counts as pending",
+     "copy slice at a key switch"),
 ]
 
 REPORT = re.compile(r"^\[\d+\] (.+): packets \d+, .* errors (\d+)$")
@@ -49,25 +66,27 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--build", default="build/sched/mutants")
     ap.add_argument("--jobs", default="2")
+    ap.add_argument("--selftest", action="store_true",
+                    help="plant a change that alters nothing, which must be reported")
     args = ap.parse_args()
 
-    source = pathlib.Path(PORT).read_text()
-    others = sorted(str(p) for p in pathlib.Path("rtl/sched").glob("*.v") if str(p) != PORT)
     status = 0
-    for name, old, new, scenario in MUTANTS:
+    for name, path, old, new, scenario in (SELFTEST if args.selftest else MUTANTS):
         out = pathlib.Path(args.build) / name
         out.mkdir(parents=True, exist_ok=True)
+        source = pathlib.Path(path).read_text()
         if source.count(old) != 1:
             print("FAIL  %s: text to replace found %d times" % (name, source.count(old)))
             status = 1
             continue
-        port = out / "sched_port.v"
-        port.write_text(source.replace(old, new))
+        planted = out / pathlib.Path(path).name
+        planted.write_text(source.replace(old, new))
+        others = sorted(str(p) for p in pathlib.Path("rtl/sched").glob("*.v") if str(p) != path)
         build = subprocess.run(
             ["verilator", "--binary", "--timing", "-j", args.jobs, "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "tb_sched",
              "-Mdir", str(out / "vobj")] + others +
-            ["rtl/common/skid_buffer.v", str(port), "tests/sched/tb_sched.sv"],
+            ["rtl/common/skid_buffer.v", str(planted), "tests/sched/tb_sched.sv"],
             capture_output=True, text=True)
         if build.returncode != 0:
             print("FAIL  %s: build failed" % name)

@@ -17,6 +17,8 @@ module tb_sched;
     localparam MAP_GUARD  = 90;
     localparam CR_DELAY   = 400;
     localparam ACK_DELAY  = 40;
+    localparam RETRY      = 12600;
+    localparam ACK_EXPIRY = 11250;
     localparam CREDITS    = 128;
     localparam MAXP       = 4096;
     localparam MAXG       = 64;
@@ -175,8 +177,7 @@ module tb_sched;
     wire [3:0]            stall_flush;
 
     sched_top #(
-        .TIME_W      (TIME_W),
-        .FLUSH_RETRY (16'd20000)
+        .TIME_W (TIME_W)
     ) dut (
         .clk_core            (clk_core),
         .rst_core            (rst_core),
@@ -934,6 +935,13 @@ module tb_sched;
     integer    rejoin_time [0:3];
     reg [3:0]  cr_hold = 4'h0;
 
+    // lost and stale FLUSH_ACKs
+    reg [3:0]  ack_lose = 4'h0;
+    integer    flush_takes [0:3];
+    integer    flush_take [0:3];
+    integer    stale_time [0:3];
+    reg [7:0]  stale_session [0:3];
+
     initial begin : link_init
         integer p;
         for (p = 0; p < 4; p = p + 1) begin
@@ -948,6 +956,10 @@ module tb_sched;
             flush_time[p] = -1;
             rejoin_time[p] = -1;
             worst_margin[p] = 1 << 30;
+            flush_takes[p] = 0;
+            flush_take[p] = -1;
+            stale_time[p] = -1;
+            stale_session[p] = 0;
         end
     end
 
@@ -1016,7 +1028,10 @@ module tb_sched;
                 if (flush_session[p_l*8 +: 8] != last_session[p_l] + 8'd1)
                     fail("flush session not incremented", p_l, flush_session[p_l*8 +: 8]);
                 last_session[p_l] = flush_session[p_l*8 +: 8];
-                fa_time[p_l] = cycle + ACK_DELAY;
+                flush_takes[p_l] = flush_takes[p_l] + 1;
+                flush_take[p_l] = cycle;
+                fa_time[p_l] = ack_lose[p_l] ? -1 : cycle + ACK_DELAY;
+                ack_lose[p_l] = 1'b0;
                 cr_rd[p_l] = cr_wr[p_l];
             end
             if (fa_time[p_l] == cycle) begin
@@ -1024,6 +1039,11 @@ module tb_sched;
                 fa_session[p_l*8 +: 8]     <= last_session[p_l];
                 fa_credits[p_l*16 +: 16]   <= CREDITS;
                 fa_time[p_l] = -1;
+            end else if (stale_time[p_l] == cycle) begin
+                fa_valid[p_l]              <= 1'b1;
+                fa_session[p_l*8 +: 8]     <= stale_session[p_l];
+                fa_credits[p_l*16 +: 16]   <= CREDITS / 2;
+                stale_time[p_l] = -1;
             end
 
             // credit returns
@@ -1409,6 +1429,12 @@ module tb_sched;
     end
     integer n_guard;
     integer n_pend;
+    integer n_takes;
+    integer n_flushes;
+    integer t_take;
+    integer t_retry;
+    integer t_expiry;
+    integer lost_session;
 
     initial begin
         for (g = 0; g < MAXG; g = g + 1)
@@ -1675,6 +1701,67 @@ module tb_sched;
         if (n_late == 0 || n_late == 21)
             fail("leave sweep did not straddle the booking decision", n_late, 21);
         report("leave around a booking start");
+
+        // The MAC's answer to port 2's FLUSH is lost. The link model raises
+        // the timeout fault ACK_EXPIRY cycles (125 us) after the FLUSH, and
+        // passes a stale answer of the lost session once the retry has gone.
+        wait_cycles(PERIOD);
+        n_takes   = flush_takes[2];
+        n_flushes = flushes[2];
+        t_take    = -1;
+        t_retry   = -1;
+        t_expiry  = -1;
+        ack_lose[2]   = 1'b1;
+        link_fault[2] = 1'b1;
+        t_loss = cycle;
+        @(negedge clk_core);
+        link_fault[2] = 1'b0;
+        i = 0;
+        while (!(t_retry >= 0 && port_run[2] && run_rise[2] > t_retry) && cycle - t_loss < 8 * RETRY) begin
+            if (i % 300 == 150)
+                arrive(1 + (i / 300) % 3, 64 + (i * 37) % 700, (i / 300) % 2);
+            if (t_take < 0 && flush_takes[2] == n_takes + 1) begin
+                t_take = flush_take[2];
+                lost_session = last_session[2];
+            end
+            link_fault[2] = (t_take >= 0 && t_expiry < 0 && cycle == t_take + ACK_EXPIRY);
+            if (link_fault[2])
+                t_expiry = cycle;
+            if (t_retry < 0 && flush_takes[2] == n_takes + 2) begin
+                t_retry = flush_take[2];
+                stale_session[2] = lost_session;
+                stale_time[2] = t_retry + ACK_DELAY / 2;
+            end
+            if (t_retry < 0 && port_run[2] && t_take >= 0)
+                fail("port 2 rejoined before its FLUSH was repeated", cycle, t_take);
+            if (t_retry >= 0 && cycle == t_retry + ACK_DELAY - 2 &&
+                (dut.g_port[2].u_port.fl_state != 3'd6 || port_credits[2*16 +: 16] != 16'd0))
+                fail("stale FLUSH_ACK of the lost session taken", dut.g_port[2].u_port.fl_state,
+                     port_credits[2*16 +: 16]);
+            i = i + 1;
+            @(negedge clk_core);
+        end
+        link_fault[2] = 1'b0;
+        $display("[%0d] port 2 lost FLUSH_ACK: FLUSH %0d cycles after the fault, repeated %0d cycles later with session %0d, rejoined %0d cycles after the timeout fault",
+                 cycle, t_take - t_loss, t_retry - t_take, last_session[2], run_rise[2] - t_expiry);
+        if (t_take < 0 || t_retry < 0)
+            fail("FLUSH after the lost FLUSH_ACK never repeated", t_take, t_retry);
+        if (t_retry - t_take < RETRY + 1 || t_retry - t_take > RETRY + 16)
+            fail("FLUSH repeated away from its retry time", t_retry - t_take, RETRY);
+        if (last_session[2] != lost_session + 8'd1)
+            fail("repeated FLUSH without the next session", last_session[2], lost_session);
+        if (flushes[2] != n_flushes + 1)
+            fail("port 2 flush count", flushes[2], n_flushes + 1);
+        if (!port_run[2] || run_rise[2] <= t_retry + ACK_DELAY)
+            fail("port 2 did not rejoin on the answer to its repeated FLUSH", run_rise[2], t_retry);
+        if (run_rise[2] - t_expiry > 3 * PERIOD + 100)
+            fail("port 2 rejoined later than two frames after the timeout", run_rise[2] - t_expiry,
+                 3 * PERIOD + 100);
+        for (i = 0; i < 10; i = i + 1) begin
+            arrive(1 + (i % 3), 64 + (i * 53) % 700, i % 2);
+            wait_cycles(300);
+        end
+        report("lost FLUSH_ACK on port 2");
 
         // drain
         wait_cycles(8 * PERIOD);

@@ -66,6 +66,8 @@ Each window test takes one difference (sync time minus predicted boundary, or sp
 
 The cutoff for frame N falls `cutoff_lead` cycles before the earliest predicted boundary of N among ports in sync. The epoch register changes on that cycle, and the frame is entered in a four-entry table under the epoch that ends. A port whose next frame number lies more than two frames from the cutoff frame is left out of the cutoff and raises the skew alarm. The alarm is sampled at each cutoff and is set when the boundaries of the ports in sync differ by more than `skew_limit`. A cutoff that is already due when the timer starts is skipped, so no map is promised late.
 
+The timer also keeps its state decoded, so that the advance and the cutoff are each the AND of three registers: `armed` is running with the holdoff over, `armed_fire` is that without a pending first check, `found_due` is the registered lead compare with a port in use, and `sched_top` registers the OR of the sync flags beside them. The skew flags decide from their own copy of `armed_fire`, so they can sit with the lateness compares, and each port's frame distance uses its own count of the low 16 bits of `cut_frame` (`cut_low`). `make sched-cutoff-formal` proves by k-induction that each of these registers equals what it stands for in every cycle, so the timer decides exactly as before, and `make sched-cutoff-formal-negative` shows the proof failing on a copy in which `armed` rises one cycle early.
+
 ### 3.3 Booking
 
 The booking step serves one request or marker at a time. A marker closes the frame that the epoch table names for it, clears that frame's booked bytes, and makes the next frame the first open frame. A request computes `count x copy_bytes` for each port (eight cycles, one count bit per cycle) and then tries the open frame and the three after it. A frame fits when every member port that is running has `booked + bytes <= frame_budget`. Member ports that are not running are removed and their copies counted as dropped. If no frame fits, the packet is dropped on every port and the slot is freed by a reference count of zero.
@@ -99,7 +101,7 @@ The dispatcher sends the copies of its frame D in list order, which is map order
 
 When a running port loses sync, it stops booking at once, lets the copy in hand and any map in progress finish, waits for the copy slice to hand its copy to the framer, and pulses `flush_event`. It then waits for the booking step to go idle and for its walk queues to drain, scans its lists from D onward, and releases every handle whose first copy never reached the lane. Credits are cleared and ignored until the FLUSH_ACK that carries the new session, whose absolute count is loaded. The port joins again when its tracker is back in sync, starting at the booking step's current open frame with empty lists and zero booked bytes. The other ports are not touched.
 
-After a reset the ports start with the same FLUSH (session 1). An unanswered FLUSH is repeated with the next session after FLUSH_RETRY cycles. A port whose dispatch falls more than four closed frames behind is flushed the same way (`stall_flush`), which keeps a list region from being reused while it still holds a frame.
+After a reset the ports start with the same FLUSH (session 1). An unanswered FLUSH is repeated with the next session FLUSH_RETRY cycles after the link took it. The value is above the link's 125 us FLUSH_ACK timeout and the longest wait of a FLUSH in the link, so the first FLUSH has expired before its retry and only one is outstanding. The specification derives the bound of a resync with lost FLUSH_ACKs from it. A port whose dispatch falls more than four closed frames behind is flushed the same way (`stall_flush`), which keeps a list region from being reused while it still holds a frame.
 
 ### 3.7 Registers between units
 
@@ -147,12 +149,12 @@ The table collects the latencies, tolerances and sizes that verification relies 
 | Largest frame budget | 18,432 B (256 entries of 72 B) |
 | Booked-byte window | 4 frames per port |
 | Dispatch lag before a stall flush | 4 closed frames |
-| FLUSH retry | 65,535 cycles (728 us) |
+| FLUSH retry FLUSH_RETRY | 12,600 cycles (140.0 us) after the link takes the FLUSH |
 | Credit counter | 16 bits, `ceil(copy_bytes / 64)` per copy |
 
 ## 5. Verification
 
-The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilator) drives four ports with 20 us frames, 175 cycles of port skew, one cycle of sync jitter and a slow drift, and models the buffer manager, the walker and list store, the ONU table, the lane, the link and the MAC credits and flush. The real `sched_list_slice` sits between the scheduler and the list store model, with the whole frame number carried in its handle for the model. Handshakes toward the scheduler and the banks stall about one cycle in four, and the link's map FIFO is not ready about one cycle in eight. The ONU table model has the block RAM's read enable and output register, and its contents are rewritten every 700 cycles, so most copies leave after their ONU entry has changed. A reference model repeats every booking decision. The table lists the scenarios, all of which pass.
+The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilator) drives four ports with 20 us frames, 175 cycles of port skew, one cycle of sync jitter and a slow drift, and models the buffer manager, the walker and list store, the ONU table, the lane, the link and the MAC credits and flush. The real `sched_list_slice` sits between the scheduler and the list store model, with the whole frame number carried in its handle for the model. Handshakes toward the scheduler and the banks stall about one cycle in four, and the link's map FIFO is not ready about one cycle in eight. The ONU table model has the block RAM's read enable and output register, and its contents are rewritten every 700 cycles, so most copies leave after their ONU entry has changed. A reference model repeats every booking decision. The scheduler keeps its production FLUSH_RETRY, which is seven of these short frames, so the lost FLUSH_ACK scenario checks the retry time itself and leaves the bound in frames to the arithmetic of the specification. The table lists the scenarios, all of which pass.
 
 | Scenario | Checked |
 |---|---|
@@ -169,6 +171,7 @@ The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilat
 | Every bank refuses handles for 90 cycles from 40 cycles before a cutoff | The handle held in the slice is walked into its frame before that frame's map starts |
 | Port 0 credits held until the last copy of a frame waits with its map out, then released with the lane stalling the copy slice 0 to 3 cycles, with and without a copy of the next frame listed | The slice alone holds the dispatch frame (20 cycles) and the pending view, the copy stays covered by `pend_valid` and `dispatch_frame` |
 | Port 3 leaves run 4 cycles before to 16 cycles after the start of a booking that has it as member, 21 runs | Handles after the leave for 8 to 11 cycles, every slot returned after each rejoin |
+| The MAC's answer to a FLUSH of port 2 is lost, the link model raises the timeout fault 11,250 cycles (125 us) after the FLUSH and passes a stale answer of the lost session 20 cycles after the retry | Retry 1 to 16 cycles past FLUSH_RETRY with the next session, stale answer ignored, one flush only, rejoin after the retry's answer and within three frames of the fault |
 
 The worst map margin of the run is 1,155 cycles on port 0, three cycles less than without the slices.
 
@@ -190,24 +193,26 @@ Each new check was seen to fail on a broken copy of the design, as the table sho
 | A copy in the copy slice left out of `pend_valid` | Copy in the slice missing from the pending view |
 | Lane view of `newest_frame` 16 cycles late instead of one | Copy left before the lane saw its booking |
 
-The first of these runs as `make sched-test-negative`. `tests/sched/mutants.py` builds the bench against three more broken copies of `sched_port.v` and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362) and the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles). It takes about two minutes on two cores and is not part of CI.
+The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against five more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken) and the former retry of 65,535 cycles (2, retry time and rejoin). It takes about three and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
 
 `make sched-copies-check` reads the netlist of `make synth` and checks that every unit and port has its own flop for the core reset, fed by `rst_core`, and that the per-port copies of `open_frame`, the common closed frame and `core_time` are four separate sets of flops. It fails on a netlist synthesized with the copies not kept, in which all 16 reset copies merge into one flop of 7,696 loads.
 
 ## 6. Implementation
 
-The booking step, one port and the whole unit are placed and routed out of context with `make sched-ooc` (yosys `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`). The table gives the results with the register slices (runs/sched-ooc-2.md).
+The booking step, one port and the whole unit are placed and routed out of context with `make sched-ooc` (yosys `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`). The table gives the results on the default placer seed, and for the whole unit also on seeds 1 and 2 (runs/sched-ooc-3.md).
 
 | Run | Fmax | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|---|---|
 | Booking step | 132.0 MHz | 1,059 | 719 | 16 | 0 |
-| One port with its tracker | 139.5 MHz | 1,720 | 1,258 | 9 | 8 |
-| Whole unit, four ports | 118.3 MHz | 9,704 | 7,030 | 64 | 32 |
+| One port with its tracker | 144.2 MHz | 1,711 | 1,258 | 9 | 8 |
+| Whole unit, four ports | 133.4 MHz, seeds 1 and 2 129.4 MHz | 9,860 | 7,098 | 64 | 32 |
 
-The whole unit misses the 120 MHz aim. Its worst path runs from the registered sync state through the cutoff decision to the reset of the per-port skew flags, inside the cutoff timer, and 6.9 ns of its 8.5 ns are routing. The per-port skew flags alone bring the unit from 124.5 to 119.0 MHz, and without them the slices give 120.1 MHz. The unit uses about 2,430 LUTs per port against a plan of 2,200, and the slices add about 1,670 flip-flops. The DP16KD count is twice the plan of 16, because the list entries carry the ONU fields.
+The whole unit meets the 120 MHz aim on all three placements. Its worst paths are booking's room test, the dispatch advance of a port and a port's credit update, each 7.5 to 7.7 ns with 4.4 to 5.6 ns of routing. The cutoff timer, which limited the unit before, takes its decisions from decoded registers and counts the low frame bits beside each port's compare (section 3.2). The unit uses about 2,470 LUTs per port against a plan of 2,200, and the slices add about 1,670 flip-flops. The DP16KD count is twice the plan of 16, because the list entries carry the ONU fields.
 
 ## 7. Limits
 
 The earliest-boundary tree in the cutoff timer is written for four ports. A frame period change larger than ACQ_TOL after the first acquisition is never accepted until the core is reset. The scan after a flush takes up to four cycles per listed entry, about 90 us for full lists. A walk entry that arrives for a frame whose map has already been assembled is not detected by the hardware, only by the testbench, so the list store must keep `walk_empty` exact. `pend_valid` is registered and lags the lists by one cycle, and it stays asserted during the flush scan. A handle held in the slice for one bank holds the handles behind it for every bank, as booking itself did before the slice.
+
+FLUSH_RETRY counts from the link taking the FLUSH, not from its transmission, so when a FLUSH waits in the link for more than 15 us (a return pair that stays unaligned), its retry is queued behind it and both are sent.
 
 The valid bit of an ONU entry is not read, so a copy to an ONU whose entry is cleared carries the cleared fields. The copy lists take eight DP16KD per port, 32 for the unit, because eight regions of 64-bit entries are kept.
