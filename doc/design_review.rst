@@ -250,13 +250,15 @@ yet passed. The faults are listed below.
 | R34 | The interface's concurrent-request rows    | Medium   | Rows rewritten for the versioned | Reading only                     | Fixed (text)        |
 |     | still described the removed edit fence.    |          | lists (Interface, section 9).    |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R35 | The resync bound left out the walk-queue   | Medium   | Section 11 recomputed with the   | None. The six-frame top-level    | Fixed (text), lost  |
-|     | drain, so steps 2 to 5 take 135.3 us, more |          | drain. The port rejoins at       | case and a lost FLUSH_ACK case   | FLUSH_ACK open      |
-|     | than a frame.                              |          | booking's next idle, so the      | are not written                  |                     |
-|     |                                            |          | first booked frame is k + 4. A   |                                  |                     |
-|     |                                            |          | lost FLUSH_ACK is retried only   |                                  |                     |
-|     |                                            |          | after 728 us, so resume can      |                                  |                     |
-|     |                                            |          | reach k + 9.                     |                                  |                     |
+| R35 | The resync bound left out the walk-queue   | Medium   | Section 11 recomputed with the   | sched-test: lost FLUSH_ACK on    | Fixed, passed       |
+|     | drain, so steps 2 to 5 take 135.3 us, more |          | drain. The port rejoins at       | port 2 (retry time, next         | (unit)              |
+|     | than a frame. A lost FLUSH_ACK was retried |          | booking's next idle, so the      | session, stale answer ignored,   |                     |
+|     | only after 728 us, so the resume could     |          | first booked frame is k + 4. The | rejoin). mutants.py: the 728 us  |                     |
+|     | reach k + 9.                               |          | retry now comes 140 us after the | retry and an answer of any       |                     |
+|     |                                            |          | FLUSH, just past the link's      | session each fail it. No         |                     |
+|     |                                            |          | timeout, so a lost FLUSH_ACK     | top-level case of it was run     |                     |
+|     |                                            |          | gives k + 5, and three lost in a |                                  |                     |
+|     |                                            |          | row give k + 8.                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R36 | The link reset at the pins was described   | Medium   | Section 3.8, the reset table and | reset_link_l and reset_link_r    | Fixed (text), not   |
 |     | three ways (serializer running, ports      |          | the clock plan now say that a    | force the reset with the clock   | covered             |

@@ -1778,20 +1778,54 @@ frame booked with the port is k + 4, which leaves 4 frames of margin
 against the 8 frames (1 ms) required. A SYNC lost during acquisition moves
 it to k + 5.
 
-A lost FLUSH_ACK is not covered. The link raises fault cause 3 125 us after
-the FLUSH, which restarts sync acquisition, but the scheduler sends the next
-FLUSH only after 65,535 cycles (728 us). The flush then ends up to 865 us
-after the loss, and the first booked frame can be k + 9.
+The scheduler repeats an unanswered FLUSH with the next session
+FLUSH_RETRY = 12,600 core cycles (140.0 us) after the link took it. The
+link raises fault cause 3 125 us after it sent the FLUSH, and a FLUSH leaves
+the link at most 10.6 us after it was taken (the 9.0 us of step 4 and one
+segment). The first FLUSH has therefore expired at the link at least 4.4 us
+before its retry is taken, so at most one FLUSH is outstanding, and a late
+FLUSH_ACK of the old session is ignored by the link and by the scheduler.
+FLUSH_RETRY must stay above 135.6 us for this. A shorter retry would gain
+nothing, because the port needs two SYNCs after each fault. If the return
+pair stays unaligned for longer than 15.0 us after the FLUSH is taken, its
+retries queue behind it in the link and are sent together once the pair is
+aligned, and the link and the port then accept only the FLUSH_ACK of the
+last session.
+
+The fault also restarts sync acquisition. With the loss in frame k, the
+first FLUSH leaves within 125.0 us of the loss (steps 2 and 3), so the fault
+comes before T(k + 3) and ahead of the SYNC of k + 3, which the link
+receives only after its boundary. The SYNCs of k + 3 and k + 4 bring the
+port back in sync at T(k + 4). The repeated FLUSH is answered within
+275.3 us of the loss (135.3 us and the retry), well before that, so the
+port rejoins at T(k + 4) and the first frame booked with it is k + 5.
+
+When n FLUSH_ACKs are lost in a row, the last fault comes at most
+250.0 + 140.0 (n - 1) us after the loss, and the answer to the last FLUSH
+within 135.3 + 140.0 n us. The answer always comes at least 98 us before
+the port is back in sync, because sync needs two SYNCs after the last fault
+and each FLUSH is answered within 11.9 us of its request. The first booked
+frame for each count is listed below.
+
+=========  ====================  ==========  ===================  ===============
+Lost       Last fault before     In sync by  First booked frame   Frames to spare
+=========  ====================  ==========  ===================  ===============
+0          None                  T(k + 3)    k + 4                4
+1          T(k + 3)              T(k + 4)    k + 5                3
+2          T(k + 4) + 15.0 us    T(k + 6)    k + 7                1
+3          T(k + 5) + 30.0 us    T(k + 7)    k + 8                0
+4          T(k + 6) + 45.0 us    T(k + 8)    k + 9                Misses
+=========  ====================  ==========  ===================  ===============
+
+Up to three FLUSH_ACKs lost in a row still meet the 8 frames, the third
+with no frame to spare.
 
 The session number is kept per port in the core and is 8 bits wide. After a
-core reset every port sends FLUSH with session 1, and each later flush adds
-one. At most one FLUSH is outstanding. When its FLUSH_ACK does not come
-within 125 us, the link raises fault cause 3, and the scheduler repeats the
-unanswered FLUSH with the next session after 65,535 cycles (728 us). A port
-joins only while booking holds a closed frame, that is, once a marker has
-passed since the cutoff timer last started. While the port is out of
-sync, its copies are counted as OUT_OF_SYNC, and the common cutoff is taken
-from the other ports, so it moves by at most the port skew.
+core reset every port sends FLUSH with session 1, and each later flush or
+retry adds one. A port joins only while booking holds a closed frame, that
+is, once a marker has passed since the cutoff timer last started. While the
+port is out of sync, its copies are counted as OUT_OF_SYNC, and the common
+cutoff is taken from the other ports, so it moves by at most the port skew.
 
 12 Assumed External Figures
 ---------------------------
@@ -1913,7 +1947,7 @@ Idle port clears its credits, MAC returns none       FLUSH and FLUSH_ACK with ab
 ===================================================  ========================================  ============
 
 The model leaves out a reset of the core domain alone and the scheduler's
-FLUSH retry after 65,535 cycles. Because only one FLUSH is ever outstanding,
+FLUSH retry of section 11. Because only one FLUSH is ever outstanding,
 the session comparison never decides anything in the main configuration: a
 port that takes any FLUSH_ACK passes too. The session check is therefore
 covered only by the timeout variant above and by the link testbench.
