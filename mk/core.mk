@@ -4,7 +4,7 @@
 
 CORE_BUILD := $(BUILD)/core
 CORE_RTL   := $(sort $(wildcard rtl/*/*.v))
-CORE_VLT   := --binary --timing -j 0 -O2 --timescale 1ns/1ps -Irtl/include -Wno-fatal -Wno-lint \
+CORE_VLT   := --binary --timing -j 0 -O2 --timescale 1ns/1ps -Irtl/include -y tests/sim -Wno-fatal -Wno-lint \
               -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
 
 .PHONY: core-smoke core-stat
@@ -13,7 +13,7 @@ CORE_VLT   := --binary --timing -j 0 -O2 --timescale 1ns/1ps -Irtl/include -Wno-
 # Smoke bench
 # ----------------------------------------------------------------------------
 
-$(CORE_BUILD)/smoke/tb_core_smoke: tests/core/tb_core_smoke.sv $(CORE_RTL) rtl/include/regmap.vh
+$(CORE_BUILD)/smoke/tb_core_smoke: tests/core/tb_core_smoke.sv $(CORE_RTL) rtl/include/regmap.vh tests/sim/DP16KD.v
 	@mkdir -p $(@D)
 	verilator $(CORE_VLT) --top-module tb_core_smoke -Mdir $(@D) -o tb_core_smoke \
 	    tests/core/tb_core_smoke.sv $(filter-out rtl/top/replicator_top.v rtl/top/top_%.v,$(CORE_RTL)) \
