@@ -16,7 +16,7 @@ the commits after it change the RTL.
 | coverage        | 35 of 35 cases pass, 92.5% of RTL lines (90.3% raw)       | 78.7 min  |
 | gate-smoke      | 43 passed, 0 failed                                       | 76.5 min  |
 | rate            | rate_small_125 and rate_mixed_125, 24 of 24 figures each  | 6.7 min   |
-| tb-long         | 24 of 24 long cases pass                                  | 60 min    |
+| tb-long         | 24 of 24 long cases pass                                  | 36.6 min  |
 
 The coverage per unit is listed below. The raw figure counts the 119 lines
 of functions that only the compiler evaluates, as in runs/coverage-1.md.
@@ -48,4 +48,6 @@ port and 93.6% SRAM bus efficiency while busy.
 ## Not checked
 
 The minimum I/O corner was not run. The register port is the least covered
-unit (78.5%), mostly in the flash bridge and MDIO error branches.
+unit (78.5%). Of its 154 uncovered lines, 77 are in the flash bridge, 32 in
+the MDIO master and 25 in the counters, because the top-level cases run no
+flash command and few MDIO accesses.
