@@ -49,5 +49,6 @@ port and 93.6% SRAM bus efficiency while busy.
 
 The minimum I/O corner was not run. The register port is the least covered
 unit (78.5%). Of its 154 uncovered lines, 77 are in the flash bridge, 32 in
-the MDIO master and 25 in the counters, because the top-level cases run no
-flash command and few MDIO accesses.
+the MDIO master and 25 in the counters. No top-level case names a flash or
+MDIO register, so those lines are left to flash-test and regs-test, whose
+coverage is not merged.
