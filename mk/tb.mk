@@ -7,7 +7,8 @@ TB_CASES   := tests/cases/top
 TB_COMMON  := tb/tb_pkg.sv tb/tb_env_pkg.sv tb/rgmii_phy.sv tb/rgmii_monitor.sv \
               tb/sram_model.sv tb/qspi_master.sv tb/mac_model.sv
 TB_RTL     := $(sort $(wildcard rtl/*/*.v))
-TB_VFLAGS  := --binary --timing -j 8 --timescale 1ns/1ps -Irtl/include -y tests/sim \
+TB_JOBS    ?= 8
+TB_VFLAGS  := --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Irtl/include -y tests/sim \
               -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
               -Wno-SIDEEFFECT -O2
 
@@ -18,13 +19,17 @@ TB_VFLAGS  += $(if $(shell grep -l book_read_group rtl/lists/lists_bank.v 2>/dev
 # The self-test is compiled lightly, which halves its CI time for a slower run.
 TB_LIGHT   := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
+# The review-row scenarios and their checks are added to the generator and
+# the checker by tb/top_cases.py, which runs every case.
+TB_RUN     := $(PYTHON) tb/top_cases.py run
+
 # Short cases of CI, longest first so that eight jobs finish together, then
 # the long ones
-TB_CI_CASES   := reset_core live_edit_ci rc2_resync_idle_port reset_link_l line_rate_mixed_ci r1_sparse_maps \
-                 stall_credit errors reset_rx0 smoke r6_qspi_access
+TB_CI_CASES   := reset_core live_edit_ci rc2_resync_idle_port reset_link_l last_member_window line_rate_mixed_ci \
+                 stall_credit errors pll_lock_drop r1_sparse_maps reset_rx0 smoke r6_qspi_access
 TB_LONG_CASES := $(filter-out $(TB_CI_CASES),$(basename $(notdir $(wildcard $(TB_CASES)/*.toml))))
 
-.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-long tb-case tb-credit-selftest
+.PHONY: tb-build tb-selftest tb-smoke tb-ci tb-long tb-case tb-credit-selftest tb-rows-negative
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -78,18 +83,18 @@ TEST_STEPS += tb-selftest
 
 # One case: make tb-case CASE=name
 tb-case: $(TB_BUILD)/top/tb_top
-	$(PYTHON) scripts/tb_run.py --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases $(CASE)
+	$(TB_RUN) --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases $(CASE)
 
 tb-smoke: $(TB_BUILD)/top/tb_top
-	$(PYTHON) scripts/tb_run.py --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases smoke
+	$(TB_RUN) --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases smoke
 
 tb-ci: $(TB_BUILD)/top/tb_top
-	$(PYTHON) scripts/tb_run.py --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases --jobs 8 $(TB_CI_CASES)
+	$(TB_RUN) --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases --jobs 8 $(TB_CI_CASES)
 
 TEST_STEPS += tb-ci
 
 tb-long: $(TB_BUILD)/top/tb_top
-	$(PYTHON) scripts/tb_run.py --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases --timeout 7200 --jobs 8 $(TB_LONG_CASES)
+	$(TB_RUN) --sim $(TB_BUILD)/top/tb_top --out $(TB_BUILD)/cases --timeout 7200 --jobs 8 $(TB_LONG_CASES)
 
 # ----------------------------------------------------------------------------
 # Credit starvation on a design that ignores its credits
@@ -107,7 +112,18 @@ tb-credit-selftest:
 	verilator $(TB_VFLAGS) --top-module tb_top -Mdir $(TB_NOCREDIT) -o tb_top $(TB_COMMON) tb/tb_top.sv \
 	    $(filter-out rtl/sched/sched_port.v,$(TB_RTL)) $(TB_NOCREDIT)/sched_port.v > $(TB_NOCREDIT)/build.log 2>&1 \
 	    || { tail -40 $(TB_NOCREDIT)/build.log; exit 1; }
-	-$(PYTHON) scripts/tb_run.py --sim $(TB_NOCREDIT)/tb_top --out $(TB_NOCREDIT)/cases stall_credit
+	-$(TB_RUN) --sim $(TB_NOCREDIT)/tb_top --out $(TB_NOCREDIT)/cases stall_credit
 	@grep -m1 "credit overrun" $(TB_NOCREDIT)/cases/stall_credit/check.log \
 	    || { echo "tb-credit-selftest: stall_credit passed a port that ignores its credits"; exit 1; }
 	@echo "tb-credit-selftest: credit overrun caught"
+
+# ----------------------------------------------------------------------------
+# Review-row cases against planted errors
+# ----------------------------------------------------------------------------
+
+# Each review-row case must reject a copy of its last run with one planted
+# error in its logs, so run the cases first.
+TB_ROW_CASES := lost_flush_ack pll_lock_drop last_member_window edits_two_ports
+
+tb-rows-negative:
+	$(PYTHON) tb/top_cases.py negative $(addprefix $(TB_BUILD)/cases/,$(TB_ROW_CASES))

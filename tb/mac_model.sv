@@ -87,6 +87,7 @@ module mac_model #(
     longint last_rise   = 0;
 
     always @(posedge fclk_clean) begin
+        clock_edge();
         if (last_rise != 0 && $time - last_rise < 20000) begin
             if (period_ps == 0 || ($time - last_rise) != period_ps) begin
                 period_ps = $time - last_rise;
@@ -123,6 +124,7 @@ module mac_model #(
         forever begin
             longint edge_time;
             @(posedge fclk_clean);
+            clock_edge();
             edge_time = $time;
             if (offset_ps >= 0 && bit_ps != 0) begin
                 for (int k = 0; k < 4; k++) begin
@@ -274,6 +276,35 @@ module mac_model #(
                 if (l == 2) pstate = P_IDLE;
             end
         endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Forwarded clock stopped
+    // ------------------------------------------------------------------------
+    // A link reset stops the forwarded clock of the side. The MAC then takes
+    // the link as down: it hunts for commas again, drops the message it was
+    // receiving and expects no map until the next FLUSH.
+    longint edge_seen = 0;
+    bit     link_down = 0;
+
+    function automatic void clock_edge();
+        if (edge_seen == $time) return;
+        if (edge_seen != 0 && $time - edge_seen >= 20000) begin
+            link_down = 1;
+            deskewed  = 0;
+            for (int l = 0; l < 3; l++) begin
+                window[l]    = 0;
+                aligned[l]   = 0;
+                bitcount[l]  = 0;
+                lane_head[l] = 0;
+                lane_fill[l] = 0;
+            end
+            if (pstate == P_BODY) discard_message();
+            pstate    = P_IDLE;
+            need_idle = 0;
+            $fdisplay(log, "CLOCK_STOP %0d %0d %0d", PORT, edge_seen, $time);
+        end
+        edge_seen = $time;
     endfunction
 
     function automatic bit crc_ok(input int from, input int upto);
@@ -511,7 +542,10 @@ module mac_model #(
             foreach (copies[frame][seq]) check_copy(frame, seq);
     endfunction
 
+    // The FLUSH_ACK turnaround is immediate unless the case sets the MAC's
+    // assumed figure.
     byte unsigned ack_queue [$];
+    longint       ack_due   [$];
 
     function automatic void take_flush();
         if (body.size() != 3 || !crc_ok(0, 1)) begin
@@ -528,8 +562,25 @@ module mac_model #(
         last_map    = -1;
         held        = 0;
         owed        = 0;
+        link_down   = 0;
         $fdisplay(log, "FLUSH %0d %0d %0d", PORT, body[0], $time);
-        ack_queue.push_back(body[0]);
+        if (ack_lost()) begin
+            $fdisplay(log, "ACK_DROP %0d %0d %0d", PORT, body[0], $time);
+        end else begin
+            ack_queue.push_back(body[0]);
+            ack_due.push_back($time + param("flush_ack_delay_ps", 0));
+        end
+    endfunction
+
+    // From the start of traffic the MAC loses the FLUSH_ACK of the next
+    // drop_acks flushes, so the port must repeat its FLUSH.
+    int acks_dropped = 0;
+
+    function automatic bit ack_lost();
+        if (!params.exists("base_index")) return 0;
+        if (acks_dropped >= param($sformatf("port%0d_drop_acks", PORT), 0)) return 0;
+        acks_dropped++;
+        return 1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -541,14 +592,15 @@ module mac_model #(
         sync_time[frame] = $time;
         $fdisplay(log, "SYNC %0d %0d %0d", PORT, frame, $time);
 
-        if (copies.exists(frame) && !maps.exists(frame))
-            error($sformatf("mac %0d: frame %0d started with copies but no map", PORT, frame));
-        if (last_map >= 0 && last_map == done && !maps.exists(frame))
-            error($sformatf("mac %0d: no map for frame %0d at its boundary", PORT, frame));
-
-        if (maps.exists(done) && (received.exists(done) ? received[done] : 0) < maps[done].count)
-            late_or_error(done, $sformatf("mac %0d: frame %0d ended with %0d of %0d copies", PORT, done,
-                                          received.exists(done) ? received[done] : 0, maps[done].count));
+        if (!link_down) begin
+            if (copies.exists(frame) && !maps.exists(frame))
+                error($sformatf("mac %0d: frame %0d started with copies but no map", PORT, frame));
+            if (last_map >= 0 && last_map == done && !maps.exists(frame))
+                error($sformatf("mac %0d: no map for frame %0d at its boundary", PORT, frame));
+            if (maps.exists(done) && (received.exists(done) ? received[done] : 0) < maps[done].count)
+                late_or_error(done, $sformatf("mac %0d: frame %0d ended with %0d of %0d copies", PORT, done,
+                                              received.exists(done) ? received[done] : 0, maps[done].count));
+        end
 
         hold_at_boundary(frame);
 
@@ -686,7 +738,7 @@ module mac_model #(
             if (injected_at("error_frame", next_index - 1)) begin
                 error_burst   = int'(param($sformatf("port%0d_error_count", PORT), 1));
                 error_spacing = int'(param($sformatf("port%0d_error_spacing", PORT), 4));
-                error_gap     = 20;
+                error_gap     = int'(param($sformatf("port%0d_error_gap", PORT), 20));
             end
             return;
         end
@@ -701,9 +753,10 @@ module mac_model #(
         end
 
         if ($time + 6 * symbol_ps < due) begin
-            if (ack_queue.size() > 0) begin
+            if (ack_queue.size() > 0 && $time >= ack_due[0]) begin
                 data.push_back(ack_queue[0]);
                 void'(ack_queue.pop_front());
+                void'(ack_due.pop_front());
                 freed_count = 0;
                 owed = 0;
                 data.push_back(total_units[15:8]);
@@ -758,6 +811,7 @@ module mac_model #(
         delay = param("ret_delay_ps", 1500);
         forever begin
             @(posedge fclk_clean);
+            clock_edge();
             if (period_ps == 0) continue;
             if (bit_index == 10) begin
                 if (ret_queue.size() == 0) next_symbol();

@@ -146,12 +146,16 @@ module tb_top;
                       end
             "tx":     reset_tx(ns, released);
             "qspi":   reset_qspi(ns, released);
+            "pll_l":  drop_lock(0, ns, released);
+            "pll_r":  drop_lock(1, ns, released);
             default:  begin
                           error($sformatf("unknown reset domain %s", domain));
                           released = $time;
                       end
         endcase
-        $fdisplay(log_fd, "RESET %s %0d %0d", domain, start, released);
+        // A lock drop is a reset of the side's link domain.
+        $fdisplay(log_fd, "RESET %s %0d %0d", domain == "pll_l" ? "link_l" : domain == "pll_r" ? "link_r" : domain,
+                  start, released);
         if (domain == "core") check_core_write();
         if (domain == "tx") check_tx_start();
     endtask
@@ -253,6 +257,59 @@ module tb_top;
         $fdisplay(log_fd, "FIRST qspi read scratch %08x", value);
         if (value != 32'h0A5A_0001)
             error($sformatf("write cut short by chip select took effect, scratch %08x", value));
+    endtask
+
+    // PLL lock: the lock of PLL L or R is forced low behind the synchronizer
+    // of the side's start-up sequencer, which must answer with a link reset
+    // and stopped clocks. A force on the PLL model's own LOCK would also stop
+    // the model's outputs and so hide a sequencer that leaves them running.
+    localparam longint LOCK_SETTLE_PS = 200000;
+
+    int lane_edges [2];
+
+    always @(link_clk_p[1:0] or link_data_p[5:0])  lane_edges[0]++;
+    always @(link_clk_p[3:2] or link_data_p[11:6]) lane_edges[1]++;
+
+    task automatic drop_lock(input int side, input longint ns, output longint released);
+        logic [31:0] during, after;
+        longint start = $time;
+        int still, other;
+        int in_reset = side ? REG_GLOBAL_STATUS_RST_LINK_R_LSB : REG_GLOBAL_STATUS_RST_LINK_L_LSB;
+        int locked   = side ? REG_GLOBAL_STATUS_LOCK_R_LSB : REG_GLOBAL_STATUS_LOCK_L_LSB;
+        int far_side = side ? REG_GLOBAL_STATUS_RST_LINK_L_LSB : REG_GLOBAL_STATUS_RST_LINK_R_LSB;
+
+        if (side == 0) force dut.u_clocks.u_link_l.u_start.lock_sync = 1'b0;
+        else           force dut.u_clocks.u_link_r.u_start.lock_sync = 1'b0;
+        #(LOCK_SETTLE_PS);
+        lane_edges[0] = 0;
+        lane_edges[1] = 0;
+        u_qspi.read32(REG_GLOBAL_STATUS, during);
+        if (start + ns * 1000 > $time) #(start + ns * 1000 - $time);
+        still = lane_edges[side];
+        other = lane_edges[1 - side];
+
+        if (side == 0) release dut.u_clocks.u_link_l.u_start.lock_sync;
+        else           release dut.u_clocks.u_link_r.u_start.lock_sync;
+        released = $time;
+        first_message[2 * side]     = 1;
+        first_message[2 * side + 1] = 1;
+        lane_edges[side] = 0;
+
+        // The sequencer restarts the side about 0.6 us after the lock returns.
+        #(5000000);
+        u_qspi.read32(REG_GLOBAL_STATUS, after);
+        $fdisplay(log_fd, "LOCK %s %0d %0d %0d %0d %0d %08x %08x", side ? "r" : "l", start, released, still, other,
+                  lane_edges[side], during, after);
+        if (still != 0)
+            error($sformatf("PLL %s unlocked: %0d edges on the side's forwarded clocks and lanes", side ? "R" : "L", still));
+        if (other == 0)
+            error($sformatf("PLL %s unlocked: the other side's forwarded clocks stopped", side ? "R" : "L"));
+        if (lane_edges[side] == 0)
+            error($sformatf("PLL %s locked again, but the side's forwarded clocks did not restart", side ? "R" : "L"));
+        if (!during[in_reset] || during[locked] || during[far_side])
+            error($sformatf("STATUS %08x while PLL %s is unlocked", during, side ? "R" : "L"));
+        if (after[in_reset] || !after[locked])
+            error($sformatf("STATUS %08x 5 us after PLL %s locked again", after, side ? "R" : "L"));
     endtask
 
     // ------------------------------------------------------------------------
@@ -467,6 +524,27 @@ module tb_top;
                 $fdisplay(lists_fd, "COMMIT %0d %0d %0d", bank, dut.u_core.u_lists.g_bank[bank].u_bank.e_group, $time);
     end
 `endif
+
+    // ------------------------------------------------------------------------
+    // Command take and result of the copy-list store
+    // ------------------------------------------------------------------------
+    // The bound on an edit counts from the cycle in which the store takes
+    // its command, which no pin shows.
+    int edits_fd = 0;
+
+    initial begin
+        #2;
+        edits_fd = $fopen({case_dir, "/edits.log"}, "w");
+    end
+
+    always @(posedge dut.clk_core) begin
+        if (dut.u_core.u_lists.cmd_valid && dut.u_core.u_lists.cmd_ready)
+            $fdisplay(edits_fd, "TAKE %0d %0d %0d %0d %0d", dut.u_core.u_lists.cmd_op, dut.u_core.u_lists.cmd_port,
+                      dut.u_core.u_lists.cmd_onu, dut.u_core.u_lists.cmd_group, $time);
+        if (dut.u_core.u_lists.cmd_done)
+            $fdisplay(edits_fd, "DONE %0d %0d %0d", dut.u_core.u_lists.cmd_status, dut.u_core.u_lists.cmd_members,
+                      $time);
+    end
 
     // ------------------------------------------------------------------------
     // Register script

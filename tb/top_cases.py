@@ -1,0 +1,795 @@
+#!/usr/bin/env python3
+# ============================================================================
+# top_cases.py : review-row scenarios, their checks and the case runner
+# ============================================================================
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import tb_check  # noqa: E402
+import tb_gen  # noqa: E402
+import tb_run  # noqa: E402
+from tb_gen import random_address  # noqa: E402
+
+CORE_PS = 1e6 / 90.0
+GUARD_PS = tb_check.GUARD_PS
+# The MAC takes FLUSH_ACK as lost 125 us after a FLUSH (Specification, section 11).
+ACK_TIMEOUT_PS = 125_000_000
+# A port that loses sync must book again within eight frames (1 ms).
+RESUME_FRAMES = 8
+# Longest edit from the command taken to its result (Specification, section 3.5)
+EDIT_CYCLES = 9268
+FLUSH_GRACE_PS = 1_000_000
+
+
+# ----------------------------------------------------------------------------
+# Generator helpers
+# ----------------------------------------------------------------------------
+
+def finish_with_reads(case, reads, drain_frames=4, counters=True):
+    """Close the case with extra register reads after the stock ones."""
+    case.finish(drain_frames=drain_frames, counters=counters)
+    assert case.script[-1] == "E"
+    case.script.pop()
+    for name, label, expect, mask in reads:
+        case.read(name, label, expect, mask)
+    case.script.append("E")
+
+
+def counter_read(case, name, label):
+    return (case.reg.counter(name), label, 0, 0)
+
+
+def session_reads(case, sessions):
+    """SESSION of every port with its FLUSH_ACK received."""
+    mask = (1 << case.reg["REG_LINK_SESSION_ACKED_LSB"]) | 0xFF
+    return [(f"REG_LINK_SESSION_{port}", f"session_{port}", 1 << case.reg["REG_LINK_SESSION_ACKED_LSB"] | session, mask)
+            for port, session in enumerate(sessions)]
+
+
+def flush_reads(case):
+    return [counter_read(case, f"PORT{port}_FLUSHES", f"flushes_{port}") for port in range(4)]
+
+
+def side_groups(case, ports):
+    """Group 1 on every port, group 2 on the other ports only, group 3 on the given ports only."""
+    case.add_group(1, 10, random_address(case.rng), [[0]] * 4)
+    case.add_group(2, None, random_address(case.rng), [[] if port in ports else [1] for port in range(4)])
+    case.add_group(3, 30, random_address(case.rng), [[2] if port in ports else [] for port in range(4)])
+
+
+# ----------------------------------------------------------------------------
+# Scenarios
+# ----------------------------------------------------------------------------
+
+def sc_lost_ack(case, desc):
+    """A port loses sync late in a frame under traffic, and the MAC loses the FLUSH_ACK of its recovery."""
+    port = desc.get("port", 1)
+    loss = desc.get("loss_frame", 1)
+    lost = desc.get("lost_acks", 1)
+    side_groups(case, [port])
+    load_members = desc.get("load_members", 8)
+    case.add_group(4, 40, random_address(case.rng), [list(range(10, 10 + load_members)) if p == port else []
+                                                     for p in range(4)])
+    case.provision()
+    case.start_traffic()
+
+    # The burst of code errors starts about error_gap return symbols after
+    # the SYNC of the loss frame, so that the loss falls late in that frame.
+    # The MAC answers FLUSH after the turnaround that the specification
+    # assumes.
+    case.params[f"port{port}_error_frame"] = loss
+    case.params[f"port{port}_error_count"] = 4
+    case.params[f"port{port}_error_spacing"] = 4
+    case.params[f"port{port}_error_gap"] = desc.get("error_gap", 20)
+    case.params[f"port{port}_drop_acks"] = lost
+    case.params["flush_ack_delay_ps"] = int(desc.get("ack_turnaround_us", 0) * 1e6)
+
+    # Packets of every group in each frame, the last one about 2 us before
+    # the cutoff, so the first frame open to the port after its rejoin gets
+    # a copy. A burst of 64 B packets with several members on the port keeps
+    # its lists full for the flush.
+    frame_ns = case.frame_us * 1000
+    burst = desc.get("load_packets", 15)
+    plan = [[(0.05, 256, 0), (0.30, 1000, 1), (0.50, 64, 3, burst), (0.65, 64, 1)],
+            [(0.15, 512, 2), (0.45, 128, 0), (0.75, 300, 0), (0.85, 64, 0)]]
+    for rel in range(desc.get("frames", 14)):
+        for uplink in range(2):
+            for at, size, group_index, *count in plan[uplink]:
+                case.at(uplink, rel, at * frame_ns)
+                for _ in range(count[0] if count else 1):
+                    case.packet(uplink, tb_gen.legal_size(case, size, group_index), group_index)
+
+    case.checks.append({"kind": "resume", "port": port, "rel": loss})
+    case.checks.append({"kind": "lost_ack", "port": port, "rel": loss, "lost": lost})
+    case.checks.append({"kind": "undisturbed", "ports": [port]})
+    case.checks.append({"kind": "flush_count"})
+    case.exempt.append({"port": port, "from_rel": loss - 1, "to_rel": loss + RESUME_FRAMES})
+    sessions = [1 + (1 + lost if p == port else 0) for p in range(4)]
+    reads = session_reads(case, sessions) + flush_reads(case)
+    reads.append(counter_read(case, f"PORT{port}_OUT_OF_SYNC", "out_of_sync"))
+    reads.append(counter_read(case, f"PORT{port}_SYNC_LOSSES", "sync_losses"))
+    finish_with_reads(case, reads)
+
+
+def sc_lock_drop(case, desc):
+    """PLL L or R loses lock under traffic, which resets that link side with its clocks stopped."""
+    side = desc.get("side", "l")
+    ports = [0, 1] if side == "l" else [2, 3]
+    at_rel = desc.get("drop_frame", 2)
+    side_groups(case, ports)
+    case.provision()
+    case.start_traffic()
+    tb_gen.line_rate(case, desc.get("traffic_frames", 6), desc.get("share_unknown", 0.6), 64, 800)
+
+    case.idle_until(at_rel, desc.get("drop_offset_us", 8) * 1000)
+    case.script.append(f"Z pll_{side} {desc.get('drop_ns', 5000)}")
+
+    case.checks.append({"kind": "lock_drop", "side": side, "ports": ports})
+    case.checks.append({"kind": "undisturbed", "ports": ports})
+    case.checks.append({"kind": "flush_count"})
+    for port in ports:
+        case.exempt.append({"port": port, "from_rel": at_rel - 1, "to_rel": at_rel + RESUME_FRAMES})
+    sessions = [2 if port in ports else 1 for port in range(4)]
+    finish_with_reads(case, session_reads(case, sessions) + flush_reads(case), drain_frames=10)
+
+
+def sc_last_member(case, desc):
+    """The last member of a group is deleted while packets of the group are between classifier and booking."""
+    reg = case.reg
+    trials = desc.get("trials", 8)
+    every = desc.get("trial_frames", 3)
+    size = desc.get("size", 1522)
+    offsets = desc.get("commit_offsets_us", [round(0.2 + 0.4 * index, 2) for index in range(trials)])
+    request_ns = desc.get("command_to_commit_ns", 600)
+    timeout_ns = 20000 * 1000
+
+    case.add_group(1, 10, random_address(case.rng), [[0]] * 4)
+    first_group = 20
+    for index in range(trials):
+        port = index % 4
+        onus = [[] for _ in range(4)]
+        onus[port] = [60 + index]
+        case.add_group(first_group + index, 100 + index, random_address(case.rng), onus)
+    case.provision()
+    case.read(case.reg.counter("INGRESS_NO_MEMBER"), "no_member_start", 0, 0)
+    case.start_traffic()
+
+    # Large packets of the trial group on both uplinks, each a store-and-
+    # forward transfer of about 2 us between its classifier read and its
+    # booking read. The delete commits an offset after the arrival of the
+    # second packet of uplink 0, swept over the trials.
+    frame_ns = case.frame_us * 1000
+    trial_groups = []
+    for index in range(trials):
+        rel = 1 + every * index
+        group_index = 1 + index
+        group = first_group + index
+        port = index % 4
+        onu = 60 + index
+        case.at(0, rel, 1000)
+        idents = [case.packet(0, size, group_index) for _ in range(3)]
+        case.at(1, rel, 7000)
+        idents += [case.packet(1, size, group_index) for _ in range(2)]
+        case.packet(1, 200, 0)
+        # A packet of the trial group may be dropped, which the check counts.
+        for ident in idents:
+            case.packets[ident]["may_drop"] = True
+
+        arrival_ns = 1000 + (size + 8) * 8 + (size + 8 + 12) * 8
+        at_ns = rel * frame_ns + arrival_ns + offsets[index % len(offsets)] * 1000 - request_ns
+        at_rel, at_offset = divmod(at_ns, frame_ns)
+        label = f"delete_{index}"
+        value = reg["REG_LISTS_COMMAND_OP_DELETE"] | port << 4 | onu << 8 | group << 16
+        case.idle_until(int(at_rel), at_offset)
+        case.script.append(f"WL {reg['REG_LISTS_COMMAND']:04x} {value:08x} {label}")
+        case.script.append(f"PL {reg['REG_LISTS_STATUS']:04x} 0 1 {timeout_ns} {label}")
+        case.read("REG_LISTS_STATUS", label, 0, 0xF2)
+        case.edits.append({"label": label, "op": "DELETE", "group": group, "port": port, "onu": onu, "at_ns": at_ns})
+        trial_groups.append({"group": group, "port": port, "onu": onu, "offset_us": offsets[index % len(offsets)]})
+
+    case.checks.append({"kind": "last_member", "groups": trial_groups})
+    case.expect_counters = {"INGRESS_SLOT_EXHAUSTED": 0}
+    finish_with_reads(case, [counter_read(case, "INGRESS_NO_MEMBER", "no_member_end")])
+
+
+def sc_edits_two_ports(case, desc):
+    """Back-to-back member edits alternating between two ports under line-rate traffic."""
+    reg = case.reg
+    ports = desc.get("ports", [0, 2])
+    members = desc.get("members", 16)
+    bursts = desc.get("bursts", [[0, 20], [1, 50], [1, 100], [2, 30]])
+    per_burst = desc.get("edits_per_burst", 8)
+    channel_len = desc.get("channel_bytes", 124)
+    channel_every_ns = desc.get("channel_every_us", 25) * 1000
+    traffic_ns = desc.get("traffic_frames", 4) * case.frame_us * 1000
+    timeout_ns = 200 * 1000
+    background = 8
+
+    case.fanout = [max(members, limit) for limit in case.fanout]
+    case.add_group(1, 30, random_address(case.rng),
+                   [list(range(members)) if port in ports else [0] for port in range(4)])
+    for index in range(background):
+        onus = [[] for _ in range(4)]
+        onus[index % 4] = [200 + index // 4]
+        case.add_group(2 + index, 40 + index, random_address(case.rng), onus)
+    case.provision()
+    case.start_traffic()
+
+    # Each burst runs its edits back to back: every command is written as
+    # soon as the status read of the previous one is done. A member of the
+    # channel leaves, and at the port's next edit it joins again.
+    present = {port: list(range(members)) for port in ports}
+    absent = {port: None for port in ports}
+    frame_ns = case.frame_us * 1000
+    number = 0
+    for rel, offset_us in bursts:
+        case.idle_until(rel, offset_us * 1000)
+        for index in range(per_burst):
+            port = ports[index % len(ports)]
+            if absent[port] is None:
+                op, onu = "DELETE", case.rng.choice(present[port])
+                present[port].remove(onu)
+                absent[port] = onu
+            else:
+                op, onu = "INSERT", absent[port]
+                present[port].append(onu)
+                absent[port] = None
+            label = f"edit_{number}"
+            value = reg[f"REG_LISTS_COMMAND_OP_{op}"] | port << 4 | onu << 8 | 1 << 16
+            case.script.append(f"WL {reg['REG_LISTS_COMMAND']:04x} {value:08x} {label}")
+            case.script.append(f"PL {reg['REG_LISTS_STATUS']:04x} 0 1 {timeout_ns} {label}")
+            case.read("REG_LISTS_STATUS", label, 0, 0xF2)
+            case.edits.append({"label": label, "op": op, "group": 1, "port": port, "onu": onu,
+                               "at_ns": rel * frame_ns + offset_us * 1000})
+            number += 1
+
+    # The channel on uplink 0 among 64 B packets of the single-port groups,
+    # which fill both uplinks at line rate.
+    small_ns = (64 + 20) * 8
+    picks = [0, 0]
+
+    def small(uplink):
+        if case.rng.random() < desc.get("share_unknown", 0.6):
+            case.packet(uplink, 64)
+        else:
+            case.packet(uplink, 64, 1 + picks[uplink] % background)
+            picks[uplink] += 1
+
+    now = 0
+    case.at(0, 0, 0)
+    for start in range(int(channel_every_ns / 2), int(traffic_ns), int(channel_every_ns)):
+        while now + small_ns <= start - 200:
+            small(0)
+            now += small_ns
+        rel, offset = divmod(start, frame_ns)
+        case.at(0, rel, offset)
+        case.packet(0, channel_len, 0)
+        now = start + (channel_len + 20) * 8
+    case.at(1, 0, 1000)
+    for _ in range(int((traffic_ns - 1000) / small_ns)):
+        small(1)
+
+    case.checks.append({"kind": "edit_bound", "cycles": EDIT_CYCLES})
+    case.expect_counters = {"INGRESS_NO_MEMBER": 0, "INGRESS_SLOT_EXHAUSTED": 0}
+    case.expect_counters.update({f"PORT{port}_NO_FRAME": 0 for port in range(4)})
+    case.finish()
+
+
+SCENARIOS = {
+    "lost_ack": sc_lost_ack,
+    "lock_drop": sc_lock_drop,
+    "last_member": sc_last_member,
+    "edits_two_ports": sc_edits_two_ports,
+}
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class ReviewChecker(tb_check.Checker):
+    """The stock checker with the checks of the review-row cases."""
+
+    def load(self):
+        super().load()
+        self.mac = {port: self.lines(f"mac{port}.log") for port in range(4)}
+        self.tb_lines = self.lines("tb.log")
+
+    def events(self, port, kind):
+        return [fields for fields in self.mac[port] if fields[0] == kind]
+
+    def sessions(self, port, after=-1):
+        return [(int(fields[2]), int(fields[3])) for fields in self.events(port, "FLUSH") if int(fields[3]) > after]
+
+    def port_frame(self, port, time):
+        """The frame of a port at a time, from the SYNCs its MAC sent."""
+        frames = [frame for frame, times in self.syncs.items() if port in times and times[port] <= time]
+        return max(frames) if frames else None
+
+    def traffic_start(self):
+        return self.boundary(self.first_frame + self.base) if self.base is not None else None
+
+    def read_value(self, label):
+        values = self.reads.get(label)
+        if not values:
+            self.fail(f"register read {label} is missing")
+            return None
+        return values[0]
+
+    # ------------------------------------------------------------------------
+    # Copies that a FLUSH discarded
+    # ------------------------------------------------------------------------
+    def check_copies(self):
+        """Copies filed before a FLUSH of a frame that had not ended were discarded by the MAC.
+
+        They are still checked bit-exactly, but a flush may cut a packet's
+        copies short, so they are left out of the member and frame rules."""
+        super().check_copies()
+        if not {check["kind"] for check in self.case["checks"]} & {"lost_ack", "lock_drop"}:
+            return
+        start = self.traffic_start()
+        flushes = [(port, time, self.port_frame(port, time)) for port, time in self.flushes
+                   if start is not None and time > start]
+        discarded = 0
+        for ident in list(self.by_packet):
+            kept = [(copy, onu) for copy, onu in self.by_packet[ident]
+                    if not any(copy["port"] == port and copy["time"] < time and frame is not None
+                               and copy["frame"] >= frame for port, time, frame in flushes)]
+            discarded += len(self.by_packet[ident]) - len(kept)
+            if kept:
+                self.by_packet[ident] = kept
+            else:
+                del self.by_packet[ident]
+        if discarded:
+            self.notes.append(f"{discarded} copies discarded by a FLUSH left out of the member and frame rules")
+
+    # ------------------------------------------------------------------------
+    # Resume after a flush
+    # ------------------------------------------------------------------------
+    def first_booked(self, port, after):
+        """Frame of the first copy that the port sent after a time."""
+        frames = [copy["frame"] for copy in self.copies if copy["port"] == port and copy["time"] > after]
+        return min(frames) if frames else None
+
+    def check_rejoin(self, port, loss, last_flush, what):
+        frame = self.port_frame(port, loss)
+        if frame is None:
+            self.fail(f"port {port}: no SYNC before the {what} at {loss / 1e6:.3f} us")
+            return
+        booked = self.first_booked(port, last_flush)
+        if booked is None:
+            self.fail(f"port {port} sent no copy after its last FLUSH at {last_flush / 1e6:.3f} us")
+            return
+        self.notes.append(f"port {port}: {what} in frame k = {frame}, first booked frame k + {booked - frame}")
+        if booked - frame > RESUME_FRAMES:
+            self.fail(f"port {port}: first frame booked after the {what} is k + {booked - frame}, "
+                      f"more than {RESUME_FRAMES} frames after the loss in frame k = {frame}")
+
+    def check_session_run(self, port, start, lost):
+        """FLUSHes from a time on: sessions that follow the last one before, at most one outstanding."""
+        before = [session for session, _ in self.sessions(port) if _ <= start]
+        after = self.sessions(port, start)
+        if not before or before[0] != 1:
+            self.fail(f"port {port}: first FLUSH after the core reset has session {before[:1]}, not 1")
+        if not after:
+            self.fail(f"port {port} sent no FLUSH after {start / 1e6:.3f} us")
+            return None
+        previous = before[-1] if before else 0
+        expected = [(previous + 1 + index) & 0xFF for index in range(lost + 1)]
+        got = [session for session, _ in after]
+        if got != expected:
+            self.fail(f"port {port}: FLUSH sessions {got} after {start / 1e6:.3f} us, expected {expected}")
+        for (_, first), (session, second) in zip(after, after[1:]):
+            if second - first < ACK_TIMEOUT_PS:
+                self.fail(f"port {port}: FLUSH {session} sent {(second - first) / 1e6:.1f} us after the previous "
+                          f"one, before its FLUSH_ACK was due")
+        dropped = [int(fields[2]) for fields in self.events(port, "ACK_DROP") if int(fields[3]) > start]
+        if dropped != expected[:lost]:
+            self.fail(f"port {port}: the MAC lost the FLUSH_ACK of sessions {dropped}, the case names {lost}")
+        acked = [int(fields[2]) for fields in self.events(port, "ACK") if int(fields[4]) > start]
+        if acked != expected[lost:]:
+            self.fail(f"port {port}: FLUSH_ACK sent for sessions {acked} after {start / 1e6:.3f} us")
+        return after
+
+    # ------------------------------------------------------------------------
+    # Lost FLUSH_ACK
+    # ------------------------------------------------------------------------
+    def loss_time(self, port):
+        """The fourth code error of the burst after the start of traffic, which takes the port out of sync."""
+        start = self.traffic_start()
+        if start is None:
+            return None
+        errors = [int(fields[2]) for fields in self.events(port, "CODE_ERROR") if int(fields[2]) > start]
+        return errors[3] if len(errors) >= 4 else None
+
+    def check_lost_ack(self, check):
+        port = check["port"]
+        loss = self.loss_time(port)
+        if loss is None:
+            self.fail(f"port {port}: fewer than four return-pair code errors sent, the sync loss never happened")
+            return
+        flushes = self.check_session_run(port, loss, check["lost"])
+        if not flushes:
+            return
+        self.check_rejoin(port, loss, flushes[-1][1], "sync loss")
+        times = ", ".join(f"FLUSH {session} at +{(time - loss) / 1e6:.1f} us" for session, time in flushes)
+        self.notes.append(f"port {port}: loss at {loss / 1e6:.3f} us, {times}")
+        out_of_sync = self.read_value("out_of_sync")
+        missing = sum(1 for ident, copies in self.by_packet.items()
+                      if self.lists.onus(port, self.packets[ident]["group"]) and port not in {c["port"] for c, _ in copies})
+        if out_of_sync is not None:
+            self.notes.append(f"port {port}: OUT_OF_SYNC {out_of_sync}, {missing} packets sent without the port, "
+                              f"SYNC_LOSSES {self.reads.get('sync_losses', ['?'])[0]}")
+            if not 1 <= out_of_sync <= missing:
+                self.fail(f"port {port}: OUT_OF_SYNC reads {out_of_sync}, but {missing} packets of its groups "
+                          f"left without it")
+
+    # ------------------------------------------------------------------------
+    # PLL lock drop
+    # ------------------------------------------------------------------------
+    def check_lock_drop(self, check):
+        side = check["side"]
+        drops = [fields for fields in self.tb_lines if fields[0] == "LOCK" and fields[1] == side]
+        if len(drops) != 1:
+            self.fail(f"PLL {side.upper()} lost lock {len(drops)} times, the case drops it once")
+            return
+        start, released = int(drops[0][2]), int(drops[0][3])
+        self.notes.append(f"PLL {side.upper()} unlocked from {start / 1e6:.3f} to {released / 1e6:.3f} us, "
+                          f"{drops[0][5]} edges on the other side, STATUS {drops[0][7]} then {drops[0][8]}")
+        for port in range(4):
+            stopped = [fields for fields in self.events(port, "CLOCK_STOP") if int(fields[3]) > start]
+            if port in check["ports"] and len(stopped) != 1:
+                self.fail(f"port {port}: its MAC saw the forwarded clock stop {len(stopped)} times, expected once")
+            if port not in check["ports"] and stopped:
+                self.fail(f"port {port}: its forwarded clock stopped while the other side was unlocked")
+        for port in check["ports"]:
+            flushes = self.check_session_run(port, start, 0)
+            if flushes:
+                self.check_rejoin(port, start, flushes[-1][1], "lock drop")
+
+    # ------------------------------------------------------------------------
+    # Other ports undisturbed
+    # ------------------------------------------------------------------------
+    def check_undisturbed(self, check):
+        """Every copy for the other ports is sent, in the epoch's frame wherever the interval fits."""
+        disturbed = set(check["ports"])
+        others = [port for port in range(4) if port not in disturbed]
+        load = {}
+        for ident, info in self.packets.items():
+            if info["group"] is None or info.get("epoch_frame") is None:
+                continue
+            size = tb_check.copy_bytes(len(info["bytes"]), tb_check.is_tagged(info["bytes"]))
+            for port in others:
+                key = (info["epoch_frame"], port)
+                load[key] = load.get(key, 0) + len(self.lists.onus(port, info["group"])) * size
+        checked = 0
+        for ident, info in sorted(self.packets.items()):
+            if info["group"] is None or info.get("epoch_frame") is None or info.get("margin", 0) < GUARD_PS:
+                continue
+            epoch = info["epoch_frame"]
+            ports = [port for port in others if self.lists.onus(port, info["group"])]
+            if not ports or any(load.get((epoch, port), 0) > self.budget for port in ports):
+                continue
+            copies = self.by_packet.get(ident, [])
+            for port in ports:
+                frames = sorted({copy["frame"] for copy, _ in copies if copy["port"] == port})
+                if frames != [epoch]:
+                    self.fail(f"packet {ident} on port {port}, which the event did not concern: frames {frames}, "
+                              f"its epoch names {epoch}")
+            checked += 1
+        self.notes.append(f"{checked} packets checked on ports {others} in their epoch frame")
+
+    def check_flush_count(self):
+        for port in range(4):
+            value = self.read_value(f"flushes_{port}")
+            sent = len(self.events(port, "FLUSH"))
+            if value is not None and value != sent:
+                self.fail(f"PORT{port}_FLUSHES reads {value}, the MAC received {sent} FLUSH messages")
+
+    # ------------------------------------------------------------------------
+    # Last member deleted inside the window
+    # ------------------------------------------------------------------------
+    def check_last_member(self, check):
+        commits = {}
+        for fields in self.lines("lists.log", required=False):
+            if fields[0] == "COMMIT":
+                commits.setdefault((int(fields[1]), int(fields[2])), []).append(int(fields[3]))
+        start = self.read_value("no_member_start")
+        end = self.read_value("no_member_end")
+        dropped = 0
+        in_window = 0
+        for trial in check["groups"]:
+            group, port, onu = trial["group"], trial["port"], trial["onu"]
+            times = commits.get((port, group), [])
+            if len(times) < 2:
+                self.fail(f"group {group} on port {port}: {len(times)} commits, expected the insert and the delete")
+                continue
+            commit = times[-1]
+            outcome = {"copied": 0, "classifier": 0, "booking": 0}
+            for ident in sorted((i for i, info in self.packets.items() if info["group"] == group),
+                                key=lambda i: self.arrival.get(i, 0)):
+                copies = self.by_packet.get(ident, [])
+                read = self.count_time.get(ident)
+                if copies:
+                    where = sorted((copy["port"], member) for copy, member in copies)
+                    if where != [(port, onu)]:
+                        self.fail(f"packet {ident} of group {group} copied to {where}, the old set is {[(port, onu)]}")
+                    if read is not None and read > commit:
+                        self.fail(f"packet {ident} of group {group} counted {(read - commit) / 1e3:.0f} ns after "
+                                  f"the delete committed, but copied")
+                    outcome["copied"] += 1
+                elif read is None:
+                    outcome["classifier"] += 1
+                elif read > commit:
+                    outcome["booking"] += 1
+                else:
+                    self.fail(f"packet {ident} of group {group} was counted {(commit - read) / 1e3:.0f} ns before "
+                              f"the delete committed, and lost")
+            dropped += outcome["classifier"] + outcome["booking"]
+            in_window += outcome["booking"]
+            self.notes.append(f"group {group}, commit {trial['offset_us']:.1f} us after a packet: "
+                              f"{outcome['copied']} copied, {outcome['booking']} dropped at booking, "
+                              f"{outcome['classifier']} at the classifier")
+        if start is not None and end is not None:
+            self.notes.append(f"INGRESS_NO_MEMBER rose by {end - start} for {dropped} packets dropped")
+            if end - start != dropped:
+                self.fail(f"INGRESS_NO_MEMBER rose by {end - start}, but {dropped} packets of the deleted groups "
+                          f"were dropped")
+        if in_window == 0:
+            self.fail("no packet was between its classifier read and its booking read when its group lost its "
+                      "last member, so the case tested nothing")
+
+    # ------------------------------------------------------------------------
+    # Edit bound
+    # ------------------------------------------------------------------------
+    def check_edit_bound(self, check):
+        lines = self.lines("edits.log")
+        edits = [edit for edit in self.case["edits"] if edit["label"] in self.writes]
+        if not edits:
+            self.fail("no edit of the case was written")
+            return
+        first = min(self.writes[edit["label"]][0] for edit in edits)
+        takes = [fields for fields in lines if fields[0] == "TAKE" and int(fields[5]) > first]
+        dones = [int(fields[3]) for fields in lines if fields[0] == "DONE" and int(fields[3]) > first]
+        if len(takes) != len(edits) or len(dones) != len(edits):
+            self.fail(f"edits.log holds {len(takes)} commands taken and {len(dones)} results for "
+                      f"{len(edits)} edits written")
+            return
+        ops = {"INSERT": 1, "DELETE": 2, "CLEAR": 3}
+        longest = 0
+        previous_done = 0
+        for edit, take, done in zip(edits, takes, dones):
+            taken = int(take[5])
+            expected = [ops[edit["op"]], edit["port"], edit["onu"], edit["group"]]
+            if [int(value) for value in take[1:5]] != expected:
+                self.fail(f"{edit['label']}: store took {take[1:5]}, the command was {expected}")
+            write, poll = self.writes[edit["label"]], self.polls.get(edit["label"])
+            if not write[0] < taken <= done or (poll and done > poll[1]):
+                self.fail(f"{edit['label']}: taken at {taken / 1e6:.3f} us and done at {done / 1e6:.3f} us, "
+                          f"outside its write and the poll that saw it end")
+            if taken < previous_done:
+                self.fail(f"{edit['label']} taken at {taken / 1e6:.3f} us before the previous result")
+            cycles = (done - taken) / CORE_PS
+            longest = max(longest, cycles)
+            if cycles > check["cycles"]:
+                self.fail(f"{edit['label']} ({edit['op']} on port {edit['port']}) took {cycles:.0f} cycles from "
+                          f"its take to its result, more than {check['cycles']}")
+            previous_done = done
+        pins = max(self.polls[edit["label"]][1] - self.writes[edit["label"]][0] for edit in edits
+                   if edit["label"] in self.polls)
+        self.notes.append(f"{len(edits)} edits, longest {longest:.0f} cycles ({longest * CORE_PS / 1e6:.2f} us) "
+                          f"from take to result, {pins / 1e6:.2f} us from command write to status at the pins")
+
+    # ------------------------------------------------------------------------
+    # Cut messages
+    # ------------------------------------------------------------------------
+    def cut_windows(self):
+        """Where a cut message is expected: from a sync loss to its first FLUSH, and while a clock was stopped."""
+        windows = []
+        for check in self.case["checks"]:
+            if check["kind"] == "lost_ack":
+                loss = self.loss_time(check["port"])
+                flushes = self.sessions(check["port"], loss) if loss is not None else []
+                if flushes:
+                    windows.append((check["port"], loss, flushes[0][1] + FLUSH_GRACE_PS))
+            elif check["kind"] == "lock_drop":
+                for port in check["ports"]:
+                    for fields in self.events(port, "CLOCK_STOP"):
+                        windows.append((port, int(fields[2]), int(fields[3]) + FLUSH_GRACE_PS))
+        return windows
+
+    def check_discards(self):
+        """A flush after a sync loss may also cut the copy in flight, which the MAC drops."""
+        kept = []
+        windows = self.cut_windows()
+        for cut in self.discards:
+            if any(port == cut["port"] and start <= cut["time"] <= end for port, start, end in windows):
+                self.notes.append(f"port {cut['port']} cut a {cut['kind']} at {cut['time'] / 1e6:.3f} us in its flush")
+            else:
+                kept.append(cut)
+        self.discards = kept
+        super().check_discards()
+
+    def run(self):
+        super().run()
+        if not hasattr(self, "by_packet") or self.base is None:
+            return
+        handlers = {"lost_ack": self.check_lost_ack, "lock_drop": self.check_lock_drop,
+                    "undisturbed": self.check_undisturbed, "last_member": self.check_last_member,
+                    "edit_bound": self.check_edit_bound}
+        stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters"}
+        for check in self.case["checks"]:
+            if check["kind"] in handlers:
+                handlers[check["kind"]](check)
+            elif check["kind"] == "flush_count":
+                self.check_flush_count()
+            elif check["kind"] not in stock:
+                self.fail(f"the case names a check of kind {check['kind']}, which no checker runs")
+
+
+# ----------------------------------------------------------------------------
+# Planted errors
+# ----------------------------------------------------------------------------
+
+def rewrite(path, change):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    lines = change(lines)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def plant_session(folder, check):
+    """The retried FLUSH carries the session of the lost one."""
+    def change(lines):
+        flushes = [index for index, line in enumerate(lines) if line.startswith("FLUSH ")]
+        fields = lines[flushes[-1]].split()
+        fields[2] = str(int(fields[2]) - 1)
+        lines[flushes[-1]] = " ".join(fields)
+        return lines
+    rewrite(os.path.join(folder, f"mac{check['port']}.log"), change)
+    return "FLUSH sessions"
+
+
+def plant_running_clock(folder, check):
+    """The MAC of the side never saw its forwarded clock stop."""
+    rewrite(os.path.join(folder, f"mac{check['ports'][0]}.log"),
+            lambda lines: [line for line in lines if not line.startswith("CLOCK_STOP")])
+    return "saw the forwarded clock stop 0 times"
+
+
+def plant_uncounted(folder, check):
+    """One drop fewer in INGRESS_NO_MEMBER."""
+    def change(lines):
+        for index, line in enumerate(lines):
+            fields = line.split()
+            if fields[:2] == ["READ", "no_member_end"]:
+                fields[3] = f"{int(fields[3], 16) - 1:08x}"
+                lines[index] = " ".join(fields)
+        return lines
+    rewrite(os.path.join(folder, "qspi.log"), change)
+    return "INGRESS_NO_MEMBER rose by"
+
+
+def plant_slow_edit(folder, check):
+    """The last result of the store comes 9,300 cycles later."""
+    def change(lines):
+        last = max(index for index, line in enumerate(lines) if line.startswith("DONE "))
+        fields = lines[last].split()
+        fields[3] = str(int(fields[3]) + int(9300 * CORE_PS))
+        lines[last] = " ".join(fields)
+        return lines
+    rewrite(os.path.join(folder, "edits.log"), change)
+    return "from its take to its result"
+
+
+PLANTS = {"lost_ack": plant_session, "lock_drop": plant_running_clock, "last_member": plant_uncounted,
+          "edit_bound": plant_slow_edit}
+
+
+def negative(folders):
+    """Each review-row case must reject a copy of its own run with one planted error."""
+    failed = 0
+    for folder in folders:
+        name = os.path.basename(os.path.normpath(folder))
+        if not os.path.exists(os.path.join(folder, "check.log")):
+            print(f"FAIL  {name}: no finished run in {folder}")
+            failed += 1
+            continue
+        with open(os.path.join(folder, "case.json")) as handle:
+            checks = [check for check in json.load(handle)["checks"] if check["kind"] in PLANTS]
+        if not checks:
+            print(f"FAIL  {name}: the case has no review-row check to plant an error for")
+            failed += 1
+            continue
+        planted = folder.rstrip("/") + ".planted"
+        subprocess.run(["rm", "-rf", planted], check=True)
+        subprocess.run(["cp", "-r", folder, planted], check=True)
+        expected = PLANTS[checks[0]["kind"]](planted, checks[0])
+        checker = ReviewChecker(planted)
+        checker.run()
+        hits = [text for text in checker.errors if expected in text]
+        if hits:
+            print(f"PASS  {name}: planted error rejected, {hits[0]}")
+        else:
+            print(f"FAIL  {name}: planted error passed the checker ({len(checker.errors)} other errors)")
+            failed += 1
+    print(f"tb-rows-negative: {len(folders) - failed} rejected, {failed} not")
+    return 1 if failed else 0
+
+
+# ----------------------------------------------------------------------------
+# Generator, checker and runner
+# ----------------------------------------------------------------------------
+
+def run_case(name, args):
+    """tb_run's case run, with this file's generator and checker."""
+    description = os.path.join(ROOT, "tests/cases/top", name + ".toml")
+    out = os.path.join(args.out, name)
+    os.makedirs(out, exist_ok=True)
+    for stale in os.listdir(out):
+        os.remove(os.path.join(out, stale))
+
+    this = os.path.abspath(__file__)
+    gen = subprocess.run([sys.executable, this, "gen", description, "--out", out], capture_output=True, text=True)
+    if gen.returncode != 0:
+        return "FAIL", f"generator: {(gen.stderr or gen.stdout).strip()}"
+
+    start = time.time()
+    with open(os.path.join(out, "sim.log"), "w") as log:
+        try:
+            extra = [arg.replace("{out}", out) for arg in args.plusarg]
+            sim = subprocess.run([args.sim, f"+case={out}", *extra], stdout=log, stderr=subprocess.STDOUT,
+                                 timeout=args.timeout)
+            code = sim.returncode
+        except subprocess.TimeoutExpired:
+            return "FAIL", f"simulation timed out after {args.timeout} s"
+    elapsed = time.time() - start
+
+    check = subprocess.run([sys.executable, this, "check", out], capture_output=True, text=True)
+    with open(os.path.join(out, "check.log"), "w") as log:
+        log.write(check.stdout + check.stderr)
+    lines = [line for line in check.stdout.splitlines() if line.strip()]
+    summary = lines[-1] if lines else check.stderr.strip().splitlines()[-1:]
+    if code != 0:
+        return "FAIL", f"simulator exit {code} after {elapsed:.0f} s, {summary}"
+    state = "PASS" if check.returncode == 0 else "FAIL"
+    return state, f"{elapsed:.0f} s, {summary}"
+
+
+def main():
+    commands = ("gen", "check", "run", "negative")
+    if len(sys.argv) < 2 or sys.argv[1] not in commands:
+        print(f"usage: top_cases.py {{{','.join(commands)}}} ...", file=sys.stderr)
+        return 2
+    command = sys.argv.pop(1)
+    if command == "negative":
+        return negative(sys.argv[1:])
+
+    # Each stock entry point reads sys.argv and looks up its scenario table,
+    # checker class and case runner by name when it runs.
+    if command == "gen":
+        sys.argv[0] = "tb_gen.py"
+        clash = set(SCENARIOS) & set(tb_gen.SCENARIOS)
+        if clash:
+            print(f"top_cases: scenarios {sorted(clash)} are already in tb_gen", file=sys.stderr)
+            return 1
+        tb_gen.SCENARIOS.update(SCENARIOS)
+        return tb_gen.main()
+    if command == "check":
+        sys.argv[0] = "tb_check.py"
+        tb_check.Checker = ReviewChecker
+        return tb_check.main()
+    sys.argv[0] = "tb_run.py"
+    tb_run.run_case = run_case
+    return tb_run.main()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
