@@ -212,24 +212,29 @@ yet passed. The faults are listed below.
 |     | edit node read could follow a walk's last  |          | and when an edit node read may   | unlink cycles                    |                     |
 |     | read.                                      |          | be issued.                       |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R30 | Back-to-back edits: when the next edit may | Medium   | The next command is taken only   | lists-test:                      | Fixed, passed       |
-|     | start was open, and so was the time from   |          | after the bank's result of the   | case_full_pool_reinsert,         | (unit)              |
+| R30 | Back-to-back edits: when the next edit may | Medium   | The next command is taken only   | lists-test:                      | Fixed, passed (unit |
+|     | start was open, and so was the time from   |          | after the bank's result of the   | case_full_pool_reinsert,         | and top level)      |
 |     | which the 103.0 us bound counts, for one   |          | previous one, a command written  | case_bound_four_ports (longest   |                     |
 |     | engine serving four ports.                 |          | while BUSY is dropped and sets   | 2,275 of 9,268 cycles, fails     |                     |
 |     |                                            |          | DROPPED, and D counts from the   | with a walk output held),        |                     |
 |     |                                            |          | command taken to its result. The | tb_lists_regs                    |                     |
 |     |                                            |          | store can take the next command  | case_write_while_busy. make      |                     |
-|     |                                            |          | in the cycle of the bank's       | lists-mutants. No top-level case |                     |
-|     |                                            |          | result, one cycle before the     | times edits on two ports         |                     |
-|     |                                            |          | register port sees it.           |                                  |                     |
+|     |                                            |          | in the cycle of the bank's       | lists-mutants. edits_two_ports   |                     |
+|     |                                            |          | result, one cycle before the     | (top level): 32 back-to-back     |                     |
+|     |                                            |          | register port sees it.           | edits alternating between ports  |                     |
+|     |                                            |          |                                  | 0 and 2 at line rate, each       |                     |
+|     |                                            |          |                                  | within 9,268 cycles of its take  |                     |
+|     |                                            |          |                                  | (longest 72)                     |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R31 | Membership was read twice. A packet        | Medium   | The text gives the classifier    | None. No case deletes the last   | Fixed, not covered  |
-|     | dropped as NO_MEMBER at the classifier     |          | read the NO_MEMBER decision. A   | member inside the window, so the |                     |
-|     | gets no copy though an insert commits      |          | request with zero counts at      | new count is not checked         |                     |
-|     | before its booking read, and a packet      |          | booking frees its slot with a    |                                  |                     |
-|     | whose last member is deleted between the   |          | reference count of zero and is   |                                  |                     |
-|     | reads reached booking with zero counts and |          | counted in INGRESS_NO_MEMBER     |                                  |                     |
-|     | was counted nowhere.                       |          | (commit cdd1352).                |                                  |                     |
+| R31 | Membership was read twice. A packet        | Medium   | The text gives the classifier    | last_member_window (top level):  | Fixed, passed (top  |
+|     | dropped as NO_MEMBER at the classifier     |          | read the NO_MEMBER decision. A   | eight groups lose their only     | level)              |
+|     | gets no copy though an insert commits      |          | request with zero counts at      | member while 1,522 B packets are |                     |
+|     | before its booking read, and a packet      |          | booking frees its slot with a    | between the two reads. Six were  |                     |
+|     | whose last member is deleted between the   |          | reference count of zero and is   | dropped at booking and 17 at the |                     |
+|     | reads reached booking with zero counts and |          | counted in INGRESS_NO_MEMBER     | classifier, and                  |                     |
+|     | was counted nowhere.                       |          | (commit cdd1352).                | INGRESS_NO_MEMBER rose by 23. It |                     |
+|     |                                            |          |                                  | fails with the booking drops     |                     |
+|     |                                            |          |                                  | left out of the count            |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R32 | Nothing at the pins shows whether a packet | Medium   | W is the end of the              | lists-test: tb_lists_regs checks | Fixed (text), L not |
 |     | was counted before or after an edit, and   |          | LISTS_COMMAND write and R the    | every commit between W and R at  | covered by a test   |
@@ -250,21 +255,32 @@ yet passed. The faults are listed below.
 | R34 | The interface's concurrent-request rows    | Medium   | Rows rewritten for the versioned | Reading only                     | Fixed (text)        |
 |     | still described the removed edit fence.    |          | lists (Interface, section 9).    |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R35 | The resync bound left out the walk-queue   | Medium   | Section 11 recomputed with the   | sched-test: lost FLUSH_ACK on    | Fixed, passed       |
-|     | drain, so steps 2 to 5 take 135.3 us, more |          | drain. The port rejoins at       | port 2 (retry time, next         | (unit)              |
+| R35 | The resync bound left out the walk-queue   | Medium   | Section 11 recomputed with the   | sched-test: lost FLUSH_ACK on    | Fixed, passed (unit |
+|     | drain, so steps 2 to 5 take 135.3 us, more |          | drain. The port rejoins at       | port 2 (retry time, next         | and top level)      |
 |     | than a frame. A lost FLUSH_ACK was retried |          | booking's next idle, so the      | session, stale answer ignored,   |                     |
 |     | only after 728 us, so the resume could     |          | first booked frame is k + 4. The | rejoin). mutants.py: the 728 us  |                     |
 |     | reach k + 9.                               |          | retry now comes 140 us after the | retry and an answer of any       |                     |
-|     |                                            |          | FLUSH, just past the link's      | session each fail it. No         |                     |
-|     |                                            |          | timeout, so a lost FLUSH_ACK     | top-level case of it was run     |                     |
-|     |                                            |          | gives k + 5, and three lost in a |                                  |                     |
-|     |                                            |          | row give k + 8.                  |                                  |                     |
+|     |                                            |          | FLUSH, just past the link's      | session each fail it.            |                     |
+|     |                                            |          | timeout, so a lost FLUSH_ACK     | lost_flush_ack (top level): loss |                     |
+|     |                                            |          | gives k + 5, and three lost in a | late in frame k, first booked    |                     |
+|     |                                            |          | row give k + 8.                  | frame k + 5, and k + 8 with the  |                     |
+|     |                                            |          |                                  | 728 us retry.                    |                     |
+|     |                                            |          |                                  | lost_flush_ack_three: three      |                     |
+|     |                                            |          |                                  | FLUSH_ACKs lost in a row, first  |                     |
+|     |                                            |          |                                  | booked frame k + 7               |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R36 | The link reset at the pins was described   | Medium   | Section 3.8, the reset table and | reset_link_l and reset_link_r    | Fixed (text), not   |
-|     | three ways (serializer running, ports      |          | the clock plan now say that a    | force the reset with the clock   | covered             |
-|     | stopped, clocks held by the start-up       |          | link reset comes with the side's | running. A case dropping PLL L   |                     |
-|     | sequencer).                                |          | clocks stopped, so the lanes are | lock is not written              |                     |
-|     |                                            |          | static and the MAC realigns.     |                                  |                     |
+| R36 | The link reset at the pins was described   | Medium   | Section 3.8, the reset table and | pll_lock_drop (top level): the   | Fixed, passed (top  |
+|     | three ways (serializer running, ports      |          | the clock plan now say that a    | lock of PLL L is forced low at   | level)              |
+|     | stopped, clocks held by the start-up       |          | link reset comes with the side's | the start-up sequencer for 5 us  |                     |
+|     | sequencer).                                |          | clocks stopped, so the lanes are | in traffic. The left lanes stay  |                     |
+|     |                                            |          | static and the MAC realigns.     | static and the right side runs   |                     |
+|     |                                            |          |                                  | on, both left ports send FLUSH   |                     |
+|     |                                            |          |                                  | with session 2 and book again at |                     |
+|     |                                            |          |                                  | k + 4. It fails with a sequencer |                     |
+|     |                                            |          |                                  | that ignores a lock loss.        |                     |
+|     |                                            |          |                                  | reset_link_l and reset_link_r    |                     |
+|     |                                            |          |                                  | force the reset with the clock   |                     |
+|     |                                            |          |                                  | running                          |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R37 | The per-port link reset synchronizers were | Low      | Added to the release and         | flow/check_hold.py crossing list | Fixed               |
 |     | not in the crossing list.                  |          | crossing lists of the clock plan | of the routed run                |                     |

@@ -25,7 +25,7 @@ $(COV_BUILD)/top/tb_top: $(TB_COMMON) tb/tb_top.sv $(TB_RTL) rtl/include/regmap.
 # Every case runs to its end, passed or not, so the table is always printed.
 # A failed case is listed by tb_run, and its coverage still counts.
 coverage: $(COV_BUILD)/top/tb_top
-	-$(PYTHON) scripts/tb_run.py --sim $< --out $(COV_BUILD)/cases --timeout 7200 --jobs $(VERIF_JOBS) \
+	-$(TB_RUN) --sim $< --out $(COV_BUILD)/cases --timeout 7200 --jobs $(VERIF_JOBS) \
 	    --plusarg '+verilator+coverage+file+{out}/coverage.dat' $(COV_CASES) | tee $(COV_BUILD)/cases.txt
 	$(MAKE) --no-print-directory coverage-report
 
@@ -104,6 +104,6 @@ gate-smoke: $(GATE_BUILD)/gate_smoke.vvp
 RATE_CASES := $(basename $(notdir $(wildcard $(TB_CASES)/rate_*.toml)))
 
 rate: $(TB_BUILD)/top/tb_top
-	-$(PYTHON) scripts/tb_run.py --sim $< --out $(VERIF_BUILD)/rate --timeout 7200 --jobs 2 \
+	-$(TB_RUN) --sim $< --out $(VERIF_BUILD)/rate --timeout 7200 --jobs 2 \
 	    --plusarg +rate_log $(RATE_CASES)
 	$(PYTHON) scripts/rate_check.py $(addprefix $(VERIF_BUILD)/rate/,$(RATE_CASES))
