@@ -35,8 +35,9 @@ module regs_qspi (
     // Phase edges
     // ------------------------------------------------------------------------
 
-    // Rising edges are numbered from 1. The read data is loaded at the last
-    // dummy edge, which also launches its first nibble.
+    // Rising edges are numbered from 1, and the falling edge of clock k
+    // follows rising edge k. The read data is loaded at the last dummy edge,
+    // which also launches its first nibble.
     localparam [4:0] EDGE_OPCODE  = 5'd2;
     localparam [4:0] EDGE_ADDRESS = 5'd6;
     localparam [4:0] EDGE_WDATA   = 5'd14;
@@ -74,6 +75,21 @@ module regs_qspi (
     wire send_ok       = response_back && !core_in_reset;
 
     // ------------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------------
+
+    // The data lines are sampled in the I/O cells, so the input setup at the
+    // pins does not depend on placement. Any other load on qspi_io_in keeps
+    // the register in the fabric. Everything that reads it runs on the
+    // falling edge, which in mode 0 always comes before chip select rises
+    // and so also takes the last write nibble.
+    (* syn_useioff *)
+    reg [3:0] io_sampled;
+
+    always @(posedge qspi_sck)
+        io_sampled <= qspi_io_in;
+
+    // ------------------------------------------------------------------------
     // Shift and decode, cleared by chip select
     // ------------------------------------------------------------------------
 
@@ -94,6 +110,7 @@ module regs_qspi (
         refused         = 1'b0;
         response_toggle = 1'b0;
         response_ok     = 1'b0;
+        io_sampled      = 4'h0;
         edge_count      = 5'd0;
         shift_in        = 28'd0;
         address         = 16'd0;
@@ -105,56 +122,46 @@ module regs_qspi (
         qspi_io_oe      = 4'h0;
     end
 
-    wire [4:0]  edge_now      = edge_count + 5'd1;
-    wire [7:0]  opcode_now    = {shift_in[3:0], qspi_io_in};
-    wire [15:0] address_now   = {shift_in[11:0], qspi_io_in};
-    wire [31:0] wdata_now     = {shift_in[27:0], qspi_io_in};
-    wire        status_now    = (address_now == REG_GLOBAL_QSPI_STATUS);
-    wire        address_edge  = op_read && edge_now == EDGE_ADDRESS;
-    wire        send_read     = address_edge && !status_now && send_ok;
-    wire        wdata_edge    = op_write && edge_now == EDGE_WDATA &&
-                                address != REG_GLOBAL_QSPI_STATUS;
-    wire        status_load   = op_read && read_status && edge_now == EDGE_LOAD;
-
-    wire [31:0] status_word = {30'd0, core_in_reset, refused};
-
+    // Between rising edge k and the next one, edge_count holds k.
     always @(posedge qspi_sck or posedge qspi_cs_n) begin
+        if (qspi_cs_n)
+            edge_count <= 5'd0;
+        else if (edge_count != 5'd31)
+            edge_count <= edge_count + 5'd1;
+    end
+
+    wire [7:0]  opcode_now    = {shift_in[3:0], io_sampled};
+    wire [15:0] address_now   = {shift_in[11:0], io_sampled};
+    wire [31:0] wdata_now     = {shift_in[27:0], io_sampled};
+    wire        status_now    = (address_now == REG_GLOBAL_QSPI_STATUS);
+    wire        address_edge  = op_read && edge_count == EDGE_ADDRESS;
+    wire        send_read     = address_edge && !status_now && send_ok;
+    wire        wdata_edge    = op_write && edge_count == EDGE_WDATA &&
+                                address != REG_GLOBAL_QSPI_STATUS;
+    wire        status_load   = op_read && read_status && edge_count == EDGE_LOAD;
+
+    always @(negedge qspi_sck or posedge qspi_cs_n) begin
         if (qspi_cs_n) begin
-            edge_count  <= 5'd0;
             shift_in    <= 28'd0;
             address     <= 16'd0;
             op_read     <= 1'b0;
             op_write    <= 1'b0;
             read_sent   <= 1'b0;
             read_status <= 1'b0;
-            read_word   <= 32'd0;
         end else begin
-            if (edge_count != 5'd31)
-                edge_count <= edge_now;
             shift_in <= wdata_now[27:0];
 
-            if (edge_now == EDGE_OPCODE) begin
+            if (edge_count == EDGE_OPCODE) begin
                 op_read  <= (opcode_now == QSPI_OP_READ);
                 op_write <= (opcode_now == QSPI_OP_WRITE);
             end
 
-            if (edge_now == EDGE_ADDRESS)
+            if (edge_count == EDGE_ADDRESS)
                 address <= address_now;
 
             if (address_edge) begin
                 read_status <= status_now;
                 read_sent   <= send_read;
-            end
-
-            if (op_read && edge_now == EDGE_LOAD) begin
-                if (read_status)
-                    read_word <= status_word;
-                else if (read_sent && response_back)
-                    read_word <= response_data;
-                else
-                    read_word <= CORE_RESET_READ;
-            end else if (op_read && edge_now > EDGE_LOAD && edge_now <= EDGE_LAST) begin
-                read_word <= {read_word[27:0], 4'h0};
             end
         end
     end
@@ -169,7 +176,10 @@ module regs_qspi (
     wire refuse_now     = (wdata_edge && !send_ok) ||
                           (write_answered && !response_ok);
 
-    always @(posedge qspi_sck) begin
+    // A write is taken at the falling edge of its last data clock. Chip
+    // select clears the decode in front of these registers, so it must not
+    // rise until they have held their inputs past that edge.
+    always @(negedge qspi_sck) begin
         if (write_answered)
             pending_write <= 1'b0;
 
@@ -195,6 +205,9 @@ module regs_qspi (
     // Read data out
     // ------------------------------------------------------------------------
 
+    wire [4:0]  edge_now    = edge_count + 5'd1;
+    wire [31:0] status_word = {30'd0, core_in_reset, refused};
+
     // Each nibble is launched by the rising edge before the one at which the
     // CPU samples it. The clock insertion and pad delays of this path exceed
     // half an SCK period, so a launch from the falling edge misses the CPU's
@@ -202,10 +215,20 @@ module regs_qspi (
     assign qspi_io_out = read_word[31:28];
 
     always @(posedge qspi_sck or posedge qspi_cs_n) begin
-        if (qspi_cs_n)
+        if (qspi_cs_n) begin
+            read_word  <= 32'd0;
             qspi_io_oe <= 4'h0;
-        else if (op_read && edge_now == EDGE_LOAD)
+        end else if (op_read && edge_now == EDGE_LOAD) begin
             qspi_io_oe <= 4'hF;
+            if (read_status)
+                read_word <= status_word;
+            else if (read_sent && response_back)
+                read_word <= response_data;
+            else
+                read_word <= CORE_RESET_READ;
+        end else if (op_read && edge_now > EDGE_LOAD && edge_now <= EDGE_LAST) begin
+            read_word <= {read_word[27:0], 4'h0};
+        end
     end
 
     // ------------------------------------------------------------------------

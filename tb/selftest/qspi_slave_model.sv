@@ -31,27 +31,27 @@ module qspi_slave_model #(
 
     always @(posedge cs_n) io_oe = 0;
 
+    // Read data leaves on the rising edge before the one that samples it,
+    // the first nibble on the last dummy clock.
     always @(posedge sck) if (!cs_n) begin
+        int nibble;
         clocks++;
         if (clocks <= 2)       opcode = {opcode[3:0], io};
         else if (clocks <= 6)  addr   = {addr[11:0], io};
-        else if (opcode == 8'h02 && clocks <= 14) begin
-            data = {data[27:0], io};
-            if (clocks == 14) begin
-                regs[addr] = data;
-                writes++;
-            end
-        end
-    end
+        else if (opcode == 8'h02 && clocks <= 14) data = {data[27:0], io};
 
-    // Read data leaves on the falling edge ahead of the sampling edge.
-    always @(negedge sck) if (!cs_n && opcode == 8'h0B) begin
-        int nibble;
         nibble = clocks - 6 - DUMMY_CLOCKS;
-        if (nibble >= 0 && nibble < 8) begin
+        if (opcode == 8'h0B && nibble >= 0 && nibble < 8) begin
             io_oe  = 1;
             io_out = regs[addr][31 - 4*nibble -: 4];
         end
+    end
+
+    // As in the image, a write lands at the falling edge of its last data
+    // clock, so a master that raises cs_n with sck still high loses it.
+    always @(negedge sck) if (!cs_n && opcode == 8'h02 && clocks == 14) begin
+        regs[addr] = data;
+        writes++;
     end
 
 endmodule

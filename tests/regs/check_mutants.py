@@ -49,6 +49,10 @@ FAULTS = [
      "reg [3:0] late_nibble;\n    always @(negedge qspi_sck) late_nibble <= read_word[31:28];\n"
      "    assign qspi_io_out = late_nibble;",
      "read nibble of clock"),
+    ("data lines read from the pins at the falling edge", "regs_qspi.v",
+     "always @(posedge qspi_sck)\n        io_sampled <= qspi_io_in;",
+     "always @(*)\n        io_sampled = qspi_io_in;",
+     "data lines not driven after rising edge 18"),
     ("copy read before its word is written", "regs_top.v",
      "assign copy_read = |(copy_hit & copy_written);",
      "assign copy_read = |copy_hit;",

@@ -371,6 +371,16 @@ module tb_regs;
 
     localparam real HALF_SCK = 10.0;
 
+    // The master's nibble is valid from its output delay after the falling
+    // edge until shortly after the rising edge, and unknown otherwise, so
+    // any sample of the lines away from the rising edge reads X.
+    localparam real CPU_VALID = 6.0;
+    localparam real BUS_HOLD  = 2.0;
+
+    // Chip select rises this long after the last falling edge, the
+    // shortest time the CPU may leave.
+    localparam real CS_HOLD = 4.0;
+
     // The image's slowest read path and the CPU's setup take 13.43 ns from
     // the launching SCK edge at the CPU (Clock and Reset Plan, section 6.5).
     // This bench has no pad delays, so a nibble must sit on the lines that
@@ -393,6 +403,7 @@ module tb_regs;
         integer       total;
         integer       k;
         reg           reading;
+        reg           driving;
         begin
             reading = (opcode == QSPI_OP_READ);
             total   = reading ? 26 : 14;
@@ -402,14 +413,20 @@ module tb_regs;
             #(HALF_SCK);
             for (k = 1; k <= total; k = k + 1) begin
                 if (cut == 0 || k <= cut) begin
-                    if (k <= 6 || !reading) begin
+                    driving = (k <= 6 || !reading);
+                    if (driving) begin
                         master_drive = 1'b1;
-                        master_out   = nibbles[55:52];
-                        nibbles      = {nibbles[51:0], 4'h0};
+                        master_out   = 4'hx;
+                        #(CPU_VALID) master_out = nibbles[55:52];
+                        nibbles = {nibbles[51:0], 4'h0};
+                        #(HALF_SCK - CPU_VALID) qspi_sck = 1'b1;
+                        fork
+                            #(BUS_HOLD) master_out = 4'hx;
+                        join_none
                     end else begin
                         master_drive = 1'b0;
+                        #(HALF_SCK) qspi_sck = 1'b1;
                     end
-                    #(HALF_SCK) qspi_sck = 1'b1;
                     if (reading && k >= 7 && k <= 18 && |qspi_io_oe) begin
                         errors = errors + 1;
                         $display("ERROR %0t ns: data lines driven in dummy clock %0d", $time, k);
@@ -435,7 +452,7 @@ module tb_regs;
                 end
             end
             master_drive = 1'b0;
-            #5 qspi_cs_n = 1'b1;
+            #(CS_HOLD) qspi_cs_n = 1'b1;
             #11;
             if (|qspi_io_oe) begin
                 errors = errors + 1;
@@ -1082,6 +1099,15 @@ module tb_regs;
             $display("regs-tb: FAIL");
         $finish;
     end
+
+    // A run this far gone stops at once, so a planted fault that leaves
+    // the bus unknown fails in seconds rather than at the time-out.
+    always @(errors)
+        if (errors >= 200) begin
+            $display("regs-tb: %0d checks, %0d errors, stopped", checks, errors);
+            $display("regs-tb: FAIL");
+            $finish;
+        end
 
     initial begin
         #20_000_000;
