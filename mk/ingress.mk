@@ -5,11 +5,11 @@
 INGRESS_BUILD := $(BUILD)/ingress
 INGRESS_RTL   := $(sort $(wildcard rtl/uplink/*.v rtl/classify/*.v)) \
                  rtl/common/async_fifo.v rtl/common/cdc_sync.v rtl/common/ram_sdp.v \
-                 rtl/common/reset_sync.v rtl/common/toggle_handshake.v
+                 rtl/common/reset_sync.v rtl/common/skid_buffer.v rtl/common/toggle_handshake.v
 INGRESS_VLT   := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 -Irtl/include
 
 .PHONY: ingress-test ingress-lint ingress-ooc ingress-test-classify ingress-test-classify-fault \
-        ingress-test-uplink ingress-classify-area
+        ingress-test-uplink ingress-classify-area ingress-tx-equiv
 
 # ----------------------------------------------------------------------------
 # Testbenches
@@ -54,6 +54,34 @@ ingress-test-uplink:
 
 ingress-test: ingress-test-classify ingress-test-classify-fault ingress-test-uplink
 
+# The pipelined transmit side is run beside the version of commit 034a88f on
+# random mailbox traffic with resets, and must match it on every edge. A copy
+# that ends the data a byte late must fail.
+TX_EQUIV          := $(INGRESS_BUILD)/tx_equiv
+TX_EQUIV_RTL      := rtl/common/cdc_sync.v rtl/common/reset_sync.v rtl/common/toggle_handshake.v
+TX_EQUIV_BASELINE := 034a88f
+
+ingress-tx-equiv:
+	@rm -rf $(TX_EQUIV) && mkdir -p $(TX_EQUIV)/fault
+	git show $(TX_EQUIV_BASELINE):rtl/uplink/uplink_tx.v \
+	    | sed 's/^module uplink_tx /module uplink_tx_reference /' > $(TX_EQUIV)/uplink_tx_reference.v
+	@grep -q "^module uplink_tx_reference " $(TX_EQUIV)/uplink_tx_reference.v \
+	    || { echo "tx equiv: no reference module"; exit 1; }
+	sed 's/data_last <= remaining == 11.d1;/data_last <= remaining == 11'"'"'d0;/' rtl/uplink/uplink_tx.v > $(TX_EQUIV)/fault/uplink_tx.v
+	@! cmp -s rtl/uplink/uplink_tx.v $(TX_EQUIV)/fault/uplink_tx.v || { echo "tx equiv: fault not planted"; exit 1; }
+	verilator $(INGRESS_VLT) --top-module tb_uplink_tx_equiv -o tb -Mdir $(TX_EQUIV)/obj \
+	    tests/uplink/tb_uplink_tx_equiv.sv rtl/uplink/uplink_tx.v $(TX_EQUIV)/uplink_tx_reference.v $(TX_EQUIV_RTL) \
+	    > $(TX_EQUIV)/build.log 2>&1 || { tail -20 $(TX_EQUIV)/build.log; exit 1; }
+	verilator $(INGRESS_VLT) --top-module tb_uplink_tx_equiv -o tb -Mdir $(TX_EQUIV)/fault/obj \
+	    tests/uplink/tb_uplink_tx_equiv.sv $(TX_EQUIV)/fault/uplink_tx.v $(TX_EQUIV)/uplink_tx_reference.v $(TX_EQUIV_RTL) \
+	    > $(TX_EQUIV)/fault/build.log 2>&1 || { tail -20 $(TX_EQUIV)/fault/build.log; exit 1; }
+	$(TX_EQUIV)/fault/obj/tb > $(TX_EQUIV)/fault/run.log
+	@grep -q "^uplink_tx_equiv: [0-9]* passed, [1-9][0-9]* failed" $(TX_EQUIV)/fault/run.log \
+	    || { echo "tx equiv: late end of data not caught"; exit 1; }
+	@echo "tx equiv fault: caught, $$(grep "^uplink_tx_equiv:" $(TX_EQUIV)/fault/run.log)"
+	$(TX_EQUIV)/obj/tb | tee $(TX_EQUIV)/run.log
+	@grep -q "^uplink_tx_equiv: [1-9][0-9]* passed, 0 failed" $(TX_EQUIV)/run.log
+
 TEST_STEPS += ingress-test
 
 # ----------------------------------------------------------------------------
@@ -75,9 +103,11 @@ TEST_STEPS   += ingress-lint
 # Out-of-context timing
 # ----------------------------------------------------------------------------
 
-# The receive MAC is timed a third above its 125 MHz clock, and the core-side
-# parts a third above 90 MHz.
-INGRESS_OOC ?= classify_top:120 uplink_rx_mac:167 uplink_rx_store:120 uplink_tx:167
+# The receive MAC and the transmit side are timed a third above their 125 MHz
+# clocks, and the core-side parts a third above 90 MHz. ingress_chain joins
+# both receive stores, the merge and the classifier as in the core.
+INGRESS_OOC ?= classify_top:120 uplink_rx_mac:167 uplink_rx_store:120 uplink_tx:167 ingress_chain:120
+INGRESS_OOC_RTL := $(INGRESS_RTL) tests/uplink/ingress_chain.v
 
 ingress-ooc:
 	@mkdir -p $(INGRESS_BUILD)/ooc
@@ -85,7 +115,7 @@ ingress-ooc:
 	for pair in $(INGRESS_OOC); do \
 	    top=$${pair%%:*}; freq=$${pair##*:}; \
 	    yosys -q -l $(INGRESS_BUILD)/ooc/$$top.synth.log \
-	        -p "read_verilog -sv -Irtl/include $(INGRESS_RTL); synth_ecp5 -nowidelut -top $$top -json $(INGRESS_BUILD)/ooc/$$top.json; tee -o $(INGRESS_BUILD)/ooc/$$top.stat.txt stat" \
+	        -p "read_verilog -sv -Irtl/include $(INGRESS_OOC_RTL); synth_ecp5 -nowidelut -top $$top -json $(INGRESS_BUILD)/ooc/$$top.json; tee -o $(INGRESS_BUILD)/ooc/$$top.stat.txt stat" \
 	        || { echo "$$top: synthesis failed"; status=1; continue; }; \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq $$freq \
 	        --json $(INGRESS_BUILD)/ooc/$$top.json --log $(INGRESS_BUILD)/ooc/$$top.pnr.log > /dev/null 2>&1 \

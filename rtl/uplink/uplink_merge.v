@@ -24,16 +24,16 @@ module uplink_merge (
     input  wire [3:0]   in_epoch,
     input  wire [1:0]   in_marker,
 
-    output reg          out_valid,
+    output wire         out_valid,
     input  wire         out_ready,
-    output reg  [63:0]  out_data,
-    output reg          out_sop,
-    output reg          out_eop,
-    output reg  [2:0]   out_mty,
-    output reg  [10:0]  out_len,
-    output reg  [1:0]   out_epoch,
-    output reg          out_uplink,
-    output reg          out_marker
+    output wire [63:0]  out_data,
+    output wire         out_sop,
+    output wire         out_eop,
+    output wire [2:0]   out_mty,
+    output wire [10:0]  out_len,
+    output wire [1:0]   out_epoch,
+    output wire         out_uplink,
+    output wire         out_marker
 );
 
     reg  [1:0] expect_epoch;
@@ -78,19 +78,30 @@ module uplink_merge (
         endcase
     endfunction
 
+    reg         merged_valid;
+    wire        merged_ready;
+    reg  [63:0] merged_data;
+    reg         merged_sop;
+    reg         merged_eop;
+    reg  [2:0]  merged_mty;
+    reg  [10:0] merged_len;
+    reg  [1:0]  merged_epoch;
+    reg         merged_uplink;
+    reg         merged_marker;
+
     always @(*) begin
-        out_valid  = emit_marker || sending;
-        out_marker = emit_marker;
-        out_data   = emit_marker ? 64'd0 : in_data[64*select +: 64];
-        out_sop    = !emit_marker && in_sop[select];
-        out_eop    = !emit_marker && in_eop[select];
-        out_mty    = emit_marker ? 3'd0 : in_mty[3*select +: 3];
-        out_len    = emit_marker ? 11'd0 : in_len[11*select +: 11];
-        out_epoch  = emit_marker ? expect_epoch : in_epoch[2*select +: 2];
-        out_uplink = emit_marker ? 1'b0 : select;
+        merged_valid  = emit_marker || sending;
+        merged_marker = emit_marker;
+        merged_data   = emit_marker ? 64'd0 : in_data[64*select +: 64];
+        merged_sop    = !emit_marker && in_sop[select];
+        merged_eop    = !emit_marker && in_eop[select];
+        merged_mty    = emit_marker ? 3'd0 : in_mty[3*select +: 3];
+        merged_len    = emit_marker ? 11'd0 : in_len[11*select +: 11];
+        merged_epoch  = emit_marker ? expect_epoch : in_epoch[2*select +: 2];
+        merged_uplink = emit_marker ? 1'b0 : select;
 
         in_ready = take_marker;
-        if (sending && out_ready)
+        if (sending && merged_ready)
             in_ready[select] = 1'b1;
     end
 
@@ -102,21 +113,62 @@ module uplink_merge (
             owner        <= 1'b0;
             last_served  <= 1'b1;
         end else begin
-            if (emit_marker && out_ready) begin
+            if (emit_marker && merged_ready) begin
                 expect_epoch <= gray_next(expect_epoch);
                 got          <= 2'b00;
             end else begin
                 got <= got | take_marker;
             end
 
-            if (sending && out_ready) begin
+            if (sending && merged_ready) begin
                 if (!owner_valid) begin
                     owner       <= pick;
                     last_served <= pick;
                 end
-                owner_valid <= !out_eop;
+                owner_valid <= !merged_eop;
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Output slices
+    // ------------------------------------------------------------------------
+    // The stores sit beside the uplink pins and the classifier in the middle
+    // of the die. Two slices in series, each with its ready registered, leave
+    // only a register-to-register hop on the long route between them, so
+    // neither the store read and select nor the classifier's parse shares it.
+    wire        slice_valid;
+    wire        slice_ready;
+    wire [83:0] slice_data;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    skid_buffer #(.WIDTH(84), .ENTRIES(2)) u_near_slice (
+        .clk         (clk_core),
+        .rst         (rst_core),
+        .in_valid    (merged_valid),
+        .in_ready    (merged_ready),
+        .in_data     ({merged_marker, merged_uplink, merged_epoch, merged_len, merged_mty,
+                       merged_eop, merged_sop, merged_data}),
+        .out_valid   (slice_valid),
+        .out_ready   (slice_ready),
+        .out_data    (slice_data),
+        .spare_valid (),
+        .spare_data  ()
+    );
+
+    skid_buffer #(.WIDTH(84), .ENTRIES(2)) u_far_slice (
+        .clk         (clk_core),
+        .rst         (rst_core),
+        .in_valid    (slice_valid),
+        .in_ready    (slice_ready),
+        .in_data     (slice_data),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .out_data    ({out_marker, out_uplink, out_epoch, out_len, out_mty,
+                       out_eop, out_sop, out_data}),
+        .spare_valid (),
+        .spare_data  ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -116,8 +116,9 @@ module uplink_tx (
     // Transmit domain
     // ------------------------------------------------------------------------
     reg  [2:0]  state;
-    reg  [10:0] length;
-    reg  [10:0] index;
+    reg  [3:0]  step;
+    reg  [10:0] remaining;
+    reg         data_last;
     reg  [31:0] word;
     reg  [31:0] crc;
     reg  [7:0]  tx_byte;
@@ -136,8 +137,11 @@ module uplink_tx (
         end
     endfunction
 
-    wire [7:0]  data_byte = word[31 - 8*index[1:0] -: 8];
-    wire [31:0] fcs       = ~crc;
+    // The word shifts up a byte per data cycle and the CRC down a byte per
+    // FCS cycle, so neither byte goes through a select. The end of the data
+    // is flagged a cycle ahead from a down count, because the compare of an
+    // up count with the length took seven levels in front of the CRC.
+    wire [7:0]  data_byte = word[31:24];
 
     always @(posedge clk_tx) begin
         if (rst_tx) begin
@@ -148,25 +152,26 @@ module uplink_tx (
         end else begin
             tx_enable <= 1'b0;
             tx_byte   <= 8'h00;
+            step      <= step + 4'd1;
             case (state)
                 S_IDLE: begin
-                    index        <= 11'd0;
+                    step         <= 4'd0;
                     read_address <= 9'd0;
                     if (send_valid) begin
-                        length <= send_length;
-                        state  <= S_PREAMBLE;
+                        remaining <= send_length - 11'd1;
+                        data_last <= send_length == 11'd1;
+                        state     <= S_PREAMBLE;
                     end
                 end
 
                 // seven 0x55 and the SFD; the first word is read meanwhile
                 S_PREAMBLE: begin
                     tx_enable <= 1'b1;
-                    tx_byte   <= (index == 11'd7) ? 8'hD5 : 8'h55;
-                    index     <= index + 11'd1;
-                    if (index == 11'd7) begin
+                    tx_byte   <= (step == 4'd7) ? 8'hD5 : 8'h55;
+                    if (step == 4'd7) begin
                         word         <= frame_ram_q;
                         read_address <= 9'd1;
-                        index        <= 11'd0;
+                        step         <= 4'd0;
                         crc          <= 32'hFFFFFFFF;
                         state        <= S_DATA;
                     end
@@ -176,30 +181,31 @@ module uplink_tx (
                     tx_enable <= 1'b1;
                     tx_byte   <= data_byte;
                     crc       <= crc_byte(crc, data_byte);
-                    index     <= index + 11'd1;
-                    if (index[1:0] == 2'd3) begin
+                    remaining <= remaining - 11'd1;
+                    data_last <= remaining == 11'd1;
+                    word      <= {word[23:0], 8'h00};
+                    if (step[1:0] == 2'd3) begin
                         word         <= frame_ram_q;
                         read_address <= read_address + 9'd1;
                     end
-                    if (index == length - 11'd1) begin
-                        index <= 11'd0;
+                    if (data_last) begin
+                        step  <= 4'd0;
                         state <= S_FCS;
                     end
                 end
 
                 S_FCS: begin
                     tx_enable <= 1'b1;
-                    tx_byte   <= fcs[8*index[1:0] +: 8];
-                    index     <= index + 11'd1;
-                    if (index == 11'd3) begin
-                        index <= 11'd0;
+                    tx_byte   <= ~crc[7:0];
+                    crc       <= {8'h00, crc[31:8]};
+                    if (step == 4'd3) begin
+                        step  <= 4'd0;
                         state <= S_GAP;
                     end
                 end
 
                 default: begin
-                    index <= index + 11'd1;
-                    if (index == 11'd11) begin
+                    if (step == 4'd11) begin
                         sent_toggle <= !sent_toggle;
                         state       <= S_IDLE;
                     end

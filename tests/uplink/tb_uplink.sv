@@ -430,6 +430,17 @@ module tb_uplink;
         end
     end
 
+    // A merged packet must move one beat per cycle while the output is ready
+    int merge_bubbles = 0;
+    int merge_beats = 0;
+
+    always @(posedge clk_core) begin
+        if (!rst_core && out_ready && merge_in_packet && !out_valid)
+            merge_bubbles++;
+        if (!rst_core && out_valid && out_ready && !out_marker)
+            merge_beats++;
+    end
+
     // ========================================================================
     // Transmit monitor
     // ========================================================================
@@ -659,8 +670,12 @@ module tb_uplink;
         if (markers_up[1] != changes)
             fail($sformatf("uplink 1 sent %0d markers for %0d cutoffs", markers_up[1], changes));
 
-        $display("tb_uplink: delivered %0d + %0d frames, %0d cutoffs, %0d tx frames, %0d checks",
-                 delivered[0], delivered[1], changes, tx_frames, checks);
+        checks++;
+        if (merge_bubbles != 0)
+            fail($sformatf("%0d cycles without a beat inside merged packets", merge_bubbles));
+
+        $display("tb_uplink: delivered %0d + %0d frames, %0d merged beats, %0d cutoffs, %0d tx frames, %0d checks",
+                 delivered[0], delivered[1], merge_beats, changes, tx_frames, checks);
         if (errors == 0 && checks > 0)
             $display("uplink: %0d passed, 0 failed", checks);
         else
