@@ -240,9 +240,9 @@ yet passed. The faults are listed below.
 |     | was counted before or after an edit, and   |          | LISTS_COMMAND write and R the    | every commit between W and R at  | covered by a test   |
 |     | no port-level window was given in which    |          | 18th clock of the LISTS_STATUS   | the QSPI pins. No test checks L. |                     |
 |     | the order is free.                         |          | read that shows BUSY clear,      | Top-level count reads came at    |                     |
-|     |                                            |          | because a commit can follow the  | most 4.63 us after the last byte |                     |
+|     |                                            |          | because a commit can follow the  | most 4.65 us after the last byte |                     |
 |     |                                            |          | first clock of that read by 0.1  | (r1_back_to_back_cutoff,         |                     |
-|     |                                            |          | us. L = 4.75 us is derived in    | r5_epoch_tag)                    |                     |
+|     |                                            |          | us. L = 4.77 us is derived in    | r5_epoch_tag)                    |                     |
 |     |                                            |          | the Specification, section 6.5.  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R33 | A copy of frame S - 1 held in the          | High     | None needed in the RTL. The      | sched-test: copy slice at a key  | Not a fault         |
@@ -302,10 +302,10 @@ yet passed. The faults are listed below.
 |     | runs/pnr-4.md.                             |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R40 | The settle row left out the buffer         | Low      | Section 6.2 adds 10 cycles.      | None. Derived from the RTL, not  | Fixed (text), not   |
-|     | manager's commit of the last word and its  |          | Settle time is 14.99 us, the map | simulated                        | covered             |
-|     | booking-request slice.                     |          | header leaves 7.59 us after the  |                                  |                     |
+|     | manager's commit of the last word and its  |          | Settle time is 15.01 us, the map | simulated                        | covered             |
+|     | booking-request slice.                     |          | header leaves 7.61 us after the  |                                  |                     |
 |     |                                            |          | cutoff and the settle limit is   |                                  |                     |
-|     |                                            |          | 247 entries.                     |                                  |                     |
+|     |                                            |          | 246 entries.                     |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 
 The unit results of R1 to R21 were taken from make sched-test, link-test,

@@ -407,7 +407,7 @@ same group                             counted before the commit gets the old li
                                        INGRESS_NO_MEMBER as well.
 Uplink packet against a list edit,     Let W be the last qspi_sck clock of the LISTS_COMMAND write and R the 18th clock of the
 seen at the pins                       first LISTS_STATUS read that shows BUSY clear. A packet whose last byte reaches the uplink
-                                       pins more than 4.75 us before W gets the old list, and one whose first byte reaches them
+                                       pins more than 4.77 us before W gets the old list, and one whose first byte reaches them
                                        after R gets the new list. For every other packet the order is free (Specification,
                                        sections 3.5 and 6.5).
 Edit against edit                      Commands are taken one at a time for all four ports. A second command written while BUSY

@@ -161,7 +161,10 @@ The merge takes packets whole from both uplinks and emits one merged marker
 for epoch E once both uplinks, or an uplink whose rx domain is in reset, have
 presented their marker for E and the core epoch has moved past E. The last
 condition is needed because an uplink in reset presents every epoch. The
-classifier matches {VID, IPv4 DA} and then reads the member counts of the
+merged stream passes two register slices, each with a registered ready, on
+its way to the classifier in the middle of the die, so a beat reaches the
+classifier two cycles after the merge selects it and the stream still moves
+one beat per cycle. The classifier matches {VID, IPv4 DA} and then reads the member counts of the
 group from the four banks. Those counts decide only the drop below, because
 the copy-list store reads them again for booking (section 3.5). Its
 interfaces are listed below.
@@ -523,7 +526,7 @@ reaches the uplink pins after R is counted after the edit, since both its
 reads follow R. A packet whose booking read precedes W is counted before it,
 which holds when its last byte reaches the uplink pins before W - L, L being
 the longest time from a packet's last byte at the uplink pins to its booking
-read, 4.75 us (section 6.5). For every other packet the order is free, and
+read, 4.77 us (section 6.5). For every other packet the order is free, and
 either a copy list of the version before or of the version after is correct.
 
 After a core reset the store chains its free pools and clears its tables in
@@ -1155,20 +1158,21 @@ Term                                        Derivation                          
 ==========================================  ===============================================  ========
 Epoch into rx0 and rx1, marker back         3 rx cycles + 5 core cycles                      0.08 us
 Receive store drain                         2 x 1,522 B at 8 B per core cycle, 381 cycles    4.23 us
-Lookup, booking, marker and map start       16 + 10 + 5 + 1 + 18 + 2 + 4 + 8 core cycles     0.71 us
+Lookup, booking, marker and map start       18 + 10 + 5 + 1 + 18 + 2 + 4 + 8 core cycles     0.73 us
 Walk of frame N left at the marker          4 + 218 + 5 + 4 core cycles                      2.57 us
 Segment in progress on the link             90 columns                                       1.50 us
 Map of 217 entries                          294 columns                                      4.90 us
 Crossing, serialization and MAC guard       Assumed                                          1.00 us
-Total                                                                                        14.99 us
+Total                                                                                        15.01 us
 ==========================================  ===============================================  ========
 
-The margin against 16 us is 1.01 us. The header of map N is offered at most
-7.59 us after the cutoff (the first four rows). The map is sent cut-through,
+The margin against 16 us is 0.99 us. The header of map N is offered at most
+7.61 us after the cutoff (the first four rows). The map is sent cut-through,
 so no term waits for the whole map to reach the link.
 
-The third row is the classifier result of the last packet (16 cycles after
-its first beat), the buffer manager's commit of its last word (8 cycles for
+The third row is the classifier result of the last packet (18 cycles after
+the merge selects its first beat, two of them in the merge's output slices),
+the buffer manager's commit of its last word (8 cycles for
 a 64-byte packet) and its booking request register and slice (2), its count
 read in the copy-list store (5), the slice in front of booking (1), its
 booking (at most 18 cycles), the marker (2), the map start (4) and the
@@ -1203,7 +1207,7 @@ The offset t0 is built up from the terms below, each relative to T_N.
 Term                                        Derivation                                      Time
 ==========================================  ==============================================  =========
 Cutoff                                      CUTOFF_LEAD                                     -16.00 us
-Map N offered                               First four rows of the settle table             +7.59 us
+Map N offered                               First four rows of the settle table             +7.61 us
 First packet read from SRAM                 Four 32-word bursts ahead (128 sram cycles),    +1.00 us
                                             read path and crossing (section 3.3)
 Framer pipeline and first keystream block   Framer 9 core cycles, first block 20 after      +0.32 us
@@ -1211,17 +1215,17 @@ Framer pipeline and first keystream block   Framer 9 core cycles, first block 20
 Segment store and forward                   One 256 B segment, 90 columns                   +1.50 us
 Map N+1 on the link ahead of the copy       294 columns                                     +4.90 us
 Crossing, serialization and MAC receive     Assumed                                         +1.00 us
-Sum                                                                                         +0.31 us
+Sum                                                                                         +0.33 us
 t0, specified                                                                               2.00 us
 ==========================================  ==============================================  =========
 
-The specified t0 of 2.00 us leaves 1.69 us for the assumed terms. For another
+The specified t0 of 2.00 us leaves 1.67 us for the assumed terms. For another
 CUTOFF_LEAD, t0 = 18.00 us - CUTOFF_LEAD. The lane starts frame N when map N
 is queued, provided it has finished frame N - 1 by then. This holds while
 1.32 us + FRAME_BUDGET x 7.61 ns <= 125 us (the first read and the first
 keystream block, then the budget at the worst lane rate), which any legal
 budget meets with 0.69 us to spare.
-The copies of N also follow map N on the link. That map ends 1.01 us before
+The copies of N also follow map N on the link. That map ends 0.99 us before
 T_N, and the link then needs at most 6.62 ns per byte plus one segment, which
 stays inside A(b) for all b.
 
@@ -1242,12 +1246,12 @@ Limit                  Derivation                                               
 =====================  ========================================================  ==========
 Latest arrival         A(budget) <= T_N + 125 us, (125 - 2.00) us / 7.61 ns      16,162 B
 Settle time            Walk and map grow with floor(budget / 72) entries, the
-                       total stays within 16 us up to 247 entries                17,784 B
+                       total stays within 16 us up to 246 entries                17,712 B
 List region            256 entries of 72 B                                       18,432 B
 =====================  ========================================================  ==========
 
 The largest legal budget is 16,162 B (1.034 Gb/s). At that value A(16,162) =
-124.993 us, and the settle time with 224 entries is 15.22 us. At the default
+124.993 us, and the settle time with 224 entries is 15.24 us. At the default
 of 15,625 B, A(15,625) = 120.91 us, 4.09 us inside the frame. A larger value
 must not be programmed, because copies would then be allowed to arrive after
 their frame.
@@ -1255,7 +1259,7 @@ their frame.
 6.5 Latest Count Read
 ~~~~~~~~~~~~~~~~~~~~~
 
-Booking reads the member counts of a packet at most L = 4.75 us after the
+Booking reads the member counts of a packet at most L = 4.77 us after the
 packet's last byte reaches the uplink pins. The longest case is a 1,522-byte
 frame whose last byte arrives together with that of a 1,522-byte frame on
 the other uplink, which the merge takes first, just after a cutoff whose
@@ -1273,11 +1277,12 @@ Marker of the other uplink                  Epoch into rx1 and its marker back (
                                             merged marker 1 cycle
 Frame of the other uplink                   190 words and a store restart                     2.12 us
 Own frame                                   190 words                                         2.11 us
+Merge output slices                         Two register stages, 2 cycles                     0.02 us
 Lookup lag in the classifier                Key at word 4, 11 probe stages and result FIFO,   0.19 us
                                             17 cycles held for the whole packet
 Booking request and count read              Manager register, slice, stage, read request      0.06 us
                                             and bank read, 5 cycles
-Total                                                                                         4.75 us
+Total                                                                                         4.77 us
 ==========================================  ================================================  ========
 
 The merge takes whole packets in turn, so a packet at the head of its store
@@ -1291,7 +1296,7 @@ at full rate (section 3.4), so requests do not build up in front of it. The
 SRAM write FIFO of 512 words takes both frames (380 words) without filling,
 so the buffer manager never holds the merge. A table command delays a packet
 lookup by at most two probe slots, which a 1,522-byte frame hides and which
-leaves the 64-byte case below 4.75 us.
+leaves the 64-byte case below 4.77 us.
 
 7 Buffers and Credits
 ---------------------
