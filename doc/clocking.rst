@@ -550,13 +550,17 @@ clock delay must be off.
 6.5 QSPI
 ~~~~~~~~
 
-The QSPI logic runs in slice registers on qspi_sck, with no I/O register.
-It samples on the rising edge. Each read nibble is launched by the rising
-edge before the one at which the CPU samples it, and the drivers turn on
-with the first nibble at the rising edge of clock 18, the last dummy clock.
-The pad-to-register and register-to-pad delays are traced through the
-routed SDF, across every LUT on the way. The figures are listed below, in
-ns.
+The data lines are sampled on the rising edge of qspi_sck by input registers
+in their I/O cells (IREG), and the rest of the QSPI logic runs in slice
+registers on qspi_sck. The decode takes each nibble from the input registers
+at the following falling edge. This half-period path lies inside the image,
+so nextpnr times it against the 50 MHz clock, and in the fallback image the
+longest such path takes 5.94 ns of its 10 ns. Each read nibble is launched
+by the rising edge before the one at which the CPU samples it, and the
+drivers turn on with the first nibble at the rising edge of clock 18, the
+last dummy clock. The register-to-pad delays of the read path are traced
+through the routed SDF, across every LUT on the way. The figures are listed
+below, in ns.
 
 ========================================  =============  ============================================
 Figure                                    Value          Source
@@ -565,18 +569,33 @@ Half period at 50 MHz (A)                 10.0           Specification, section 
 CPU output valid after falling edge (A)   6.0            Specification, section 12
 CPU input setup (A)                       3.0            Specification, section 12
 CPU output and input hold (A)             0              Assumed
+CPU qspi_cs_n low after last fall (A)     4.0            Interface, section 5.1
 Board trace, each way (A)                 1.0            Assumed as for the SRAM
 Board trace mismatch (A)                  0.1            Assumed
 qspi_sck ball to registers                2.817 - 3.953  0.826 - 0.876 + 0.667 - 0.803 + tree (A)
-qspi_io ball to registers                 1.731 - 5.926  0.826 - 0.876 + routed 0.905 - 5.050
+qspi_io ball to input register            0.876 - 0.926  0.826 - 0.876 + 0.050 to IOLOGIC
 Register to qspi_io ball, data            3.100 - 3.593  Clock to Q + routed 1.035 - 1.432 + buffer
 Register to qspi_io ball, enable          3.580 - 4.479  Clock to Q + routed 1.504 - 2.144 + PADDT
 ========================================  =============  ============================================
 
 For writes and the command, the input setup slack is
-10.0 - 6.0 - 0.1 - 5.926 + 2.817 = 0.79 ns and the hold slack
-10.0 - 0.1 + 1.731 - 3.953 - 0.231 = 7.45 ns. For reads, the first nibble
-takes the enable path and reaches the CPU
+10.0 - 6.0 - 0.1 - 0.926 - 0.317 + 2.817 = 5.47 ns and the hold slack
+10.0 - 0.1 + 0.876 - 3.953 - 0.258 = 6.57 ns. The only routed figure on
+this path is the fixed wire from the input buffer to the I/O logic, so both
+slacks hold on every placement. At the balls the image needs no setup
+(0.926 + 0.317 - 2.817 = -1.57 ns) and 3.953 + 0.258 - 0.876 = 3.34 ns of
+hold. When the data lines went through LUTs to slice registers, the setup
+slack was 0.79 ns on the routed SDF named above and -1.91 ns on another
+routed image, whose worst route from pad to register took 7.755 ns.
+
+A write is taken at the falling edge of clock 14 by request registers that
+chip select does not clear, from decode registers that it does. The clear
+must not reach their inputs before their hold ends. Counting only the input
+buffer on the clear path, qspi_cs_n must therefore rise at least
+3.953 + 0.231 + 0.1 - 0.826 = 3.46 ns after the last falling edge at the
+balls, which leaves 0.54 ns of the CPU's 4.0 ns.
+
+For reads, the first nibble takes the enable path and reaches the CPU
 1.0 + 3.953 + 0.395 + 2.144 + 1.940 + 1.0 = 10.43 ns after the rising edge
 that launches it, at the CPU. The CPU samples it one period later, so the
 output setup slack is 20.0 - 3.0 - 10.43 = 6.57 ns. Later nibbles take the
@@ -653,7 +672,8 @@ SRAM write           0.75       2.86       CLKOS2 phase of 3.056 ns
 SRAM read            0.83       1.68
 RGMII receive        0.57       0.68       Needs RXC insertion from 1.83 to 4.08 ns
 RGMII transmit       0.37       0.37
-QSPI input           0.79       7.45
+QSPI input           5.47       6.57       I/O registers, any placement
+QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
 QSPI output          6.57       7.92       Routes of the falling-edge registers
 Flash                19.94      0.61       Room for flash and USRMCLK figures
 MAC link lanes       n/a        n/a        1.56 ns window, before MAC figures

@@ -166,22 +166,29 @@ device figures are assumed, as listed in the Specification, section 12.
 
 The CPU is the QSPI master in mode 0 at up to 50 MHz, and qspi_sck runs only
 during a transaction. The image samples qspi_io on the rising edge of
-qspi_sck. In a read it launches each data nibble on the rising edge before
-the one at which the CPU samples it, so the nibble sampled at the rising
-edge of clock k changes after the rising edge of clock k - 1 and holds past
-the rising edge of clock k. The pin timing is listed below at the image's
+qspi_sck in input registers of the I/O cells and decodes each nibble at the
+falling edge that follows. A write therefore takes effect at the falling
+edge of its last data clock (clock 14), so the CPU must return qspi_sck low
+after its last rising edge before it raises qspi_cs_n, as mode 0 does. In a
+read the image launches each data nibble on the rising edge before the one
+at which the CPU samples it, so the nibble sampled at the rising edge of
+clock k changes after the rising edge of clock k - 1 and holds past the
+rising edge of clock k. The pin timing is listed below at the image's
 balls, with the CPU's figures assumed.
 
-========================================  ==========  ==========================================
-Parameter                                 Value       Note
-========================================  ==========  ==========================================
-qspi_sck period                           20 ns min   CPU, assumed
-CPU data valid after falling qspi_sck     6 ns max    CPU, assumed, gives 4 ns setup at the image
-qspi_io valid after rising qspi_sck       8.5 ns max  Image, read data for the next rising edge
-qspi_io held after rising qspi_sck        5.9 ns min  Image, read data of that rising edge
-qspi_cs_n high between transactions       50 ns min   CPU, assumed
-qspi_io released after qspi_cs_n high     10 ns max   Image, asynchronous
-========================================  ==========  ==========================================
+=========================================  ===========  ===========================================
+Parameter                                  Value        Note
+=========================================  ===========  ===========================================
+qspi_sck period                            20 ns min    CPU, assumed
+CPU data valid after falling qspi_sck      6 ns max     CPU, assumed, gives 4 ns setup at the image
+qspi_io setup before rising qspi_sck       -1.5 ns min  Image, CPU data may arrive after the edge
+qspi_io hold after rising qspi_sck         3.4 ns min   Image, CPU data
+qspi_cs_n low after last falling qspi_sck  4 ns min     CPU, required, the image needs 3.5 ns
+qspi_io valid after rising qspi_sck        8.5 ns max   Image, read data for the next rising edge
+qspi_io held after rising qspi_sck         5.9 ns min   Image, read data of that rising edge
+qspi_cs_n high between transactions        50 ns min    CPU, assumed
+qspi_io released after qspi_cs_n high      10 ns max    Image, asynchronous
+=========================================  ===========  ===========================================
 
 The image drives qspi_io only in a read, from the rising edge of the last
 dummy clock (clock 18) to the rise of qspi_cs_n. The CPU stops driving after

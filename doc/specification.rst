@@ -1485,21 +1485,23 @@ A write takes 14 clocks (280 ns) and a read 26 clocks (520 ns).
 9.2 Dummy Clocks
 ~~~~~~~~~~~~~~~~
 
-The request is sent to the core at the rising SCK edge that samples the last
-address nibble (edge 6). With D dummy clocks the CPU samples the first data
-nibble at edge 7 + D. The image launches it at edge 6 + D, the edge that
-loads the shift register, because its read path takes more than half an SCK
-period. The path from edge 6 to the shift register is bounded below, with
-edge k at (k - 6) x 20 ns.
+The last address nibble is sampled into the I/O registers at edge 6, and
+the request is sent to the core at the falling edge that follows, when the
+decode takes it. With D dummy clocks the CPU samples the first data nibble
+at edge 7 + D. The image launches it at edge 6 + D, the edge that loads the
+shift register, because its read path takes more than half an SCK period.
+The path from edge 6 to the shift register is bounded below, with edge k at
+(k - 6) x 20 ns.
 
 =====================================================  ===================  ==========
 Step                                                   Cycles               Time
 =====================================================  ===================  ==========
+Request sent at the falling edge of clock 6            Half SCK             10.0 ns
 Request synchronized into core, one edge lost          3 core               33.3 ns
 Request registered, rb_valid issued                    2 core               22.2 ns
 Slowest unit answers                                   8 core               88.9 ns
 Read data held, response toggled                       1 core               11.1 ns
-Core path                                              14 core              155.6 ns
+Core path, from edge 6                                 14 core, half SCK    165.6 ns
 Response synchronized on SCK, first clean edge         edge 15 (180 ns)
 Second synchronizer stage                              edge 16 (200 ns)
 Shift register loaded                                  edge 17 (220 ns)
@@ -1855,7 +1857,9 @@ MAC receive guard            Sections 6.2, 6.3         1.0 us, with crossing and
 Port skew                    Sections 6.1, 7.1         2 us between boundaries of one frame number
 CPU QSPI timing              Section 9                 SCK at most 50 MHz, output valid 6 ns after the
                                                        falling edge, input setup 3 ns, qspi_cs_n high at
-                                                       least 50 ns between transactions
+                                                       least 50 ns between transactions, SCK low after the
+                                                       last rising edge and qspi_cs_n still low 4 ns after
+                                                       that falling edge
 Configuration flash          Section 9.5               128 Mbit SPI NOR, 64 KB sectors, 2.5 V
 Dual boot                    Section 9.5               A primary that fails its preamble or CRC check is
                                                        followed by the jump at 0xFFFF00, and PROGRAMN

@@ -287,16 +287,21 @@ def budgets(cells, sdf, sram_timing):
     sck_half = 10.0
     sck = (pio_in[0] + sck_dcc[0] + tree[0], pio_in[1] + sck_dcc[1] + tree[1])
     figure("qspi_sck ball to registers", *sck, "sum")
-    routes_in = [sdf.pad_to_registers(f"qspi_io[{i}]") for i in range(4)]
-    route_in = figure("qspi_io ball buffer to registers", min(r[0] for r in routes_in),
-                      max(r[1] for r in routes_in), "SDF traced")
+    data_in = figure("qspi_io ball to input register", pio_in[0] + paddi[0], pio_in[1] + paddi[1], "sum")
     route_out = figure("Register to qspi_io data", *sdf.arcs_to(r"^qspi_io\[\d\]\$tr_io/I$", r"/Q$"),
                        "SDF traced")
     route_oe = [sdf.registers_to_pad(f"qspi_io[{i}]$tr_io/T") for i in range(4)]
     route_oe = figure("Register to qspi_io enable", min(r[0] for r in route_oe),
                       max(r[1] for r in route_oe), "SDF traced")
-    slack("QSPI", "input setup", sck_half - 6.0 - mismatch - (pio_in[1] + route_in[1]) + sck[0] - ff_m[0])
-    slack("QSPI", "input hold", sck_half - mismatch + pio_in[0] + route_in[0] - sck[1] - ff_m[1])
+    slack("QSPI", "input setup", sck_half - 6.0 - mismatch - data_in[1] + sck[0] - ireg[0])
+    slack("QSPI", "input hold", sck_half - mismatch + data_in[0] - sck[1] - ireg[1])
+    # A write is taken at the falling edge after its last data clock, by
+    # registers whose inputs chip select clears. Only the input buffer is
+    # counted on the clear path, so the bound holds for any placement.
+    cpu_cs_hold = 4.0
+    cs_need = sck[1] + ff_m[1] + mismatch - pio_in[0]
+    figure("qspi_cs_n low after last fall, needed", cs_need, cs_need, "derived")
+    slack("QSPI", "chip select hold", cpu_cs_hold - cs_need)
     late = trace + sck[1] + ff_q[1] + max(route_out[1] + pio_out[1], route_oe[1] + pio_tri[1]) + trace
     early = trace + sck[0] + ff_q[0] + route_out[0] + pio_out[0] + trace
     # Read nibbles leave on the rising edge before the one that samples them.
