@@ -635,7 +635,7 @@ Check                                     Slack      Left for
 Flash input setup                         20.50 ns   Flash tSU, less the USRMCLK delay
 Flash input hold                          22.45 ns   Flash tH and the USRMCLK delay
 Read setup at the register                19.94 ns   Flash tV and the USRMCLK delay
-Read hold at the register                 0.61 ns    Plus the flash tHO and the USRMCLK delay
+Read hold at the register                 22.83 ns   Plus the flash tHO and the USRMCLK delay
 ========================================  =========  ==============================================
 
 Any SPI NOR flash fits these bounds.
@@ -675,7 +675,7 @@ RGMII transmit       0.37       0.37
 QSPI input           5.47       6.57       I/O registers, any placement
 QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
 QSPI output          6.57       7.92       Routes of the falling-edge registers
-Flash                19.94      0.61       Room for flash and USRMCLK figures
+Flash                19.94      22.83      Room for flash and USRMCLK figures
 MAC link lanes       n/a        n/a        1.56 ns window, before MAC figures
 MAC link return      n/a        n/a        4.62 ns of eye margin, before MAC figures
 ===================  =========  =========  =========================================

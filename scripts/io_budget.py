@@ -320,8 +320,10 @@ def budgets(cells, sdf, sram_timing):
     slack("Flash", "hold less flash tH and USRMCLK", 2 * core + data_out[0] - clock_out[1])
     slack("Flash", "read, bound on tV plus USRMCLK",
           3 * core - clock_out[1] - 2 * trace - pio_in[1] - miso[1] - ff_m[0])
+    # The bit sampled three cycles after a falling edge changes after the next
+    # one, a cycle after the sample.
     slack("Flash", "read hold, plus tHO and USRMCLK",
-          clock_out[0] + 2 * trace + pio_in[0] + miso[0] - core - ff_m[1])
+          core + clock_out[0] + 2 * trace + pio_in[0] + miso[0] - ff_m[1])
 
     # MAC links
     link_spread = (oddrx2[1] - oddrx2[0]) + (lvds_out[1] - lvds_out[0])
