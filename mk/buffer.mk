@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUFFER_BUILD  := $(BUILD)/buffer
-BUFFER_RTL    := rtl/buffer/buf_copy.v rtl/buffer/buf_manager.v rtl/buffer/buf_read_client.v rtl/buffer/buf_skid.v \
+BUFFER_RTL    := rtl/buffer/buf_copy.v rtl/buffer/buf_decide.v rtl/buffer/buf_manager.v rtl/buffer/buf_read_client.v rtl/buffer/buf_skid.v \
                  rtl/buffer/buf_sram_ctrl.v rtl/buffer/buf_top.v
 BUFFER_COMMON := rtl/common/async_fifo.v rtl/common/ram_sdp.v \
                  rtl/common/reset_sync.v rtl/common/cdc_sync.v
@@ -54,6 +54,44 @@ buffer-lint:
 
 LINT_TARGETS += buffer-lint
 TEST_STEPS   += buffer-lint
+
+# ----------------------------------------------------------------------------
+# Decision depth
+# ----------------------------------------------------------------------------
+
+# LUT levels in front of the booking enables, counted on buf_top after
+# synthesis, and the far reset copy (the rst_core port) kept off every enable
+# and reset pin, so that it only reaches register data inputs. The bad case
+# must fail both kinds of rule.
+BUFFER_DEPTH_RULES := --limit 'u_manager\.bk_(marker|slot|len|tagged|group|count|epoch)\b:CE:4' \
+                      --limit 'u_manager\.bk_valid\b:CE+DI:5' \
+                      --exclude 'rst_core:.:CE+LSR'
+
+$(BUFFER_BUILD)/depth/buf_top.json: $(BUFFER_RTL) $(BUFFER_COMMON)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p 'read_verilog -sv $(BUFFER_RTL) $(BUFFER_COMMON)' \
+	    -p 'synth_ecp5 -nowidelut -top buf_top; flatten; write_json $@'
+
+$(BUFFER_BUILD)/depth/deep_enable.json: tests/cases/buffer/deep_enable.v
+	@mkdir -p $(@D)
+	yosys -q -p 'read_verilog -sv $<; synth_ecp5 -nowidelut -top deep_enable; write_json $@'
+
+buffer-depth: $(BUFFER_BUILD)/depth/buf_top.json
+	$(PYTHON) tests/buffer/cone_depth.py $< --top buf_top $(BUFFER_DEPTH_RULES)
+
+buffer-depth-negative: $(BUFFER_BUILD)/depth/deep_enable.json
+	@$(PYTHON) tests/buffer/cone_depth.py $< --top deep_enable \
+	    --limit '^hold\b:CE:4' --exclude 'rst:.:CE+LSR' > $(BUFFER_BUILD)/depth/negative.log 2>&1; \
+	    code=$$?; \
+	    if [ $$code -eq 1 ] && grep -q "^FAIL limit .*worst 5 levels" $(BUFFER_BUILD)/depth/negative.log \
+	        && grep -q "^FAIL exclude rst .* 8 of 8 pins" $(BUFFER_BUILD)/depth/negative.log; then \
+	        echo "buffer-depth-negative: a deep enable and a reset term are caught"; \
+	    else \
+	        cat $(BUFFER_BUILD)/depth/negative.log; exit 1; \
+	    fi
+
+.PHONY: buffer-depth buffer-depth-negative
+TEST_STEPS += buffer-depth buffer-depth-negative
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing

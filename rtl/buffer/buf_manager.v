@@ -7,11 +7,12 @@ module buf_manager #(
 ) (
     input  wire                 clk_core,
     input  wire                 rst_core,
+    input  wire                 rst_ahead,
     input  wire                 sram_up,
 
     // classified packet stream
     input  wire                 in_valid,
-    output reg                  in_ready,
+    output wire                 in_ready,
     input  wire [63:0]          in_data,
     input  wire                 in_sop,
     input  wire                 in_eop,
@@ -74,6 +75,7 @@ module buf_manager #(
     reg         fetch_pending;
     reg         head_valid;
     reg  [10:0] head_slot;
+    reg         no_slot;
     wire [10:0] pool_rd_data;
 
     wire        free_push;
@@ -84,6 +86,7 @@ module buf_manager #(
     wire [10:0] pool_push_slot = pool_ready ? free_slot : sweep_index[10:0];
     wire        pool_has  = (pool_wr_ptr != pool_rd_ptr);
     wire        fetch     = pool_has && !fetch_pending && !head_valid;
+    wire        last_slot = (free_slots == 12'd1);
 
     ram_sdp #(.WIDTH(11), .DEPTH_LOG2(11), .OUTREG(0)) u_pool (
         .clk     (clk_core),
@@ -95,6 +98,11 @@ module buf_manager #(
         .rd_data (pool_rd_data)
     );
 
+    // next state of the flags that the beat decisions read
+    wire head_valid_next = !rst_core && (fetch_pending || (head_valid && !take));
+    wire no_slot_next    = rst_core || (take ? (pool_push ? no_slot : last_slot)
+                                             : (!pool_push && no_slot));
+
     always @(posedge clk_core) begin
         if (rst_core) begin
             sweep_index   <= 12'd0;
@@ -102,7 +110,6 @@ module buf_manager #(
             pool_wr_ptr   <= 12'd0;
             pool_rd_ptr   <= 12'd0;
             fetch_pending <= 1'b0;
-            head_valid    <= 1'b0;
             head_slot     <= 11'd0;
             free_slots    <= 12'd0;
         end else begin
@@ -118,15 +125,14 @@ module buf_manager #(
                 pool_rd_ptr <= pool_rd_ptr + 12'd1;
             fetch_pending <= fetch;
 
-            if (fetch_pending) begin
-                head_valid <= 1'b1;
-                head_slot  <= pool_rd_data;
-            end else if (take) begin
-                head_valid <= 1'b0;
-            end
+            if (fetch_pending)
+                head_slot <= pool_rd_data;
 
             free_slots <= free_slots + {11'd0, pool_push} - {11'd0, take};
         end
+
+        head_valid <= head_valid_next;
+        no_slot    <= no_slot_next;
     end
 
     // low-water mark, restarted by a read
@@ -151,65 +157,109 @@ module buf_manager #(
     reg  [10:0] abort_slot;
     wire        abort_done;
 
-    wire bk_free  = !bk_valid || bk_ready;
-    wire no_slot  = (free_slots == 12'd0);
-    wire can_take = head_valid && wf_ready && !abort_req;
+    // ------------------------------------------------------------------------
+    // Beat modes and decisions
+    // ------------------------------------------------------------------------
 
-    // beat decisions
-    reg do_take;
-    reg do_write;
-    reg do_book;
-    reg do_mark;
-    reg do_drop;
-    always @(*) begin
-        in_ready = 1'b0;
-        do_take  = 1'b0;
-        do_write = 1'b0;
-        do_book  = 1'b0;
-        do_mark  = 1'b0;
-        do_drop  = 1'b0;
-        // Packet beats wait while the SRAM side is in reset, even those that
-        // would be discarded. Markers need only the booking output.
-        if (pool_ready && !rst_core) begin
-            if (pkt_active) begin
-                if (!sram_up) begin
-                    in_ready = 1'b0;
-                end else if (!pkt_store) begin
-                    in_ready = 1'b1;
-                end else if (wf_ready && (!in_eop || bk_free)) begin
-                    in_ready = 1'b1;
-                    do_write = 1'b1;
-                    do_book  = in_eop;
-                end
-            end else if (in_marker) begin
-                in_ready = bk_free;
-                do_mark  = bk_free;
-            end else if (!sram_up) begin
-                in_ready = 1'b0;
-            end else if (in_sop && no_slot && !head_valid) begin
-                in_ready = 1'b1;
-                do_drop  = 1'b1;
-            end else if (in_sop) begin
-                if (can_take && (!in_eop || bk_free)) begin
-                    in_ready = 1'b1;
-                    do_take  = 1'b1;
-                    do_write = 1'b1;
-                    do_book  = in_eop;
-                end
-            end else begin
-                // stray beat outside a packet
-                in_ready = 1'b1;
-            end
-        end
+    // The decisions reach the booking enables, the write FIFO and the
+    // classifier's FIFO in the same cycle, so every term that does not depend
+    // on the beat is registered from its next state as one of five modes.
+    // Each mode holds only while the pool is ready and rst_core is low. The
+    // reset term comes from rst_ahead, which rst_core follows by one cycle,
+    // so no reset net enters the decisions.
+    reg mode_pass;
+    reg mode_store;
+    reg mode_idle;
+    reg mode_take;
+    reg mode_drop;
+
+    initial {mode_pass, mode_store, mode_idle, mode_take, mode_drop} = 5'd0;
+
+    wire drop;
+    wire write;
+    wire book;
+    wire mark;
+    wire ended;
+
+    wire unused_book;
+    wire unused_mark;
+
+    buf_decide u_decide (
+        .mode_pass  (mode_pass),
+        .mode_store (mode_store),
+        .mode_idle  (mode_idle),
+        .mode_take  (mode_take),
+        .mode_drop  (mode_drop),
+        .sram_up    (sram_up),
+        .wf_ready   (wf_ready),
+        .bk_valid   (bk_valid),
+        .bk_ready   (bk_ready),
+        .in_valid   (in_valid),
+        .in_sop     (in_sop),
+        .in_eop     (in_eop),
+        .in_marker  (in_marker),
+        .in_ready   (in_ready),
+        .take       (take),
+        .drop       (drop),
+        .write      (write),
+        .book       (unused_book),
+        .mark       (unused_mark),
+        .ended      (ended)
+    );
+
+    // The booking enable drives 70 registers spread towards the booking
+    // slice. A second copy of the decisions, kept as its own hierarchy, forms
+    // it, so synthesis maps it for its own depth. Flattened into the image it
+    // was relaxed towards the depth of the slowest path of the device.
+    wire [4:0] unused_decisions;
+
+    (* keep_hierarchy *)
+    buf_decide u_book (
+        .mode_pass  (mode_pass),
+        .mode_store (mode_store),
+        .mode_idle  (mode_idle),
+        .mode_take  (mode_take),
+        .mode_drop  (mode_drop),
+        .sram_up    (sram_up),
+        .wf_ready   (wf_ready),
+        .bk_valid   (bk_valid),
+        .bk_ready   (bk_ready),
+        .in_valid   (in_valid),
+        .in_sop     (in_sop),
+        .in_eop     (in_eop),
+        .in_marker  (in_marker),
+        .in_ready   (unused_decisions[0]),
+        .take       (unused_decisions[1]),
+        .drop       (unused_decisions[2]),
+        .write      (unused_decisions[3]),
+        .book       (book),
+        .mark       (mark),
+        .ended      (unused_decisions[4])
+    );
+
+    // next state of the packet
+    wire abort_start      = pkt_active && pkt_store && !sram_up;
+    wire abort_next       = !rst_core && (abort_start || (abort_req && !abort_done));
+    wire pkt_active_next  = !rst_core && ((take || drop) ? !in_eop : !ended && pkt_active);
+    wire pkt_store_next   = !rst_core && !abort_start && (take || (pkt_store && !drop));
+    wire slot_ready_next  = head_valid_next && !abort_next;
+    wire dry_next         = no_slot_next && !head_valid_next;
+    wire open_next        = !rst_ahead && !rst_core && (pool_ready || sweep_index == SLOTS - 1);
+
+    always @(posedge clk_core) begin
+        mode_pass  <= open_next && pkt_active_next && !pkt_store_next;
+        mode_store <= open_next && pkt_active_next && pkt_store_next;
+        mode_idle  <= open_next && !pkt_active_next;
+        mode_take  <= open_next && !pkt_active_next && slot_ready_next;
+        mode_drop  <= open_next && !pkt_active_next && dry_next;
     end
 
-    wire accept = in_valid && in_ready;
-    assign take = accept && do_take;
+    // A written or booked beat outside a packet always takes the head slot,
+    // so the slot and word need only the packet state, not the decision.
+    wire [10:0] word_slot = pkt_active ? pkt_slot : head_slot;
+    wire [7:0]  word_addr = pkt_active ? pkt_word : 8'd0;
 
-    wire [10:0] word_slot = do_take ? head_slot : pkt_slot;
-    wire [7:0]  word_addr = do_take ? 8'd0 : pkt_word;
-
-    always @(*) wf_valid = in_valid && do_write;
+    always @(*) wf_valid = write;
     assign wf_data = {in_eop, word_slot, word_addr, in_data};
 
     always @(posedge clk_core) begin
@@ -217,11 +267,8 @@ module buf_manager #(
         ev_packet_aborted <= 1'b0;
 
         if (rst_core) begin
-            pkt_active  <= 1'b0;
-            pkt_store   <= 1'b0;
             pkt_slot    <= 11'd0;
             pkt_word    <= 8'd0;
-            abort_req   <= 1'b0;
             abort_slot  <= 11'd0;
             bk_valid    <= 1'b0;
             bk_marker   <= 1'b0;
@@ -230,40 +277,22 @@ module buf_manager #(
             if (bk_ready)
                 bk_valid <= 1'b0;
 
-            if (accept) begin
-                if (do_take) begin
-                    pkt_slot <= head_slot;
-                    pkt_word <= 8'd1;
-                end else if (do_write) begin
-                    pkt_word <= pkt_word + 8'd1;
-                end
+            if (take) begin
+                pkt_slot <= head_slot;
+                pkt_word <= 8'd1;
+            end else if (write) begin
+                pkt_word <= pkt_word + 8'd1;
+            end
 
-                if (do_take || do_drop)
-                    pkt_active <= !in_eop;
-                else if (in_eop)
-                    pkt_active <= 1'b0;
+            if (drop)
+                ev_slot_exhausted <= 1'b1;
 
-                if (do_take)
-                    pkt_store <= 1'b1;
-                else if (do_drop)
-                    pkt_store <= 1'b0;
+            if (write && in_eop)
+                write_stamp <= write_stamp + 16'd1;
 
-                if (do_drop)
-                    ev_slot_exhausted <= 1'b1;
-
-                if (do_write && in_eop)
-                    write_stamp <= write_stamp + 16'd1;
-
-                if (do_book || do_mark) begin
-                    bk_valid  <= 1'b1;
-                    bk_marker <= do_mark;
-                    bk_slot   <= word_slot;
-                    bk_len    <= in_len;
-                    bk_tagged <= in_tagged;
-                    bk_group  <= in_group;
-                    bk_count  <= in_count;
-                    bk_epoch  <= in_epoch;
-                end
+            if (book) begin
+                bk_valid  <= 1'b1;
+                bk_marker <= mark;
             end
 
             // the far side restarts its count with the crossing
@@ -272,14 +301,27 @@ module buf_manager #(
 
             // The crossing went into reset under a packet, so its words are
             // lost. The rest is discarded and the slot goes back unbooked.
-            if (pkt_active && pkt_store && !sram_up) begin
-                pkt_store         <= 1'b0;
-                abort_req         <= 1'b1;
+            if (abort_start) begin
                 abort_slot        <= pkt_slot;
                 ev_packet_aborted <= 1'b1;
-            end else if (abort_done) begin
-                abort_req <= 1'b0;
             end
+        end
+
+        pkt_active <= pkt_active_next;
+        pkt_store  <= pkt_store_next;
+        abort_req  <= abort_next;
+    end
+
+    // Booking fields have no reset and load only with a booking, so their
+    // enable carries no reset term. A marker keeps the packet slot.
+    always @(posedge clk_core) begin
+        if (book) begin
+            bk_slot   <= (pkt_active || in_marker) ? pkt_slot : head_slot;
+            bk_len    <= in_len;
+            bk_tagged <= in_tagged;
+            bk_group  <= in_group;
+            bk_count  <= in_count;
+            bk_epoch  <= in_epoch;
         end
     end
 

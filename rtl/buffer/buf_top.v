@@ -95,12 +95,24 @@ module buf_top #(
     genvar g;
 
     // ========================================================================
+    // Core reset copies
+    // ========================================================================
+
+    // rst_core arrives from a copy near the reset synchronizer at the far
+    // edge of the die, so it only feeds registers here. The manager and each
+    // read port take their own copy, one cycle later than rst_core.
+    wire             rst_manager;
+    wire [PORTS-1:0] rst_port;
+
+    buf_copy #(.INIT(1'b1)) u_rst_manager (.clk(clk_core), .rst(1'b0), .d(rst_core), .q(rst_manager));
+
+    // ========================================================================
     // Resets of the crossing
     // ========================================================================
 
     // Both sides of the crossing restart together after a reset of either
     // domain, because the write stamps on the two sides must stay aligned.
-    wire pair_arst = rst_core | rst_sram;
+    wire pair_arst = rst_manager | rst_sram;
     wire pair_rst_core;
     wire pair_rst_sram;
     wire sram_side_down;
@@ -110,7 +122,7 @@ module buf_top #(
 
     cdc_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1)) u_sram_down (
         .clk (clk_core),
-        .rst (rst_core),
+        .rst (rst_manager),
         .d   (pair_rst_sram),
         .q   (sram_side_down)
     );
@@ -157,7 +169,7 @@ module buf_top #(
         if (!bk_full1)
             bk_word1 <= mgr_bk_data;
 
-        if (rst_core) begin
+        if (rst_manager) begin
             bk_full0 <= 1'b0;
             bk_full1 <= 1'b0;
         end else begin
@@ -169,7 +181,8 @@ module buf_top #(
 
     buf_manager #(.PORTS(PORTS)) u_manager (
         .clk_core          (clk_core),
-        .rst_core          (rst_core),
+        .rst_core          (rst_manager),
+        .rst_ahead         (rst_core),
         .sram_up           (sram_up),
         .in_valid          (in_valid),
         .in_ready          (in_ready),
@@ -224,7 +237,7 @@ module buf_top #(
 
     async_fifo #(.WIDTH(84), .DEPTH_LOG2(9)) u_write_fifo (
         .wr_clk   (clk_core),
-        .wr_rst   (rst_core),
+        .wr_rst   (rst_manager),
         .wr_valid (wf_in_valid),
         .wr_ready (wf_in_ready),
         .wr_data  (wf_in_data),
@@ -262,10 +275,11 @@ module buf_top #(
             // copy of rst_sram made on the way, and no reset net runs from the
             // middle of the die to a corner in one cycle.
             reset_sync #(.STAGES(2)) u_sram_rst (.clk(clk_sram), .arst(rst_sram), .rst(port_rst_sram));
+            buf_copy #(.INIT(1'b1)) u_core_rst (.clk(clk_core), .rst(1'b0), .d(rst_core), .q(rst_port[g]));
 
             async_fifo #(.WIDTH(35), .DEPTH_LOG2(2)) u_request_fifo (
                 .wr_clk   (clk_core),
-                .wr_rst   (rst_core),
+                .wr_rst   (rst_port[g]),
                 .wr_valid (rq_in_valid[g]),
                 .wr_ready (rq_in_ready[g]),
                 .wr_data  (rq_in_data[g*35 +: 35]),
@@ -288,7 +302,7 @@ module buf_top #(
                 .wr_data  (df_word[g*65 +: 65]),
                 .wr_level (df_level[g*(DATA_LOG2+1) +: DATA_LOG2+1]),
                 .rd_clk   (clk_core),
-                .rd_rst   (rst_core),
+                .rd_rst   (rst_port[g]),
                 .rd_valid (df_valid[g]),
                 .rd_ready (df_ready[g]),
                 .rd_data  (df_data[g*65 +: 65]),
@@ -297,7 +311,7 @@ module buf_top #(
 
             buf_read_client u_client (
                 .clk_core     (clk_core),
-                .rst_core     (rst_core),
+                .rst_core     (rst_port[g]),
                 .sram_up      (sram_up),
                 .write_stamp  (write_stamp),
                 .req_valid    (req_valid[g]),

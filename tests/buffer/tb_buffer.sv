@@ -307,7 +307,10 @@ module tb_buffer #(
 
     always @(posedge clk_core) begin
         if (rst_core) begin
-            in_valid <= 1'b0;
+            // a marker stays on the lines, so the ready check sees the one
+            // decision that the SRAM reset does not block
+            in_valid  <= 1'b0;
+            in_marker <= 1'b1;
             src_busy = 0;
         end else begin
             // the beat offered in the last cycle
@@ -648,18 +651,22 @@ module tb_buffer #(
             if (ev_parity_error[p])
                 core_parity_count = core_parity_count + 1;
 
-        // nothing may be taken while the logic behind the port is in reset
-        if ((req_valid & req_ready) != 0 && (rst_core || dut.pair_rst_core || dut.pair_rst_sram)) begin
+        // Nothing may be taken while the logic behind the port is in reset.
+        // The core side follows its own copies of rst_core, one cycle late,
+        // and its readies are checked whether or not anything is offered.
+        if ((req_ready & dut.rst_port) != 0 ||
+            ((req_valid & req_ready) != 0 && (dut.pair_rst_core || dut.pair_rst_sram))) begin
             accept_in_reset = accept_in_reset + 1;
-            $display("%0t read request taken in reset", $time);
+            $display("%0t read request ready in reset", $time);
         end
-        if (in_valid && in_ready && !in_marker && (rst_core || dut.pair_rst_core || dut.pair_rst_sram)) begin
+        if ((in_ready && dut.rst_manager) ||
+            (in_valid && in_ready && !in_marker && (dut.pair_rst_core || dut.pair_rst_sram))) begin
             accept_in_reset = accept_in_reset + 1;
-            $display("%0t packet beat taken in reset", $time);
+            $display("%0t packet beat ready in reset", $time);
         end
-        if (((rel_valid & rel_ready) != 0 || (ref_valid && ref_ready)) && rst_core) begin
+        if ((rel_ready != 0 || ref_ready) && dut.rst_manager) begin
             accept_in_reset = accept_in_reset + 1;
-            $display("%0t reference update taken in reset", $time);
+            $display("%0t reference update ready in reset", $time);
         end
     end
 
@@ -988,13 +995,25 @@ module tb_buffer #(
         check(free_slots == 2048, "slots leaked across the core reset");
 
         // ---------------------------------------------------------------
+        // core reset between packets, with a marker on the lines
+        // ---------------------------------------------------------------
+        @(posedge clk_core);
+        rst_core <= 1'b1;
+        core_cycles(4);
+        clear_tb_state;
+        rst_core <= 1'b0;
+        wait (pool_ready);
+        core_cycles(4);
+        check(free_slots == 2048, "free count after an idle core reset is not 2048");
+
+        // ---------------------------------------------------------------
         // summary
         // ---------------------------------------------------------------
         check(contention == 0, "bus driven from both ends in one cycle");
         check(turnaround_hits == 0, "direction change without a free cycle");
         check(lane_splits == 0, "byte lanes driven apart");
         check(u_dev0.bad_commands == 0 && u_dev1.bad_commands == 0, "malformed SRAM command");
-        check(accept_in_reset == 0, "transfer accepted while the logic behind was in reset");
+        check(accept_in_reset == 0, "port ready while the logic behind was in reset");
         check(lax_reads > 0, "no read was cut by the sram reset");
         $display("totals: %0d booked, %0d dropped, %0d aborted, %0d reads, %0d error beats, %0d releases",
                  booked, dropped, aborted, read_packets, err_beats, released);
