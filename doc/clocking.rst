@@ -135,10 +135,24 @@ u_core.u_buffer.g_port[p].u_sram_rst       rst_sram        2       sram side of 
 The I/O copies are reset_sync instances, so they assert at once with
 rst_sram, and the lane copies release four clk_sram edges after it. The pair
 reset is the joint reset of the SRAM crossing (u_buffer.u_pair_sram, three
-stages from rst_core or rst_sram), and the controller's copies are plain
-registers of it, one cycle behind, so they release with the lanes. A
-command needs at least three more cycles to be decided and two to reach the
-I/O cells, so the cells are out of reset before the first command arrives.
+stages from the manager's copy of rst_core or from rst_sram), and the
+controller's copies are plain registers of it, one cycle behind, so they
+release with the lanes. A command needs at least three more cycles to be
+decided and two to reach the I/O cells, so the cells are out of reset before
+the first command arrives.
+
+The core side of the buffer copies its unit copy of rst_core
+(u_core.u_rst_buffer) once more beside its loads, because that copy is
+placed near the core reset synchronizer, far from the buffer. The copies
+are buf_copy registers, listed below, and release one clk_core edge after
+the other units.
+
+=========================================  ==============  ======  ==========================================
+Copy                                       Source          Stages  Drives
+=========================================  ==============  ======  ==========================================
+u_core.u_buffer.u_rst_manager              u_rst_buffer    1       Manager, booking slice, write FIFO core side, pair reset
+u_core.u_buffer.g_port[p].u_core_rst       u_rst_buffer    1       Read client p, core side of its request and data FIFOs
+=========================================  ==============  ======  ==========================================
 
 4.2 Link start-up
 ~~~~~~~~~~~~~~~~~

@@ -1724,6 +1724,14 @@ core reset, so no reset net spans the die. The copies enter and leave reset
 together, one core cycle after the core reset synchronizer, and each port
 scheduler counts its own copy of core_time from that release.
 
+The buffer registers its copy once more beside the manager and beside each
+read client, so the buffer enters and leaves reset one core cycle after the
+other units, and its sweep of the free slot pool ends one cycle later. None
+of its ports is ready while the copy behind that port is asserted. In the
+first cycle of a core reset the buffer can still take a packet beat,
+reference update or read request that a unit already in reset presents, and
+its own reset discards that transfer one cycle later.
+
 11 Sync Loss and Resynchronization
 ----------------------------------
 
