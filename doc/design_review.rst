@@ -22,7 +22,9 @@ whole image, and R26 by the area of the register port. R28 to R32 were found
 by a reviewer who read only the requirements and the Specification of the
 versioned lists, and were then judged against the model and the RTL. R33 to
 R40 were found the same way in the changes made for timing (register
-slices, cipher loop, link, SRAM path and the block RAM anchors). Every fix
+slices, cipher loop, link, SRAM path and the block RAM anchors). R41 to R43
+were found the same way in the later changes to the register port timing,
+the SRAM clock phase, the FLUSH retry and the merge output slices. Every fix
 is recorded in the Specification.
 
 2 Faults
@@ -306,6 +308,51 @@ yet passed. The faults are listed below.
 |     | booking-request slice.                     |          | header leaves 7.61 us after the  |                                  |                     |
 |     |                                            |          | cutoff and the settle limit is   |                                  |                     |
 |     |                                            |          | 246 entries.                     |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R41 | The SRAM read budget has the devices drive | High     | Derive the read budget from edge | None yet                         | Open                |
+|     | the data of a read taken at edge t after   |          | t + 1 and set READ_LATENCY to 4, |                                  |                     |
+|     | edge t + 2, and READ_LATENCY 5 follows     |          | which keeps both slacks and the  |                                  |                     |
+|     | from it. The devices of the Specification, |          | phase of 3.056 ns. The           |                                  |                     |
+|     | section 12 (pipelined, no bus latency,     |          | Interface, section 4 then gives  |                                  |                     |
+|     | 2-cycle read) drive it tCO after edge      |          | 3 cycles from the address at the |                                  |                     |
+|     | t + 1, so that it is valid at edge t + 2   |          | balls. The testbench SRAM model  |                                  |                     |
+|     | in the bus cycle of the write data of a    |          | must drive after edge t + 1 and  |                                  |                     |
+|     | command at t, as the Interface, section 4  |          | a burst of distinct words must   |                                  |                     |
+|     | also states. In a burst of reads at t and  |          | be checked against its           |                                  |                     |
+|     | t + 1, the word of t is then at the input  |          | addresses. Add the devices' tCHZ |                                  |                     |
+|     | registers from 12.19 to 15.27 ns after the |          | to section 12 and bound the      |                                  |                     |
+|     | clk_sram edge that launches edge t + 1. It |          | drive enable against it, because |                                  |                     |
+|     | is captured 4 cycles after sram_addr with  |          | with one deselect cycle the      |                                  |                     |
+|     | slacks of 0.83 and 1.68 ns, and the        |          | enable reaches the balls about   |                                  |                     |
+|     | capture at 5 cycles takes the word of      |          | 2.5 to 2.9 ns after device edge  |                                  |                     |
+|     | t + 1. Every word read is shifted by one,  |          | t + 2.                           |                                  |                     |
+|     | and the last word of a burst is taken from |          |                                  |                                  |                     |
+|     | a released bus.                            |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R42 | The dummy-clock table of the               | Low      | Add both routes and their        | None yet                         | Open                |
+|     | Specification, section 9.2 counts no       |          | clock-to-Q to the table, and     |                                  |                     |
+|     | clock-to-Q or route on the request and     |          | bound the two routes in the      |                                  |                     |
+|     | response toggles. With the request now     |          | crossing check so that the       |                                  |                     |
+|     | sent at the falling edge of clock 6, the   |          | response meets edge 15 with its  |                                  |                     |
+|     | core path ends at 165.6 ns, 14.4 ns before |          | setup (about 6 ns each), or      |                                  |                     |
+|     | edge 15. The crossing check bounds each    |          | quote the routed figures of a    |                                  |                     |
+|     | route only at one core period (11.1 ns),   |          | full run.                        |                                  |                     |
+|     | so two legal routes bring the response to  |          |                                  |                                  |                     |
+|     | the first qspi_sck stage at up to          |          |                                  |                                  |                     |
+|     | 187.8 ns. The first clean edge is then 16  |          |                                  |                                  |                     |
+|     | and the load 18, the edge kept for         |          |                                  |                                  |                     |
+|     | metastability is spent, and a late         |          |                                  |                                  |                     |
+|     | resolution returns 0xDEADC0DE.             |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R43 | The Specification, section 11 has the      | Low      | Give 4.91 us in section 11.      | None yet                         | Open                |
+|     | marker of the cutoff of k + 3 pass booking |          |                                  |                                  |                     |
+|     | within 4.3 us and cites section 6.2. The   |          |                                  |                                  |                     |
+|     | first three settle rows give               |          |                                  |                                  |                     |
+|     | 0.08 + 4.23 us and 54 core cycles          |          |                                  |                                  |                     |
+|     | (0.60 us), 4.91 us with the two merge      |          |                                  |                                  |                     |
+|     | slices. The 4.3 us is the 64-byte case of  |          |                                  |                                  |                     |
+|     | section 6.5. The open frame at the rejoin  |          |                                  |                                  |                     |
+|     | stays k + 4, with 11.09 us to spare.       |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 
 The unit results of R1 to R21 were taken from make sched-test, link-test,
