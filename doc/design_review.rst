@@ -295,10 +295,10 @@ yet passed. The faults are listed below.
 |     |                                            |          |                                  | returned. mutants.py: a flush    |                     |
 |     |                                            |          |                                  | ignoring booking leaks slots     |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R39 | The anchor floorplan puts list banks 2 and | Medium   | None yet. The counts now decide  | runs/pnr-5.md                    | Open                |
-|     | 3 at the right of row Y70 and the          |          | only NO_MEMBER and could take a  |                                  |                     |
-|     | classifier mid-left on Y82, while the      |          | register.                        |                                  |                     |
-|     | classifier reads the member counts         |          |                                  |                                  |                     |
+| R39 | The anchor floorplan puts list banks 2 and | Medium   | The member counts are registered | runs/pnr-6.md and runs/pnr-7.md: | Fixed               |
+|     | 3 at the right of row Y70 and the          |          | beside the classifier            | the count read is in no failing  |                     |
+|     | classifier mid-left on Y82, while the      |          | (COUNT_LATENCY 2) and decide     | group of any seed                |                     |
+|     | classifier reads the member counts         |          | only NO_MEMBER.                  |                                  |                     |
 |     | straight off the count RAMs in one cycle.  |          |                                  |                                  |                     |
 |     | It was the worst routed clk_core path of   |          |                                  |                                  |                     |
 |     | runs/pnr-4.md.                             |          |                                  |                                  |                     |
@@ -329,30 +329,30 @@ yet passed. The faults are listed below.
 |     | and the last word of a burst is taken from |          |                                  |                                  |                     |
 |     | a released bus.                            |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R42 | The dummy-clock table of the               | Low      | Add both routes and their        | None yet                         | Open                |
-|     | Specification, section 9.2 counts no       |          | clock-to-Q to the table, and     |                                  |                     |
-|     | clock-to-Q or route on the request and     |          | bound the two routes in the      |                                  |                     |
-|     | response toggles. With the request now     |          | crossing check so that the       |                                  |                     |
-|     | sent at the falling edge of clock 6, the   |          | response meets edge 15 with its  |                                  |                     |
-|     | core path ends at 165.6 ns, 14.4 ns before |          | setup (about 6 ns each), or      |                                  |                     |
-|     | edge 15. The crossing check bounds each    |          | quote the routed figures of a    |                                  |                     |
-|     | route only at one core period (11.1 ns),   |          | full run.                        |                                  |                     |
+| R42 | The dummy-clock table of the               | Low      | Both routes, 6.0 ns each with    | flow/check_hold.py --pair-limit  | Fixed               |
+|     | Specification, section 9.2 counts no       |          | the clock to output of the       | on every routed seed             |                     |
+|     | clock-to-Q or route on the request and     |          | toggle register, are in the      | (mk/flow.mk); hold-check-        |                     |
+|     | response toggles. With the request now     |          | table (177.6 ns against edge 15  | selftest fails a pair limit of   |                     |
+|     | sent at the falling edge of clock 6, the   |          | at 180 ns), and the crossing     | 1.0 ns. Seed 1 of pnr-7: 2.07    |                     |
+|     | core path ends at 165.6 ns, 14.4 ns before |          | check bounds every qspi_sck and  | and 2.53 ns                      |                     |
+|     | edge 15. The crossing check bounds each    |          | clk_core crossing at 6.0 ns.     |                                  |                     |
+|     | route only at one core period (11.1 ns),   |          |                                  |                                  |                     |
 |     | so two legal routes bring the response to  |          |                                  |                                  |                     |
-|     | the first qspi_sck stage at up to          |          |                                  |                                  |                     |
-|     | 187.8 ns. The first clean edge is then 16  |          |                                  |                                  |                     |
-|     | and the load 18, the edge kept for         |          |                                  |                                  |                     |
+|     | the first qspi_sck stage at up to 187.8    |          |                                  |                                  |                     |
+|     | ns. The first clean edge is then 16 and    |          |                                  |                                  |                     |
+|     | the load 18, the edge kept for             |          |                                  |                                  |                     |
 |     | metastability is spent, and a late         |          |                                  |                                  |                     |
 |     | resolution returns 0xDEADC0DE.             |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R43 | The Specification, section 11 has the      | Low      | Give 4.91 us in section 11.      | None yet                         | Open                |
+| R43 | The Specification, section 11 has the      | Low      | Give 4.91 us in section 11.      | Reading only                     | Fixed (text)        |
 |     | marker of the cutoff of k + 3 pass booking |          |                                  |                                  |                     |
 |     | within 4.3 us and cites section 6.2. The   |          |                                  |                                  |                     |
-|     | first three settle rows give               |          |                                  |                                  |                     |
-|     | 0.08 + 4.23 us and 54 core cycles          |          |                                  |                                  |                     |
-|     | (0.60 us), 4.91 us with the two merge      |          |                                  |                                  |                     |
-|     | slices. The 4.3 us is the 64-byte case of  |          |                                  |                                  |                     |
-|     | section 6.5. The open frame at the rejoin  |          |                                  |                                  |                     |
-|     | stays k + 4, with 11.09 us to spare.       |          |                                  |                                  |                     |
+|     | first three settle rows give 0.08 + 4.23   |          |                                  |                                  |                     |
+|     | us and 54 core cycles (0.60 us), 4.91 us   |          |                                  |                                  |                     |
+|     | with the two merge slices. The 4.3 us is   |          |                                  |                                  |                     |
+|     | the 64-byte case of section 6.5. The open  |          |                                  |                                  |                     |
+|     | frame at the rejoin stays k + 4, with      |          |                                  |                                  |                     |
+|     | 11.09 us to spare.                         |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 
 The unit results of R1 to R21 were taken from make sched-test, link-test,

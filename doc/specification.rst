@@ -1501,14 +1501,19 @@ Request synchronized into core, one edge lost          3 core               33.3
 Request registered, rb_valid issued                    2 core               22.2 ns
 Slowest unit answers                                   8 core               88.9 ns
 Read data held, response toggled                       1 core               11.1 ns
-Core path, from edge 6                                 14 core, half SCK    165.6 ns
+Request and response routes, 6.0 ns each at most       Two crossings        12.0 ns
+Core path, from edge 6                                 14 core, half SCK    177.6 ns
 Response synchronized on SCK, first clean edge         edge 15 (180 ns)
 Second synchronizer stage                              edge 16 (200 ns)
 Shift register loaded                                  edge 17 (220 ns)
 =====================================================  ===================  ==========
 
 The data can be loaded at edge 17, so D = 11 is the minimum. D = 12 is used
-to leave one SCK period for a synchronizer edge lost to metastability. A read
+to leave one SCK period for a synchronizer edge lost to metastability. The
+two routes, from the toggle register of one clock to the first synchronizer
+stage of the other, include the clock to output of the toggle register.
+The crossing check of the routed image bounds each at 6.0 ns instead of the
+core period that bounds other crossings. A read
 whose response has not reached the shift register by edge 18 returns
 0xDEADC0DE.
 
@@ -1787,7 +1792,7 @@ when the loss falls in the last 10.3 us of frame k. The return pair is
 aligned within 9.0 us of the loss, so the first usable SYNC is at the latest
 that of k + 2 and the second that of k + 3. The port is in sync at T(k + 3),
 after the flush, and rejoins within 22 cycles. The cutoff of k + 3 lies
-16 us before T(k + 3), and its marker passes booking within 4.3 us of the
+16 us before T(k + 3), and its marker passes booking within 4.91 us of the
 cutoff (section 6.2), so the open frame at the rejoin is k + 4. The first
 frame booked with the port is k + 4, which leaves 4 frames of margin
 against the 8 frames (1 ms) required. A SYNC lost during acquisition moves

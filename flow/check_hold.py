@@ -573,6 +573,8 @@ def main():
     parser.add_argument("--summary", help="JSON file for the worst figures")
     parser.add_argument("--seed-table", action="store_true", help="tabulate the seed folders given")
     parser.add_argument("--committed-seed", type=int, default=1)
+    parser.add_argument("--pair-limit", action="append", default=[], metavar="FROM:TO:NS",
+                        help="tighter bound in ns for every crossing from one clock into another")
     parser.add_argument("folders", nargs="*")
     args = parser.parse_args()
 
@@ -622,12 +624,28 @@ def main():
                    f"hold {slack:.3f} ns on {domain}: {start} -> {cell}/{port}, required {required:.3f} ns")
         print()
 
+    pair_limits = {}
+    for text in args.pair_limit:
+        try:
+            source, sink, bound = text.split(":")
+            pair_limits[(source, sink)] = float(bound)
+        except ValueError:
+            print(f"check_hold: cannot run: --pair-limit {text} is not FROM:TO:NS")
+            return 2
+    seen_pairs = {(source, sink) for source, sink, _, _, _, _ in crossings}
+    for pair in pair_limits:
+        if pair not in seen_pairs:
+            print(f"check_hold: cannot run: --pair-limit names {pair[0]} -> {pair[1]}, which has no crossing")
+            return 2
+
     # crossings, worst per clock pair
     pairs = {}
     for source, sink, delay, node, source_mhz, sink_mhz in crossings:
         pair = (source, sink)
         rates = [mhz for mhz in (source_mhz, sink_mhz) if mhz]
         limit = 1000.0 / max(rates) if rates else None
+        if pair in pair_limits:
+            limit = pair_limits[pair]
         entry = pairs.setdefault(pair, [0, None, limit])
         entry[0] += 1
         if entry[1] is None or delay > entry[1][0]:

@@ -100,6 +100,11 @@ SEEDS := 1 2 3 4
 # legalise at all (runs/pnr-2.md, runs/pnr-5.md).
 FLOW_PLACER := --placer heap --pre-place flow/anchor.py
 
+# The QSPI read request and response cross between qspi_sck and clk_core
+# within the dummy clocks, and the Specification, section 9.2, leaves their
+# two routes 6 ns each, less than the core period that bounds other crossings.
+FLOW_PAIR_LIMITS := --pair-limit qspi_sck:clk_core:6.0 --pair-limit clk_core:qspi_sck:6.0
+
 # Every seed routes into its own folder, so seeds can run side by side. The
 # routed SDF and netlist feed the hold and crossing check, which nextpnr lacks.
 # nextpnr writes them before it stops on a failed clock, so the checks still
@@ -118,7 +123,7 @@ $(FLOW_BUILD)/seed%/replicator.config: $(FLOW_BUILD)/replicator.json $(FLOW_BUIL
 	    [ ! -s $(@D)/report.json ] || $(PYTHON) flow/check_report.py --report $(@D)/report.json --lpf $(FLOW_LPF) \
 	        | tee $(@D)/timing.txt || status=1; \
 	    [ ! -s $(@D)/replicator.sdf ] || $(PYTHON) flow/check_hold.py --sdf $(@D)/replicator.sdf \
-	        --netlist $(@D)/routed.json --lpf $(FLOW_LPF) --crossings $(@D)/crossings.txt \
+	        --netlist $(@D)/routed.json --lpf $(FLOW_LPF) --crossings $(@D)/crossings.txt $(FLOW_PAIR_LIMITS) \
 	        --summary $(@D)/hold.json | tee $(@D)/hold.txt || status=1; \
 	    exit $$status
 	@mv $@.new $@

@@ -55,6 +55,14 @@ hold-check-selftest: $(HOLD_BUILD)/hold_pair/routed.json $(HOLD_BUILD)/hold_mixe
 	        cat $(HOLD_PAIR)/$$mode.txt; status=1; \
 	    fi; \
 	done; \
+	$(PYTHON) flow/check_hold.py --sdf $(HOLD_PAIR)/routed.sdf --netlist $(HOLD_PAIR)/routed.json \
+	    --lpf $(HOLD_CASES)/hold_pair.lpf --pair-limit clk_a:clk_b:1.0 > $(HOLD_PAIR)/pair_limit.txt 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 1 ] && grep -q "crossing clk_a -> clk_b takes .* limit 1.000 ns" $(HOLD_PAIR)/pair_limit.txt; then \
+	    echo "failed as expected (pair limit, exit $$code)"; \
+	else \
+	    echo "NOT failed as expected (pair limit, exit $$code)"; cat $(HOLD_PAIR)/pair_limit.txt; status=1; \
+	fi; \
 	exit $$status
 
 TEST_STEPS += hold-check-selftest
