@@ -120,7 +120,11 @@ passed), top-smoke (43 passed), gate-ram-check and the top-level cases smoke,
 rc2_resync_idle_port, line_rate_mixed_ci and reset_link_l pass. Without
 `-y tests/sim` the core-smoke build stops, as Verilator cannot find DP16KD.
 The synthesis flow reads only rtl/, and after its first stage the whole image
-holds eight yosys DP16KD cells with REGMODE_B OUTREG, two in each port. `make link-ooc` now fails unless its netlist
+holds eight yosys DP16KD cells with REGMODE_B OUTREG, two in each port. The
+full synthesis of that copy keeps the eight cells (162 DP16KD in all), and
+`make gate-smoke` passes 43 of 43 checks on its netlist with
+tests/gate/DP16KD.v, 91 nets watched and 73 of them absent from the netlist
+(64 minutes on one core). `make link-ooc` now fails unless its netlist
 holds both RAMs with OUTREG, and its test rejects the netlist of commit a8e020a.
 
 ## Open
