@@ -123,8 +123,8 @@ The synthesis flow reads only rtl/, and after its first stage the whole image
 holds eight yosys DP16KD cells with REGMODE_B OUTREG, two in each port. The
 full synthesis of that copy keeps the eight cells (162 DP16KD in all), and
 `make gate-smoke` passes 43 of 43 checks on its netlist with
-tests/gate/DP16KD.v, 91 nets watched and 73 of them absent from the netlist
-(64 minutes on one core). `make link-ooc` now fails unless its netlist
+tests/gate/DP16KD.v, watching 91 of its 164 nets, the other 73 being absent
+from the netlist (64 minutes on one core). `make link-ooc` now fails unless its netlist
 holds both RAMs with OUTREG, and its test rejects the netlist of commit a8e020a.
 
 ## Open
