@@ -369,27 +369,129 @@ module framer #(
     reg  [7:0] seq_beat;
     reg  [BEAT_LOG2:0] room;
 
-    wire       desc_any   = (desc_wr != desc_rd);
+    // head fields of the copy in progress, held from its header beat
+    reg  [7:0] copy_body_last;
+    reg  [7:0] copy_beat_last;
+    reg        copy_last;
+
+    // Every term of seq_go is a register computed one cycle ahead, so the
+    // enables of desc_rd and ring_done are three LUTs from registers and the
+    // flush. The queue RAM read and the beat and fill compares only reach
+    // D inputs.
+    reg        seq_body;
+    reg        seq_tail;
+    reg        seq_final;
+    reg        seq_fed;
+    reg        desc_any;
+    reg        entry_loaded;
+    reg        room_any;
+
     wire       seq_entry  = ring_done[0];
     wire [7:0] entry_fill = seq_entry ? fill1 : fill0;
     wire       entry_full = seq_entry ? full1 : full0;
-    wire       seq_body   = seq_payload && (seq_beat <= head_body_last);
-    wire       data_ready = (ring_load != ring_done) && (entry_full || (entry_fill > seq_beat));
 
-    wire seq_go   = desc_any && (room != 0) && !flush && (!seq_body || data_ready);
-    wire seq_end  = seq_go && seq_payload && (seq_beat == head_beat_last);
-    wire seq_done = seq_end && head_last;
+    wire seq_can;
+    wire seq_go;
+    wire seq_end;
+    wire seq_done;
+
+    framer_go u_go (
+        .desc_any   (desc_any),
+        .room_any   (room_any),
+        .fed        (seq_fed),
+        .flush      (flush),
+        .final_beat (seq_final),
+        .last_copy  (copy_last),
+        .can        (seq_can),
+        .go         (seq_go),
+        .beat_end   (seq_end),
+        .copy_done  (seq_done)
+    );
 
     assign seq_read      = seq_go && seq_body;
     assign seq_read_addr = {seq_entry, seq_beat};
 
+    // Next beat, beat_next is always seq_beat + 1. The terms for seq_fed
+    // are taken from seq_can, and reset and flush override them at the end,
+    // because the flush comes from the port scheduler.
+    reg  [7:0] beat_next;
+    wire       head_go  = seq_go && !seq_payload;
+    wire       head_can = seq_can && !seq_payload;
+    wire       body_can = seq_can && seq_payload;
+    wire       seq_stop = rst_core || flush;
+
+    wire body_step = head_can ? 1'b1 :
+                     body_can ? seq_body && !seq_tail && !seq_final : seq_body;
+
+    // Data for the next beat, entry_fill > seq_beat after this cycle's
+    // write and step. The six compares are made in parallel, so the step
+    // and a write only select among them, and fill + 1 > beat is taken as
+    // fill >= beat with fill below 255. The result matters only in a
+    // payload beat, where the entry stays and its load never restarts.
+    wire write_here = rd_ready && loading && !discard && (load_entry == seq_entry);
+    wire fill_top   = (entry_fill == 8'hFF);
+
+    wire ahead_zero     = (entry_fill != 8'd0);
+    wire ahead_zero_inc = !fill_top;
+    wire ahead_next     = (entry_fill > beat_next);
+    wire ahead_next_inc = (entry_fill >= beat_next) && !fill_top;
+    wire ahead_hold     = (entry_fill > seq_beat);
+    wire ahead_hold_inc = (entry_fill >= seq_beat) && !fill_top;
+
+    wire ahead_then     = head_can ? ahead_zero     : body_can ? ahead_next     : ahead_hold;
+    wire ahead_then_inc = head_can ? ahead_zero_inc : body_can ? ahead_next_inc : ahead_hold_inc;
+
+    // a read beat only picks one of three results
+    wire fed_idle  = !body_step || (entry_loaded && (entry_full || ahead_then));
+    wire fed_write = !body_step || (entry_loaded && (entry_full || ahead_then_inc));
+    wire fed_last  = !body_step || entry_loaded;
+    wire fed_next;
+
+    framer_pick u_pick (
+        .stop      (seq_stop),
+        .valid     (rd_valid),
+        .here      (write_here),
+        .last      (rd_eop),
+        .fed_idle  (fed_idle),
+        .fed_write (fed_write),
+        .fed_last  (fed_last),
+        .fed       (fed_next)
+    );
+
     always @(posedge clk_core) begin
-        if (rst_core || flush) begin
+        seq_body <= body_step && !seq_stop;
+        seq_fed  <= fed_next;
+
+        if (seq_stop) begin
             seq_payload <= 1'b0;
             seq_beat    <= 8'd0;
+            beat_next   <= 8'd1;
+            seq_tail    <= 1'b0;
+            seq_final   <= 1'b0;
         end else if (seq_go) begin
-            seq_payload <= !seq_end;
-            seq_beat    <= seq_payload ? seq_beat + 8'd1 : 8'd0;
+            seq_payload <= !seq_final;
+            seq_beat    <= seq_payload ? beat_next : 8'd0;
+            beat_next   <= seq_payload ? beat_next + 8'd1 : 8'd1;
+
+            if (!seq_payload) begin
+                seq_tail  <= (head_body_last == 8'd0);
+                seq_final <= (head_beat_last == 8'd0);
+            end else if (seq_final) begin
+                seq_tail  <= 1'b0;
+                seq_final <= 1'b0;
+            end else begin
+                seq_tail  <= (beat_next == copy_body_last);
+                seq_final <= (beat_next == copy_beat_last);
+            end
+        end
+    end
+
+    // the head cannot change before the copy's last beat
+    always @(posedge clk_core) begin
+        if (head_go) begin
+            copy_body_last <= head_body_last;
+            copy_beat_last <= head_beat_last;
+            copy_last      <= head_last;
         end
     end
 
@@ -398,6 +500,9 @@ module framer #(
     // ========================================================================
     assign rel_valid = (ring_rel != ring_done) && !discard;
     assign rel_slot  = ring_mem[ring_rel[RING_LOG2-1:0]][21:11];
+
+    wire desc_many = (desc_wr != desc_rd + 1'b1);
+    wire load_many = (load_ahead != 1);
 
     always @(posedge clk_core) begin
         if (rst_core) begin
@@ -410,6 +515,9 @@ module framer #(
             ring_load <= 0;
             ring_done <= 0;
             ring_rel  <= 0;
+
+            desc_any     <= 1'b0;
+            entry_loaded <= 1'b0;
         end else begin
             accepting <= 1'b1;
 
@@ -430,12 +538,25 @@ module framer #(
             if (rel_valid && rel_ready)
                 ring_rel <= ring_rel + 1'b1;
 
+            // desc_wr != desc_rd and ring_load != ring_done after the moves above
+            if (cp_take && !seq_end)
+                desc_any <= 1'b1;
+            else if (seq_end && !cp_take)
+                desc_any <= desc_many;
+            if (load_start && !seq_done)
+                entry_loaded <= 1'b1;
+            else if (seq_done && !load_start)
+                entry_loaded <= load_many;
+
             // every packet taken in is released, finished or not
             if (flush) begin
                 desc_rd   <= desc_wr;
                 creq_rd   <= creq_wr;
                 ring_load <= ring_wr;
                 ring_done <= ring_wr;
+
+                desc_any     <= 1'b0;
+                entry_loaded <= 1'b0;
             end
         end
     end
@@ -462,19 +583,20 @@ module framer #(
 
     wire [CTL_W-1:0] seq_ctl;
 
+    // seq_final stands in for seq_end, which it equals whenever a beat is issued
     assign seq_ctl[C_HDR]              = !seq_payload;
     assign seq_ctl[C_FIRST]            = seq_payload && (seq_beat == 8'd0);
     assign seq_ctl[C_TAGB]             = seq_payload && (seq_beat == 8'd1);
     assign seq_ctl[C_BODY]             = seq_body;
-    assign seq_ctl[C_LASTB]            = seq_payload && (seq_beat == head_body_last);
-    assign seq_ctl[C_EOP]              = seq_end;
+    assign seq_ctl[C_LASTB]            = seq_tail;
+    assign seq_ctl[C_EOP]              = seq_final;
     assign seq_ctl[C_TAGD]             = head_tagged;
-    assign seq_ctl[C_KSPOP]            = seq_payload && (seq_beat[0] || seq_end);
+    assign seq_ctl[C_KSPOP]            = seq_payload && (seq_beat[0] || seq_final);
     assign seq_ctl[C_KSHLF]            = seq_beat[0];
     assign seq_ctl[C_SKIP +: 3]        = ~head_body_lane;
     assign seq_ctl[C_LANE +: 3]        = head_body_lane;
     assign seq_ctl[C_MTY +: 3]         = head_mty;
-    assign seq_ctl[C_KEEP +: 8]        = seq_end ? (8'hFF << head_mty) : 8'hFF;
+    assign seq_ctl[C_KEEP +: 8]        = seq_final ? (8'hFF << head_mty) : 8'hFF;
     assign seq_ctl[C_TCI +: 16]        = head_tci;
     assign seq_ctl[C_SIDE +: 35]       = head_sideband;
 
@@ -708,15 +830,20 @@ module framer #(
     // room counts beats that may still be sent down the pipeline
     always @(posedge clk_core) begin
         if (rst_core || flush) begin
-            beat_wr <= 0;
-            beat_rd <= 0;
-            room    <= 1 << BEAT_LOG2;
+            beat_wr  <= 0;
+            beat_rd  <= 0;
+            room     <= 1 << BEAT_LOG2;
+            room_any <= 1'b1;
         end else begin
             if (s6_valid)
                 beat_wr <= beat_wr + 1'b1;
             if (x_go)
                 beat_rd <= beat_rd + 1'b1;
             room <= room - {{BEAT_LOG2{1'b0}}, seq_go} + {{BEAT_LOG2{1'b0}}, x_go};
+            if (seq_go && !x_go)
+                room_any <= (room != 1);
+            else if (x_go && !seq_go)
+                room_any <= 1'b1;
         end
     end
 
