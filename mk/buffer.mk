@@ -45,6 +45,53 @@ buffer-test-negative: $(BUFFER_BUILD)/tb0/tb_buffer
 TEST_STEPS += buffer-test buffer-test-negative
 
 # ----------------------------------------------------------------------------
+# SRAM bus through the I/O cells
+# ----------------------------------------------------------------------------
+
+# The SRAM I/O cells of the top level and the testbench's device models, at
+# the slow and the fast I/O corner. A read must reach sram_dq_in 4 cycles
+# after sram_addr. Capturing at 5 cycles, dropping the free cycle at a change
+# of direction and reading an unwritten word must each fail.
+SRAM_BUS_SRC := tb/tb_env_pkg.sv tb/sram_model.sv tests/buffer/tb_sram_bus.sv rtl/top/top_sram_io.v \
+                rtl/common/reset_sync.v
+SRAM_BUS_SIM := $(wildcard tests/sim/*.v)
+
+$(BUFFER_BUILD)/bus/%/tb_sram_bus: $(SRAM_BUS_SRC) $(SRAM_BUS_SIM)
+	@rm -rf $(@D); mkdir -p $(@D)
+	verilator $(BUFFER_VFLAGS) -Wno-TIMESCALEMOD -y tests/sim $(if $(filter fast,$*),+define+IO_FAST_CORNER) \
+	    --top-module tb_sram_bus -Mdir $(@D) -o tb_sram_bus $(SRAM_BUS_SRC) > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }
+
+buffer-sram-bus: $(BUFFER_BUILD)/bus/slow/tb_sram_bus $(BUFFER_BUILD)/bus/fast/tb_sram_bus
+	@status=0; \
+	for corner in slow fast; do \
+	    timeout 60 $(BUFFER_BUILD)/bus/$$corner/tb_sram_bus > $(BUFFER_BUILD)/bus/$$corner.log 2>&1; \
+	    echo "$$corner: $$(grep '^sram-bus: latency' $(BUFFER_BUILD)/bus/$$corner.log)"; \
+	    grep -q "^sram-bus: PASS, 0 errors" $(BUFFER_BUILD)/bus/$$corner.log || { grep ERROR $(BUFFER_BUILD)/bus/$$corner.log | head -5; status=1; }; \
+	done; \
+	exit $$status
+
+buffer-sram-bus-negative: $(BUFFER_BUILD)/bus/slow/tb_sram_bus $(BUFFER_BUILD)/bus/fast/tb_sram_bus
+	@status=0; \
+	expect() { \
+	    log=$(BUFFER_BUILD)/bus/$$1.log; shift; pattern=$$1; shift; \
+	    timeout 60 "$$@" > $$log 2>&1; \
+	    if grep -q "^sram-bus: FAIL" $$log && grep -q "$$pattern" $$log; then \
+	        echo "buffer-sram-bus-negative: $$(basename $$log .log) caught: $$(grep -m1 "$$pattern" $$log | sed 's/^ *[0-9]* ERROR //')"; \
+	    else \
+	        echo "buffer-sram-bus-negative: $$(basename $$log .log) passed"; status=1; \
+	    fi; \
+	}; \
+	expect late_slow "ERROR read of .* gave" $(BUFFER_BUILD)/bus/slow/tb_sram_bus +latency=5; \
+	expect late_fast "ERROR read of .* gave" $(BUFFER_BUILD)/bus/fast/tb_sram_bus +latency=5; \
+	expect no_turn "bus contention" $(BUFFER_BUILD)/bus/slow/tb_sram_bus +turnaround=0; \
+	expect unwritten "never written" $(BUFFER_BUILD)/bus/slow/tb_sram_bus +fault=unwritten; \
+	exit $$status
+
+.PHONY: buffer-sram-bus buffer-sram-bus-negative
+TEST_STEPS += buffer-sram-bus buffer-sram-bus-negative
+
+# ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
 

@@ -3,10 +3,16 @@
 // ============================================================================
 `timescale 1ps/1ps
 
+// Output times run from the clock at the FPGA's ball to the data at the
+// FPGA's ball, so each holds the device figure and the board trace both ways
+// (tCO 3.2, tDOH 0.5, tCLZ 0 and tCHZ 3.0 ns, each plus 2 x 1.0 ns).
 module sram_model #(
     parameter int INDEX     = 0,
-    parameter int T_CO_PS   = 3000,
-    parameter int T_OH_PS   = 1000
+    parameter int T_CO_PS   = 5200,
+    parameter int T_OH_PS   = 2500,
+    parameter int T_LZ_PS   = 2000,
+    parameter int T_HZ_PS   = 5000,
+    parameter int TRACE_PS  = 1000
 ) (
     input  wire        clk,
     input  wire [18:0] addr,
@@ -33,12 +39,16 @@ module sram_model #(
 
     op_t         stage1, stage2;
     op_t         last_op;
-    logic [35:0] dq_drive;
+    logic [35:0] dq_drive = '0;
     bit          drive_en = 0;
     int          reads = 0;
     int          writes = 0;
+    int          unwritten_reads = 0;
+    int          contentions = 0;
 
-    assign dq = (drive_en && !oe_n) ? dq_drive : 36'hz;
+    wire device_on = drive_en && !oe_n;
+
+    assign dq = device_on ? dq_drive : 36'hz;
 
     // Optional trace of every access, for debugging a case
     int trace = 0;
@@ -85,26 +95,48 @@ module sram_model #(
             if (trace != 0) $fdisplay(trace, "W %0d %05x %09x %x", $time, stage2.addr, dq, stage2.bw_n);
         end
 
-        // Read data is driven two edges after its command.
-        if (stage2.active && !stage2.write) begin
+        // A read taken at the last edge is driven tCO after this one, and so
+        // is valid at the next edge, where a write would take its data. Any
+        // other cycle releases the bus tCHZ after this edge. The old word
+        // holds until tDOH in both cases.
+        fork
+            begin
+                #(T_OH_PS);
+                dq_drive = 'x;
+            end
+        join_none
+
+        if (stage1.active && !stage1.write) begin
             logic [35:0] value;
-            value = written[stage2.addr] ? mem[stage2.addr] : 36'hBAD_BAD_BA;
+            if (written[stage1.addr]) begin
+                value = mem[stage1.addr];
+            end else begin
+                value = 36'hBAD_BAD_BA;
+                unwritten_reads++;
+                if (unwritten_reads <= 10)
+                    error($sformatf("sram %0d: read of %05x, never written", INDEX, stage1.addr));
+            end
             reads++;
-            if (trace != 0) $fdisplay(trace, "R %0d %05x %09x", $time, stage2.addr, value);
+            if (trace != 0) $fdisplay(trace, "R %0d %05x %09x", $time, stage1.addr, value);
             fork
                 begin
-                    #(T_OH_PS);
-                    drive_en = 0;
-                    #(T_CO_PS - T_OH_PS);
+                    #(T_LZ_PS);
+                    turn_on();
+                end
+                begin
+                    #(T_CO_PS);
                     dq_drive = value;
-                    drive_en = 1;
                 end
             join_none
         end else begin
             fork
                 begin
-                    #(T_OH_PS);
-                    drive_en = 0;
+                    #(T_HZ_PS);
+                    if (drive_en) begin
+                        drive_en = 0;
+                        #1;
+                        fpga_check_after_release();
+                    end
                 end
             join_none
         end
@@ -112,6 +144,64 @@ module sram_model #(
         stage2  <= stage1;
         stage1  <= now;
         last_op <= now;
+    end
+
+    // ------------------------------------------------------------------------
+    // Bus contention
+    // ------------------------------------------------------------------------
+    // The FPGA's drive is seen on the net only while the device is off, and
+    // as a value other than the device's own while it is on. A board trace
+    // each way means the FPGA must release a lane 2 x TRACE_PS before the
+    // device turns on, as seen at the FPGA's ball, or the two overlap at the
+    // device's balls. Verilator reports a lane driven with zeros from another
+    // module as undriven, so such a lane escapes the check there.
+    bit      fpga_on  [4];
+    longint  fpga_off [4];
+    wire     [3:0] lane_free;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        assign lane_free[lane] = dq[9*lane +: 9] === 9'bz;
+    end
+
+    initial
+        for (int i = 0; i < 4; i++) begin
+            fpga_on[i]  = 0;
+            fpga_off[i] = -1_000_000;
+        end
+
+    function automatic void contention(input int lane, input string what);
+        contentions++;
+        if (contentions <= 10)
+            error($sformatf("sram %0d: bus contention on lane %0d, %s", INDEX, lane, what));
+    endfunction
+
+    task automatic turn_on();
+        if (!drive_en && !oe_n)
+            for (int i = 0; i < 4; i++)
+                if (fpga_on[i])
+                    contention(i, "device turned on while the FPGA drives");
+                else if ($time - fpga_off[i] < 2 * TRACE_PS)
+                    contention(i, $sformatf("device turned on %0d ps after the FPGA released", $time - fpga_off[i]));
+        drive_en = 1;
+    endtask
+
+    task automatic fpga_check_after_release();
+        if (!device_on)
+            for (int i = 0; i < 4; i++)
+                if (!lane_free[i])
+                    contention(i, "FPGA drove before the device released");
+    endtask
+
+    always @(dq or lane_free or device_on) begin
+        for (int i = 0; i < 4; i++) begin
+            if (!device_on) begin
+                if (fpga_on[i] && lane_free[i])
+                    fpga_off[i] = $time;
+                fpga_on[i] = !lane_free[i];
+            end else if (!$isunknown(dq_drive[9*i +: 9]) && dq[9*i +: 9] !== dq_drive[9*i +: 9]) begin
+                contention(i, "FPGA drove while the device drives");
+            end
+        end
     end
 
 endmodule

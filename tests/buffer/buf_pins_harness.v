@@ -113,7 +113,7 @@ module buf_pins_harness (
 
     // Outputs the harness does not watch are left open.
     /* verilator lint_off PINMISSING */
-    buf_top #(.READ_LATENCY(5)) u_buffer (
+    buf_top #(.READ_LATENCY(4)) u_buffer (
         .clk_core          (clk_core),
         .rst_core          (rst_core),
         .clk_sram          (clk_sram),

@@ -102,7 +102,7 @@ module tb_core_smoke;
     // ------------------------------------------------------------------------
 
     // Write data is taken two cycles after its address. Read data reaches
-    // sram_dq_in five cycles after its address, as through the top level's
+    // sram_dq_in four cycles after its address, as through the top level's
     // I/O registers with the 90 degree device clock.
     reg [71:0] sram_mem [0:(1<<19)-1];
     reg [3:0]  cmd_valid = 0, cmd_write = 0;
@@ -120,8 +120,8 @@ module tb_core_smoke;
                     sram_mem[cmd_addr[1]][64 + b]   <= sram_dq_out[64 + b];
                 end
         end
-        if (cmd_valid[3] && !cmd_write[3])
-            sram_dq_in <= sram_mem[cmd_addr[3]];
+        if (cmd_valid[2] && !cmd_write[2])
+            sram_dq_in <= sram_mem[cmd_addr[2]];
         cmd_valid   <= {cmd_valid[2:0], !sram_ce_n && !rst_sram};
         cmd_write   <= {cmd_write[2:0], !sram_we_n};
         cmd_addr[3] <= cmd_addr[2];
