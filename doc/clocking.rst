@@ -370,10 +370,11 @@ included in any budget.
 The SRAM clocks come from clk_sram90, so each device samples address,
 control and write data p = 3.056 ns after the I/O registers launch them on
 clk_sram. A read command taken at device edge t is answered with data that
-the devices drive after edge t + 2. The input registers take that data
-straight from the balls, without a DELAYG, on the second clk_sram edge after
-the one that launched edge t + 2. The figures of the budget are listed
-below, in ns.
+the devices drive tCO after edge t + 1, so it is valid at edge t + 2, the
+edge at which they take the write data of a command at t. The input
+registers take that data straight from the balls, without a DELAYG, on the
+second clk_sram edge after the one that launched edge t + 1. The figures of
+the budget are listed below, in ns.
 
 ===================================================  =============  ======================================
 Figure                                               Value          Source
@@ -381,6 +382,7 @@ Figure                                               Value          Source
 Period T                                             6.667          PLL C
 Clock phase p                                        3.056          PLL C, CLKOS2 CPHASE 3, FPHASE 3
 Address and data, clk_sram to ball (OREG)            2.854 - 2.884  Section 6.1
+Data drive enable, clk_sram to ball (OREG, PADDT)    2.865 - 3.058  Section 6.1
 SRAM clock, clk_sram90 to ball (ODDRX1F)             2.575 - 2.609  Section 6.1
 Ball to input register                               0.876 - 0.926  Section 6.1
 Input register setup and hold                        0.317, 0.258   Section 6.1
@@ -389,6 +391,8 @@ Board trace, each way (A)                            1.0            Specificatio
 Board trace mismatch (A)                             0.1            Assumed
 SRAM clock to output tCO (A)                         3.2 maximum    Specification, section 12
 SRAM output hold tDOH (A)                            0.5 minimum    Specification, section 12
+SRAM clock to output on tCLZ (A)                     0 minimum      Specification, section 12
+SRAM clock to output off tCHZ (A)                    3.0 maximum    Specification, section 12
 SRAM input setup and hold (A)                        1.5, 0.5       Specification, section 12
 ===================================================  =============  ======================================
 
@@ -398,7 +402,7 @@ At the SRAM the address has setup slack p + 2.575 - 2.884 - 0.4 - 0.1 -
 t + 2, so it has the same slacks.
 
 For reads, let L be the clk_sram edge whose clk_sram90 edge becomes device
-edge t + 2. The data reaches the input register no later than
+edge t + 1. The data reaches the input register no later than
 p + 2.609 + 1.0 + 3.2 + 1.0 + 0.926 + 0.4 = 12.19 ns after L and does not
 change before T + p + 2.575 + 1.0 + 0.5 + 1.0 + 0.876 - 0.4 = 15.27 ns after
 L. The capture edge L + 2T = 13.33 ns therefore has 0.83 ns of setup slack
@@ -422,11 +426,30 @@ Read hold              1.40          1.68                      1.96
 =====================  ============  ========================  ============
 
 Counted at the core's SRAM signals, the address reaches the balls one cycle
-after sram_addr, edge t + 2 is launched two cycles later and the capture
+after sram_addr, edge t + 1 is launched one cycle later and the capture
 follows two cycles after that. Read data therefore appears on sram_dq_in
-five clk_sram cycles after its address is on sram_addr, which is the
+four clk_sram cycles after its address is on sram_addr, which is the
 READ_LATENCY of buf_top in the core. Write data must be on sram_dq_out with
 its lane enables sram_dq_oe[7:0] two cycles after its address.
+
+The devices release the bus tCHZ after the edge at which a deselect or a
+write reaches their outputs, one edge after it is taken. After a read at t,
+a deselect at t + 1 and a write at t + 2, let E be the clk_sram edge that
+launches edge t + 2. The devices release no later than p + 2.609 + 1.0 +
+3.0 = 9.67 ns after E at their balls and 10.77 ns after E at the FPGA's
+balls, with the trace and its mismatch. The write data of edge t + 4 is
+enabled from E + 2T, and it reaches the FPGA's balls no earlier than 2T +
+2.865 - 0.4 = 15.80 ns after E, 5.03 ns after the release, and the devices'
+balls 7.03 ns after it. After a write at t, a deselect at t + 1 and a read
+at t + 2, let E be the clk_sram edge that launches edge t + 3. The FPGA's
+drive ends no later than 3.058 + 0.4 = 3.46 ns after E at its balls and
+4.56 ns after E at the devices' balls, and the devices turn on no earlier
+than p + 2.575 + 1.0 = 6.63 ns after E, with tCLZ taken as 0. That leaves
+2.07 ns at the devices' balls and 4.07 ns at the FPGA's. Without the
+deselect cycle the same sums give -1.63 ns from read to write and
+-4.59 ns from write to read, so the controller keeps one deselect cycle at
+every change of direction, and the bus efficiency of the Specification,
+section 3.3, stands.
 
 Every SRAM register sits in the I/O logic of its pin. Address, control and
 byte writes use the output register, each data pin its output, tristate and
@@ -462,12 +485,13 @@ returns through two registers. No SRAM data then has to cross the whole die
 in one cycle, and none of these data registers has a reset.
 
 A read decided in cycle c therefore reaches sram_addr in cycle c + 2,
-sram_dq_in in cycle c + 2 + 5 = c + 7 and the write port of its data FIFO in
-cycle c + 7 + 5 = c + 12, where it took c + 8 before the edge registers. The
-bus timing does not change: READ_LATENCY stays 5 from sram_addr, a change of
-direction still costs one deselect cycle and a burst still issues one word
-per cycle, so the rate table of the Specification, section 5.2, holds. The
-four extra cycles only keep four more words of a read in flight, and the
+sram_dq_in in cycle c + 2 + 4 = c + 6 and the write port of its data FIFO in
+cycle c + 6 + 5 = c + 11, where it would take c + 7 without the edge
+registers. The bus timing does not depend on them: READ_LATENCY is 4 from
+sram_addr, a change of direction costs one deselect cycle and a burst
+issues one word per cycle, so the rate table of the Specification,
+section 5.2, holds. The four extra cycles only keep four more words of a
+read in flight, and the
 room test of each data FIFO counts every granted word until it is written.
 The level and the words owed are both taken two cycles late, so the test
 sees one consistent cycle. Each client's eligibility is formed beside its
@@ -491,17 +515,23 @@ The models have no clock trees, so the input register carries the whole
 read window of the budget. Its slow offset is the input delay, setup and
 tree skew (0.926 + 0.317 + 0.4) and its fast offset the input delay less
 hold and skew (0.876 - 0.258 - 0.4). The testbench's SRAM model adds the
-device and board figures, 5.2 ns from its clock ball to data and 2.5 ns of
-hold. The read setup of the slow corner and the read hold of the fast
-corner are therefore those of the budget, 0.83 and 1.68 ns. The SRAM model
-checks no setup or hold time, so the write slacks are shown by the budget
-alone. The smoke and line-rate cases of the top-level testbench pass at
-both corners with a READ_LATENCY of 5. The smoke case also marks the
-limits of the read window. It fails at the slow corner with clk_sram90 at
-the first FPHASE step past the read setup limit (CPHASE 3, FPHASE 6,
-3.889 ns) and passes one step earlier, and it fails at the fast corner at
-the first step short of the read hold limit (CPHASE 2, FPHASE 4, 1.111 ns)
-and passes one step later.
+device and board figures from its clock ball to the FPGA's balls: data
+5.2 ns after the edge that follows a read, 2.5 ns of hold, turn-on from
+2.0 ns and release 5.0 ns after the edge at which a deselect or write
+reaches the outputs. The read setup of the slow corner and the read hold
+of the fast corner are therefore those of the budget, 0.83 and 1.68 ns.
+The model fails a case when a byte lane is driven by both ends, counting a
+board trace each way, when a write lane is not driven, or when a word is
+read that was never written. It checks no setup or hold time, so the write
+slacks are shown by the budget alone. ``make buffer-sram-bus`` runs the
+SRAM I/O cells of the top level with the model at both corners, and
+``make buffer-sram-bus-negative`` requires a capture at 5 cycles, a change
+of direction without a deselect cycle and a read of an unwritten word each
+to fail. The smoke, line-rate, SRAM reset and error cases of the top-level
+testbench pass at both corners with a READ_LATENCY of 4. The read window
+limits found with the earlier model and a READ_LATENCY of 5 (a failure at
+the slow corner from CPHASE 3, FPHASE 6, 3.889 ns, and at the fast corner
+from CPHASE 2, FPHASE 4, 1.111 ns) have not been measured again.
 
 6.3 RGMII Receive
 ~~~~~~~~~~~~~~~~~
@@ -683,7 +713,8 @@ routed SDF named above.
 Interface            Setup      Hold       Note
 ===================  =========  =========  =========================================
 SRAM write           0.75       2.86       CLKOS2 phase of 3.056 ns
-SRAM read            0.83       1.68
+SRAM read            0.83       1.68       Captured 4 cycles after sram_addr
+SRAM turnaround      5.03       2.07       Read to write and write to read, one deselect cycle
 RGMII receive        0.57       0.68       Needs RXC insertion from 1.83 to 4.08 ns
 RGMII transmit       0.37       0.37
 QSPI input           5.47       6.57       I/O registers, any placement

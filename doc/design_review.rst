@@ -309,24 +309,24 @@ yet passed. The faults are listed below.
 |     |                                            |          | cutoff and the settle limit is   |                                  |                     |
 |     |                                            |          | 246 entries.                     |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
-| R41 | The SRAM read budget has the devices drive | High     | Derive the read budget from edge | None yet                         | Open                |
-|     | the data of a read taken at edge t after   |          | t + 1 and set READ_LATENCY to 4, |                                  |                     |
-|     | edge t + 2, and READ_LATENCY 5 follows     |          | which keeps both slacks and the  |                                  |                     |
-|     | from it. The devices of the Specification, |          | phase of 3.056 ns. The           |                                  |                     |
-|     | section 12 (pipelined, no bus latency,     |          | Interface, section 4 then gives  |                                  |                     |
-|     | 2-cycle read) drive it tCO after edge      |          | 3 cycles from the address at the |                                  |                     |
-|     | t + 1, so that it is valid at edge t + 2   |          | balls. The testbench SRAM model  |                                  |                     |
-|     | in the bus cycle of the write data of a    |          | must drive after edge t + 1 and  |                                  |                     |
-|     | command at t, as the Interface, section 4  |          | a burst of distinct words must   |                                  |                     |
-|     | also states. In a burst of reads at t and  |          | be checked against its           |                                  |                     |
-|     | t + 1, the word of t is then at the input  |          | addresses. Add the devices' tCHZ |                                  |                     |
-|     | registers from 12.19 to 15.27 ns after the |          | to section 12 and bound the      |                                  |                     |
-|     | clk_sram edge that launches edge t + 1. It |          | drive enable against it, because |                                  |                     |
-|     | is captured 4 cycles after sram_addr with  |          | with one deselect cycle the      |                                  |                     |
-|     | slacks of 0.83 and 1.68 ns, and the        |          | enable reaches the balls about   |                                  |                     |
-|     | capture at 5 cycles takes the word of      |          | 2.5 to 2.9 ns after device edge  |                                  |                     |
-|     | t + 1. Every word read is shifted by one,  |          | t + 2.                           |                                  |                     |
-|     | and the last word of a burst is taken from |          |                                  |                                  |                     |
+| R41 | The SRAM read budget has the devices drive | High     | READ_LATENCY is 4 in the core    | buffer-sram-bus (unit): the SRAM | Fixed, passed (unit |
+|     | the data of a read taken at edge t after   |          | and the read budget runs from    | I/O cells and the device models  | and top level)      |
+|     | edge t + 2, and READ_LATENCY 5 follows     |          | edge t + 1, with the phase of    | read back 72 distinct words at   |                     |
+|     | from it. The devices of the Specification, |          | 3.056 ns and the slacks of 0.83  | both I/O corners, and            |                     |
+|     | section 12 (pipelined, no bus latency,     |          | and 1.68 ns kept. The SRAM       | buffer-sram-bus-negative fails a |                     |
+|     | 2-cycle read) drive it tCO after edge      |          | models drive a read after edge   | capture at 5 cycles (every word  |                     |
+|     | t + 1, so that it is valid at edge t + 2   |          | t + 1, release the bus tCHZ      | shifted by one), a change of     |                     |
+|     | in the bus cycle of the write data of a    |          | (3.0 ns, assumed in section 12)  | direction without the deselect   |                     |
+|     | command at t, as the Interface, section 4  |          | after a deselect or write        | cycle and an unwritten read.     |                     |
+|     | also states. In a burst of reads at t and  |          | reaches the outputs, and fail on | smoke, line_rate_mixed_ci,       |                     |
+|     | t + 1, the word of t is then at the input  |          | a lane driven from both ends at  | reset_sram and errors (top       |                     |
+|     | registers from 12.19 to 15.27 ns after the |          | either end of the trace and on a | level) at both corners           |                     |
+|     | clk_sram edge that launches edge t + 1. It |          | read of an unwritten word. One   |                                  |                     |
+|     | is captured 4 cycles after sram_addr with  |          | deselect cycle leaves 5.03 ns    |                                  |                     |
+|     | slacks of 0.83 and 1.68 ns, and the        |          | from read to write and 2.07 ns   |                                  |                     |
+|     | capture at 5 cycles takes the word of      |          | from write to read, and without  |                                  |                     |
+|     | t + 1. Every word read is shifted by one,  |          | it the bus contends (Clock and   |                                  |                     |
+|     | and the last word of a burst is taken from |          | Reset Plan, section 6.2).        |                                  |                     |
 |     | a released bus.                            |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 | R42 | The dummy-clock table of the               | Low      | Both routes, 6.0 ns each with    | flow/check_hold.py --pair-limit  | Fixed               |

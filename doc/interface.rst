@@ -136,27 +136,29 @@ belong to device 0 and sram_dq[71:36] to device 1. The cycles at the device
 pins are listed below, with t the device clock edge that samples the
 command.
 
-=========  ===============================================  ==========================================
+=========  ===============================================  ==========================================================
 Command    At edge t                                        Data
-=========  ===============================================  ==========================================
-Read       ce_n = 0, we_n = 1, adv_ld_n = 0, address        Driven by the devices, valid at edge t + 2
+=========  ===============================================  ==========================================================
+Read       ce_n = 0, we_n = 1, adv_ld_n = 0, address        Driven by the devices after edge t + 1, valid at edge t + 2
 Write      ce_n = 0, we_n = 0, adv_ld_n = 0, bw_n = 0,       Driven by the image at edge t + 2
            address
-Deselect   ce_n = 1                                         None
-=========  ===============================================  ==========================================
+Deselect   ce_n = 1                                         None, bus released tCHZ after edge t + 1
+=========  ===============================================  ==========================================================
 
 Each command loads a new address, so adv_ld_n is low in all active cycles
 and bursts are not used. Each write stores a whole 72-bit word, so all
 sram_bw_n are low. sram_oe_n is held low, and the devices drive the bus only
 in read data cycles. One deselect cycle separates every change of bus
-direction, a write after a read as well as a read after a write, because the
-FPGA's output-enable timing is not bounded against the devices' turn-on and
-turn-off times. Read data is in the input registers 4 sram cycles after the
-address is at the balls. The device clocks are forwarded from clk_sram90,
-the output of PLL C that lags clk_sram by 3.056 ns (165 degrees), and read
-data is captured without an input delay, both set by the SRAM timing budget
-of the Clock and Reset Plan. The
-device figures are assumed, as listed in the Specification, section 12.
+direction, a write after a read as well as a read after a write, because
+without it the FPGA's drivers and the devices' outputs overlap at the balls
+(by 1.63 ns from read to write and 4.59 ns from write to read). With it the
+two are apart by at least 5.03 and 2.07 ns. Read data is in the input
+registers 3 sram cycles after the address is at the balls. The device
+clocks are forwarded from clk_sram90, the output of PLL C that lags clk_sram
+by 3.056 ns (165 degrees), and read data is captured without an input
+delay, both set by the SRAM timing budget of the Clock and Reset Plan,
+section 6.2. The device figures are assumed, as listed in the
+Specification, section 12.
 
 5 Register Port
 ---------------

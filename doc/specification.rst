@@ -229,10 +229,11 @@ robin, in bursts of at most 32 words, by the rules below.
   read request carries the packet count for this test.
 * One deselect cycle is inserted at every change of bus direction, both ways.
 
-Read data reaches sram_dq_in 5 sram cycles after sram_addr leaves the
-controller, which is 4 cycles after the address at the balls. The input
-registers take it without an input delay, two clk_sram periods after the
-edge that launches the device edge, as the SRAM timing budget of the Clock
+Read data reaches sram_dq_in 4 sram cycles after sram_addr leaves the
+controller, which is 3 cycles after the address at the balls. The devices
+drive it after the device edge that follows the command, and the input
+registers take it without an input delay two clk_sram periods after the
+edge that launches that device edge, as the SRAM timing budget of the Clock
 and Reset Plan derives. Write data goes out 2 cycles after its command. Every read word is checked against its parity,
 and a bad byte sets rd_err on that beat and raises an event. A packet that
 finds no free slot is dropped at ingress and counted as SLOT_EXHAUSTED,
@@ -242,10 +243,10 @@ The data pins sit on the left and right edges of the die, so the controller
 registers every SRAM signal once in the middle of the die and once at the
 edge of its pin, and each byte lane has its own drive enable. A command
 reaches sram_addr 2 cycles after the arbiter decides it, and a read word
-reaches its port's data FIFO 5 cycles after sram_dq_in, 12 cycles after the
-decision in all (8 before these registers). The bus timing, and with it the
-rate table of section 5.2, is unchanged, as the Clock and Reset Plan,
-section 6.1, derives. The read data, the booking request and the reference
+reaches its port's data FIFO 5 cycles after sram_dq_in, 11 cycles after the
+decision in all (7 without these registers). The bus timing, and with it the
+rate table of section 5.2, does not depend on them, as the Clock and Reset
+Plan, section 6.2, derives. The read data, the booking request and the reference
 set and releases cross the boundary of the buffer through registered
 slices, so no valid or ready passes between the four ports, the booking
 step and the buffer in one cycle. Each slice adds one cycle to its path.
@@ -1856,9 +1857,12 @@ until the board and the MAC are characterized.
 ===========================  ========================  ====================================================
 Figure                       Used in                   Assumed value
 ===========================  ========================  ====================================================
-SRAM devices                 Sections 4.7, 5.2         512K x 36 pipelined, no bus latency, 2-cycle read,
+SRAM devices                 Sections 3.3, 4.7, 5.2    512K x 36 pipelined, no bus latency, 2-cycle read,
                                                        rated 200 MHz, clock to output 3.2 ns, output hold
-                                                       0.5 ns, setup 1.5 ns, hold 0.5 ns
+                                                       0.5 ns, setup 1.5 ns, hold 0.5 ns. Read data is
+                                                       driven after the edge that follows the command.
+                                                       Clock to output on (tCLZ) taken as 0, clock to
+                                                       output off (tCHZ) 3.0 ns
 SRAM board traces            SRAM timing budget        1.0 ns each way
 PHY receive                  RGMII timing budget       RGMII without internal clock delay, data to RXC
                                                        skew within 0.5 ns at the pins

@@ -642,6 +642,10 @@ module regs_top #(
             if (write_cycle && `REGS_AT(REG_KEYS_ARM_FRAME_HIGH))
                 arm_frame_high <= req_wdata[15:0];
 
+            // Each bit is cleared by its own port's ready, so no lane's ready
+            // reaches the other three registers. Only one bit is ever set.
+            keys_cmd_valid <= keys_cmd_valid & ~keys_cmd_ready;
+
             if (keys_command) begin
                 if (keys_busy) begin
                     keys_dropped <= 1'b1;
@@ -655,8 +659,6 @@ module regs_top #(
                     keys_cmd_valid[req_wdata[REG_KEYS_COMMAND_PORT_LSB +: 2]] <= 1'b1;
                 end
             end
-            if (|(keys_cmd_valid & keys_cmd_ready))
-                keys_cmd_valid <= 4'd0;
             if (keys_done) begin
                 keys_busy    <= 1'b0;
                 keys_result  <= keys_code_result;

@@ -101,7 +101,7 @@ module replicator_core (
 
     // sram_addr to sram_dq_in in clk_sram cycles through the top level's I/O
     // registers and the 90 degree device clock
-    localparam SRAM_READ_LATENCY = 5;
+    localparam SRAM_READ_LATENCY = 4;
 
     genvar p;
 

@@ -81,8 +81,9 @@ module tb_selftest;
         .adv_ld_n (sram_adv_ld_n), .bw_n (sram_bw_n), .oe_n (sram_oe_n), .dq (sram_dq)
     );
 
-    // Commands go out just after an edge, data two edges later, and read data
-    // is taken at the third edge.
+    // Commands go out just after an edge and are taken at the next one, t.
+    // Write data goes out a cycle later for edge t + 2, where read data is
+    // valid as well.
     task automatic sram_cycle(input bit active, input bit write, input logic [18:0] addr,
                               input logic [3:0] bw_n, input bit burst);
         @(posedge clk_sram);
@@ -141,16 +142,16 @@ module tb_selftest;
             fork
                 begin
                     automatic int j = i;
-                    repeat (4) @(posedge clk_sram);
+                    repeat (3) @(posedge clk_sram);
                     if (sram_dq !== expect_data[j])
                         error($sformatf("sram: word %0d read %09x, expected %09x", j, sram_dq, expect_data[j]));
                 end
             join_none
         end
         sram_cycle(1, 0, 19'h1000, 4'hF, 0);
-        for (int i = 1; i < 4; i++) sram_cycle(0, 0, 0, 4'hF, 1);
         fork
             begin
+                repeat (2) @(posedge clk_sram);
                 for (int j = 0; j < 4; j++) begin
                     @(posedge clk_sram);
                     got = sram_dq;
@@ -159,6 +160,7 @@ module tb_selftest;
                 end
             end
         join_none
+        for (int i = 1; i < 4; i++) sram_cycle(0, 0, 0, 4'hF, 1);
         sram_cycle(0, 0, 0, 4'hF, 0);
         repeat (8) @(posedge clk_sram);
         if (u_sram.writes != 5 || u_sram.reads != 8)
