@@ -257,9 +257,9 @@ the 70% that the bandwidth budget of section 5.2 assumes.
 ===========================  ==========
 Traffic                      Efficiency
 ===========================  ==========
-Mixed lengths                89.4%
-60-byte packets              79.9%
-Saturated readers            98.1%
+Mixed lengths                90.8%
+60-byte packets              79.8%
+Saturated readers            98.6%
 ===========================  ==========
 
 3.4 Booking
