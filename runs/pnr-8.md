@@ -13,7 +13,7 @@ read latency of 4 came after it.
 
 Result: seed 2 meets every clock, and hold and all 709 crossings pass on
 all four seeds. clk_core misses on seeds 1, 3 and 4 by 2.4 to 3.5%, every
-failing endpoint inside one framer. clk_sram and clk_tx now pass on every
+failing endpoint inside the framers of ports 0 and 1. clk_sram and clk_tx now pass on every
 seed with 2 to 40 MHz to spare, where pnr-7 failed clk_tx on two seeds.
 
 ## Figures
