@@ -30,8 +30,14 @@ model: $(MODEL_TARGETS)
 # CI entry point
 CHECK_JOBS  ?= 6
 
+# A bad-input step shares the build of its good twin, so it waits for it
+# rather than racing it into the same folder.
+CHECK_ORDER := --after pack:synth \
+               $(foreach step,$(filter %-negative,$(TEST_STEPS)), \
+                   $(if $(filter $(step:-negative=),$(TEST_STEPS)),--after $(step):$(step:-negative=)))
+
 test:
-	$(PYTHON) scripts/run_checks.py --jobs $(CHECK_JOBS) --after pack:synth $(TEST_STEPS)
+	$(PYTHON) scripts/run_checks.py --jobs $(CHECK_JOBS) $(CHECK_ORDER) $(TEST_STEPS)
 
 clean:
 	rm -rf $(BUILD)/*
