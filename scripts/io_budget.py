@@ -312,7 +312,7 @@ def budgets(cells, sdf, sram_timing):
     core = 100.0 / 9.0
     mclk = figure("flash_clk register to USRMCLK", *sdf.arc("u_core.u_regs.u_flash.flash_clk_TRELLIS_FF_Q/Q",
                                                               "u_usrmclk/PADDO"), "SDF")
-    mosi = figure("flash_io[0] register to ball", *sdf.arcs_to(r"^flash_io\[0\]\$tr_io/I$", r"/Q$"), "SDF")
+    mosi = figure("flash_io[0] register to ball", *sdf.registers_to_pad("flash_io[0]$tr_io/I"), "SDF traced")
     miso = figure("flash_io[1] ball buffer to register", *sdf.pad_to_registers("flash_io[1]"), "SDF traced")
     clock_out = (ff_q[0] + mclk[0], ff_q[1] + mclk[1])
     data_out = (ff_q[0] + mosi[0] + pio_out[0], ff_q[1] + mosi[1] + pio_out[1])
