@@ -281,7 +281,9 @@ pass. The rules of the check are listed below.
   is bounded as a crossing.
 * A crossing passes when its longest routed data path plus the setup time
   of its capture register is less than one period of the faster of its two
-  clocks.
+  clocks. The crossings between qspi_sck and clk_core, in both directions,
+  are bounded at 6.0 ns instead (``--pair-limit``), which the QSPI read
+  response of the Specification, section 9.2, relies on.
 
 The check does not see the effects below, which must be covered elsewhere.
 
@@ -293,19 +295,23 @@ The check does not see the effects below, which must be covered elsewhere.
 * The write-to-read path of a distributed RAM is not a timing arc.
 * Only one corner is checked.
 
-The first full run of the image (commit a5ec57a, seed 4, router1, about 70
-minutes of routing) gave the figures below. That seed failed, because
-clk_core and clk_sram missed their targets.
+The release run (runs/release-1.md, seed 1 of commit 311c277) placed and
+routed four seeds, and every seed passed nextpnr and both checks. Each seed
+has 104,415 hold endpoints on nine clocks and 709 crossing endpoints, with
+no failure. The worst figures of each seed are listed below, in ns, with
+each crossing delay given against its bound.
 
-=========================  ========================================
-Check                      Result
-=========================  ========================================
-Hold                       Positive on every clock, worst 0.317 ns
-                           on clk_core
-Crossing endpoints         558, all within their bound
-Worst crossing             clk_core to clk_link_r, 5.614 ns
-                           against 6.667 ns
-=========================  ========================================
+====  =================  ==========================================  ========================
+Seed  Worst hold slack   Crossing nearest its bound                  qspi_sck and clk_core
+====  =================  ==========================================  ========================
+1     0.317 on clk_core  5.675 of 6.667, clk_sram to clk_core        2.709 of 6.0
+2     0.359 on 6 clocks  5.442 of 6.667, clk_sram to clk_core        2.426 of 6.0
+3     0.317 on clk_tx    5.288 of 6.667, clk_sram to clk_core        2.955 of 6.0
+4     0.317 on clk_core  4.940 of 6.667, clk_core to clk_link_r      2.308 of 6.0
+====  =================  ==========================================  ========================
+
+The longest crossing between qspi_sck and clk_core runs from clk_core to
+qspi_sck on every seed.
 
 6 Interface Timing
 ------------------
@@ -313,8 +319,8 @@ Worst crossing             clk_core to clk_link_r, 5.614 ns
 nextpnr does not time the pins, so the budgets below are the only check of
 them. The device figures are taken from the speed grade 8 timing database of
 Project Trellis (ECP5/timing/speed_8/cells.json, cited by its key) and from
-the routed SDF of a full run (seed 1 of commit d6755a4, the only full run
-whose SDF is kept). ``make io-budget SEED=n`` runs scripts/io_budget.py on
+the routed SDF of the release run (runs/release-1.md, seed 1 of commit
+311c277). ``make io-budget SEED=n`` runs scripts/io_budget.py on
 the routed SDF of that seed (build/flow/seed<n>/replicator.sdf, or the file
 named by IO_SDF) and takes the SRAM clock phase from the PLL C instance of
 the RTL. It prints every figure and slack of this section and fails when
@@ -598,8 +604,8 @@ The data lines are sampled on the rising edge of qspi_sck by input registers
 in their I/O cells (IREG), and the rest of the QSPI logic runs in slice
 registers on qspi_sck. The decode takes each nibble from the input registers
 at the following falling edge. This half-period path lies inside the image,
-so nextpnr times it against the 50 MHz clock, and in the fallback image the
-longest such path takes 5.94 ns of its 10 ns. Each read nibble is launched
+so nextpnr times it against the 50 MHz clock, and in the release run the
+longest such path takes 6.33 ns of its 10 ns. Each read nibble is launched
 by the rising edge before the one at which the CPU samples it, and the
 drivers turn on with the first nibble at the rising edge of clock 18, the
 last dummy clock. The register-to-pad delays of the read path are traced
@@ -618,8 +624,8 @@ Board trace, each way (A)                 1.0            Assumed as for the SRAM
 Board trace mismatch (A)                  0.1            Assumed
 qspi_sck ball to registers                2.817 - 3.953  0.826 - 0.876 + 0.667 - 0.803 + tree (A)
 qspi_io ball to input register            0.876 - 0.926  0.826 - 0.876 + 0.050 to IOLOGIC
-Register to qspi_io ball, data            3.100 - 3.593  Clock to Q + routed 1.035 - 1.432 + buffer
-Register to qspi_io ball, enable          3.580 - 4.479  Clock to Q + routed 1.504 - 2.144 + PADDT
+Register to qspi_io ball, data            4.363 - 5.146  Clock to Q + routed 2.298 - 2.985 + buffer
+Register to qspi_io ball, enable          5.412 - 6.469  Clock to Q + routed 3.336 - 4.134 + PADDT
 ========================================  =============  ============================================
 
 For writes and the command, the input setup slack is
@@ -629,7 +635,7 @@ this path is the fixed wire from the input buffer to the I/O logic, so both
 slacks hold on every placement. At the balls the image needs no setup
 (0.926 + 0.317 - 2.817 = -1.57 ns) and 3.953 + 0.258 - 0.876 = 3.34 ns of
 hold. When the data lines went through LUTs to slice registers, the setup
-slack was 0.79 ns on the routed SDF named above and -1.91 ns on another
+slack was 0.79 ns on seed 1 of commit d6755a4 and -1.91 ns on another
 routed image, whose worst route from pad to register took 7.755 ns.
 
 A write is taken at the falling edge of clock 14 by request registers that
@@ -640,23 +646,18 @@ buffer on the clear path, qspi_cs_n must therefore rise at least
 balls, which leaves 0.54 ns of the CPU's 4.0 ns.
 
 For reads, the first nibble takes the enable path and reaches the CPU
-1.0 + 3.953 + 0.395 + 2.144 + 1.940 + 1.0 = 10.43 ns after the rising edge
+1.0 + 3.953 + 0.395 + 4.134 + 1.940 + 1.0 = 12.42 ns after the rising edge
 that launches it, at the CPU. The CPU samples it one period later, so the
-output setup slack is 20.0 - 3.0 - 10.43 = 6.57 ns. Later nibbles take the
-data path and have 7.45 ns. The next nibble leaves on the sampling edge and
-reaches the CPU no earlier than 1.0 + 2.817 + 0.329 + 1.035 + 1.736 + 1.0 =
-7.92 ns after it, which is the hold slack against the CPU's hold of zero.
+output setup slack is 20.0 - 3.0 - 12.42 = 4.58 ns. Later nibbles take the
+data path and have 5.90 ns. The next nibble leaves on the sampling edge and
+reaches the CPU no earlier than 1.0 + 2.817 + 0.329 + 2.298 + 1.736 + 1.0 =
+9.18 ns after it, which is the hold slack against the CPU's hold of zero.
 Neither slack depends on the duty cycle of qspi_sck. The CPU must release
-qspi_io within 7.92 ns of the rising edge of clock 18, and it stops driving
+qspi_io within 9.18 ns of the rising edge of clock 18, and it stops driving
 after clock 6, eleven clocks earlier.
 
-The register-to-ball figures are those of the falling-edge registers that
-launched read data in the routed run named above, before commit 968c173.
-The rising-edge registers that replaced them have not been placed in a full
-run of the image. In the fallback image built with the register port of
-that commit (make golden-image), their routes take 2.084 - 2.819 ns (data)
-and 2.706 - 3.496 ns (enable), which would leave 5.22 ns of setup and
-8.97 ns of hold with the other figures of the table.
+The register-to-ball figures are those of the rising-edge registers that
+have launched read data since commit 968c173, as placed in the release run.
 
 6.6 Configuration Flash
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -668,18 +669,18 @@ core cycles after the falling edge that makes the flash drive it. The
 Specification, section 12, gives no flash timing, and the USRMCLK path from
 its input to the CCLK ball is in neither source. The budget is therefore
 given as the room left for those figures, with 1.0 ns (A) of board trace
-each way. The routed figures are 4.528 - 5.255 ns from the flash_clk
-register to USRMCLK, 3.808 - 4.417 ns from the flash_io[0] register to its
-output buffer and 4.268 - 4.868 ns from the flash_io[1] input buffer to its
-register.
+each way. The routed figures are 3.281 - 3.706 ns from the flash_clk
+register to USRMCLK, 3.245 - 6.295 ns from the flash_io[0] registers to its
+output buffer, across the LUT that selects the instruction or payload bit,
+and 3.113 - 3.425 ns from the flash_io[1] input buffer to its register.
 
 ========================================  =========  ==============================================
 Check                                     Slack      Left for
 ========================================  =========  ==============================================
-Flash input setup                         20.50 ns   Flash tSU, less the USRMCLK delay
-Flash input hold                          22.45 ns   Flash tH and the USRMCLK delay
-Read setup at the register                19.94 ns   Flash tV and the USRMCLK delay
-Read hold at the register                 22.83 ns   Plus the flash tHO and the USRMCLK delay
+Flash input setup                         17.38 ns   Flash tSU, less the USRMCLK delay
+Flash input hold                          23.43 ns   Flash tH and the USRMCLK delay
+Read setup at the register                22.93 ns   Flash tV and the USRMCLK delay
+Read hold at the register                 20.43 ns   Plus the flash tHO and the USRMCLK delay
 ========================================  =========  ==============================================
 
 Any SPI NOR flash fits these bounds.
@@ -719,8 +720,8 @@ RGMII receive        0.57       0.68       Needs RXC insertion from 1.83 to 4.08
 RGMII transmit       0.37       0.37
 QSPI input           5.47       6.57       I/O registers, any placement
 QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
-QSPI output          6.57       7.92       Routes of the falling-edge registers
-Flash                19.94      22.83      Room for flash and USRMCLK figures
+QSPI output          4.58       9.18       Routes of the rising-edge registers
+Flash                17.38      20.43      Room for flash and USRMCLK figures
 MAC link lanes       n/a        n/a        1.56 ns window, before MAC figures
 MAC link return      n/a        n/a        4.62 ns of eye margin, before MAC figures
 ===================  =========  =========  =========================================
