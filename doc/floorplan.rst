@@ -82,7 +82,7 @@ an hour on this netlist with or without anchors. Region constraints were
 tried as well. flow/floorplan.py confines cells to rectangles by the prefix
 of their names, but neither the tight regions of the architecture nor a
 loose split of the die into port halves legalised with this nextpnr, as the
-run record pnr-2 shows (README, known issue 2). The anchors are the only
+run record pnr-2 shows (README, section 4, item 2). The anchors are the only
 placement control that has reached routing.
 
 4 Block RAM Anchors
