@@ -493,7 +493,7 @@ in one cycle, and none of these data registers has a reset.
 The placer is not constrained to put these registers at the edges, and the
 enables only pull them towards their pins. On seed 1 of the release run the
 72 capture registers lie between columns 29 and 95 rather than at the two
-edges (doc/floorplan.rst), and clk_sram still reaches 164.55 MHz.
+edges (Floorplan, section 5), and clk_sram still reaches 164.55 MHz.
 
 A read decided in cycle c therefore reaches sram_addr in cycle c + 2,
 sram_dq_in in cycle c + 2 + 4 = c + 6 and the write port of its data FIFO in
