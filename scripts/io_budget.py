@@ -135,15 +135,6 @@ class Sdf:
             raise Missing(f"routed SDF has no arc from {source} to {sink_pattern}")
         return min(d[0] for d in found), max(d[1] for d in found)
 
-    def arcs_to(self, sink_pattern, source_pattern):
-        found = []
-        for sink, sources in self.backward.items():
-            if re.search(sink_pattern, sink):
-                found += [delay for name, delay in sources if re.search(source_pattern, name)]
-        if not found:
-            raise Missing(f"routed SDF has no arc to {sink_pattern} from {source_pattern}")
-        return min(d[0] for d in found), max(d[1] for d in found)
-
     # Pad output to every register pin it reaches through LUTs
     def pad_to_registers(self, pad):
         shortest, longest = [], []
@@ -187,6 +178,11 @@ class Sdf:
         if not longest:
             raise Missing(f"no register drives {pad_pin}")
         return min(shortest), max(longest)
+
+    # The same over the four pins of a bus
+    def registers_to_pads(self, bus, pin):
+        spans = [self.registers_to_pad(f"{bus}[{bit}]$tr_io/{pin}") for bit in range(4)]
+        return min(span[0] for span in spans), max(span[1] for span in spans)
 
 
 # ----------------------------------------------------------------------------
@@ -288,11 +284,8 @@ def budgets(cells, sdf, sram_timing):
     sck = (pio_in[0] + sck_dcc[0] + tree[0], pio_in[1] + sck_dcc[1] + tree[1])
     figure("qspi_sck ball to registers", *sck, "sum")
     data_in = figure("qspi_io ball to input register", pio_in[0] + paddi[0], pio_in[1] + paddi[1], "sum")
-    route_out = figure("Register to qspi_io data", *sdf.arcs_to(r"^qspi_io\[\d\]\$tr_io/I$", r"/Q$"),
-                       "SDF traced")
-    route_oe = [sdf.registers_to_pad(f"qspi_io[{i}]$tr_io/T") for i in range(4)]
-    route_oe = figure("Register to qspi_io enable", min(r[0] for r in route_oe),
-                      max(r[1] for r in route_oe), "SDF traced")
+    route_out = figure("Register to qspi_io data", *sdf.registers_to_pads("qspi_io", "I"), "SDF traced")
+    route_oe = figure("Register to qspi_io enable", *sdf.registers_to_pads("qspi_io", "T"), "SDF traced")
     slack("QSPI", "input setup", sck_half - 6.0 - mismatch - data_in[1] + sck[0] - ireg[0])
     slack("QSPI", "input hold", sck_half - mismatch + data_in[0] - sck[1] - ireg[1])
     # A write is taken at the falling edge after its last data clock, by
