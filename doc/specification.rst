@@ -1845,8 +1845,10 @@ The session number is kept per port in the core and is 8 bits wide. After a
 core reset every port sends FLUSH with session 1, and each later flush or
 retry adds one. A port joins only while booking holds a closed frame, that
 is, once a marker has passed since the cutoff timer last started. While the
-port is out of sync, its copies are counted as OUT_OF_SYNC, and the common
-cutoff is taken from the other ports, so it moves by at most the port skew.
+port is out of sync, each of its packets counts once in OUT_OF_SYNC of the
+port, whatever its member count there, except a packet that the classifier
+drops as NO_MEMBER. The common cutoff is then taken from the other ports, so
+it moves by at most the port skew.
 
 12 Assumed External Figures
 ---------------------------
