@@ -54,9 +54,10 @@ A packet moves through the image as follows.
 5. Each port's walker walks the group's list for the handles of the lowest
    open frame first and writes one list entry per copy into the per-frame
    list of N.
-6. At the cutoff of frame N the port sends the slot map of N. It then
-   dispatches the copies of N in map order, reading each packet from SRAM
-   once, and each copy is rewritten, framed, encrypted and sent in segments.
+6. At the cutoff of frame N the port sends the slot map of N. It dispatches
+   the copies of N in map order once map N - 1 and every copy of N - 1 have
+   gone, often before map N, reading each packet from SRAM once, and each
+   copy is rewritten, framed, encrypted and sent in segments.
 
 2 Clocks
 --------
@@ -910,8 +911,9 @@ and including the copy. A message that is not closed by K29.7
 with a good CRC is discarded by the MAC.
 
 A port that is in sync sends a map for each frame, with zero entries when
-nothing is booked. A map waits for at most one segment, and segments of a
-later frame are never sent ahead of its map.
+nothing is booked. A map waits for at most one segment. A copy of frame N is
+never sent before map N - 1 and the last copy of N - 1, and can be sent
+before map N, which the MAC awaits (Interface, section 3.3).
 
 4.9 Return Messages
 ~~~~~~~~~~~~~~~~~~~
@@ -1221,14 +1223,14 @@ t0, specified                                                                   
 ==========================================  ==============================================  =========
 
 The specified t0 of 2.00 us leaves 1.67 us for the assumed terms. For another
-CUTOFF_LEAD, t0 = 18.00 us - CUTOFF_LEAD. The lane starts frame N when map N
-is queued, provided it has finished frame N - 1 by then. This holds while
-1.32 us + FRAME_BUDGET x 7.61 ns <= 125 us (the first read and the first
-keystream block, then the budget at the worst lane rate), which any legal
-budget meets with 0.69 us to spare.
-The copies of N also follow map N on the link. That map ends 0.99 us before
-T_N, and the link then needs at most 6.62 ns per byte plus one segment, which
-stays inside A(b) for all b.
+CUTOFF_LEAD, t0 = 18.00 us - CUTOFF_LEAD. The lane starts frame N at the
+latest when map N is queued, provided it has finished frame N - 1 by then.
+This holds while 1.32 us + FRAME_BUDGET x 7.61 ns <= 125 us (the first read
+and the first keystream block, then the budget at the worst lane rate), which
+any legal budget meets with 0.69 us to spare. The copies of N that have not
+left by then follow map N on the link. That map ends 0.99 us before T_N, and
+the link then needs at most 6.62 ns per byte plus one segment, which stays
+inside A(b) for all b.
 
 Credits do not add to t0. At the largest budget the MAC may hold all 448
 units of frame N-1 until that frame ends, which leaves 64 units (32 copies of
