@@ -377,11 +377,13 @@ after each reset ends.
 Domain   First access after the release
 =======  ================================================================================
 core     A register access whose address phase ends within 60 ns of the release may
-         still be answered as in reset. A later access is served. Table commands
-         return BUSY until the clearing sweep ends (45.5 us). A request pending
-         across the reset is answered 0xDEADC0DE, not replayed. Counters read
-         zero for 1.3 us. Keys must be written again, because the switch state is
-         cleared while the key RAM is not. The PHYs are not reset.
+         still be answered as in reset. A later access is served. During the
+         clearing sweeps (45.5 us at most) a classifier command ends at once with
+         RESULT 1 (BUSY) and has no effect. A list, key or ONU table command stays
+         BUSY until its sweep ends and then runs. A request pending across the
+         reset is answered 0xDEADC0DE, not replayed. Counters read zero for
+         1.3 us. Keys must be written again, because the switch state is cleared
+         while the key RAM is not. The PHYs are not reset.
 sram     Packets are dropped as NO_MEMBER until the ports rejoin, within 5 frames.
 link     The first column sent is IDLE and the first message is FLUSH, sent once the
          return pair is aligned. Return messages are taken only from then on.

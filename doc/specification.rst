@@ -189,7 +189,10 @@ the read, because they are registered beside the classifier, far from the
 banks. A packet FIFO of 32 beats holds the packet meanwhile. An INSERT of a key
 that is already present returns DUPLICATE and leaves its group unchanged.
 After a core reset the classifier clears its tables in 2,560 cycles, and
-during the sweep ingress is refused and table commands return BUSY.
+during the sweep ingress is refused. A classifier command written during the
+clearing sweep ends at once with RESULT 1 (BUSY) and has no effect. A list,
+key or ONU table command stays BUSY until the sweep of its own unit ends and
+then runs.
 
 3.3 Buffer Manager and SRAM Controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
