@@ -54,7 +54,8 @@ RGMII receive budget of the Clock and Reset Plan derives.
 
 A frame is accepted when it starts with preamble and SFD, has no RX_ER, has
 a good FCS and is 64 to 1,518 bytes untagged or 64 to 1,522 bytes with a
-tag (0x8100 at bytes 12 and 13). Any other frame is dropped and counted. A
+tag (0x8100 at bytes 12 and 13). The number of preamble bytes before the SFD
+is not checked. Any other frame is dropped and counted. A
 frame with RX_ER counts as an FCS error, a length error is counted ahead of
 an FCS error, and a frame without preamble and SFD is ignored and not
 counted.
