@@ -811,9 +811,9 @@ tagged        0      Input frame carries a tag
 Each port keeps eight list regions of 256 entries, indexed by frame bits 2:0,
 in eight DP16KD (32 for four ports). Eight regions are needed because, with
 frame-order dispatch, a port can still send frame D while map D + 1 closes
-and D + 2 to D + 5 take bookings. A port whose dispatch falls more than four
-closed frames behind is flushed (stall_flush), so a region is never reused
-while it still holds a frame. The 256 entries of a region limit the frame
+and D + 2 to D + 5 take bookings. The port flushes (stall_flush) when the
+marker of frame D + 4 passes booking while it is still dispatching frame D,
+so a region is never reused while it still holds a frame. The 256 entries of a region limit the frame
 budget to 256 x 72 B = 18,432 B, which is above the largest legal budget
 derived in section 6.4. The position of an entry in its region is the copy's sequence number
 within the frame, and the map lists the entries in the same order.
