@@ -1766,7 +1766,9 @@ Causes 0, 1, 2 and 5 are not reported while the port recovers, from a fault
 until the FLUSH_ACK of the new session, because the realignment and the
 flush produce them. An sram reset, a link side in reset, ENABLE of LINK
 CONTROL low and a write of RESYNC also take the port out of sync. The port
-then runs the steps below, and the other ports are not disturbed.
+then runs the steps below, and the other ports are not disturbed. A stall
+flush (section 4.4) also takes the port out of IN_SYNC (IRQ_STATUS.SYNC_LOST)
+and runs the steps below, but is no sync loss in SYNC_LOSSES.
 
 ==  ======================================================================  ===============================
 #   Step                                                                    Bound
