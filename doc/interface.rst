@@ -461,7 +461,8 @@ Register access during a core reset    A read returns 0xDEADC0DE and a write is 
                                        just before the reset may or may not take effect, but the reset clears its result anyway.
 FRAME_BUDGET or FANOUT_LIMIT write     The new value applies from the next booking decision or insert. Bookings and members
 against booking or an insert           already accepted stay, even if they exceed the new value.
-CUTOFF_LEAD write against a cutoff     The new value applies from the next cutoff that has not yet been computed.
+CUTOFF_LEAD write against a cutoff     The new value applies to every cutoff that has not fired by the third core cycle after the
+                                       register takes the write. A cutoff that is then already due fires at once.
 Counter read against an increment      The order is free. The low-word read latches a consistent 64-bit value.
 W1C write against an event of the      The event wins. The bit stays set and cpu_irq_n stays low if the bit is enabled.
 same status bit
