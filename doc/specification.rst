@@ -238,10 +238,13 @@ controller, which is 3 cycles after the address at the balls. The devices
 drive it after the device edge that follows the command, and the input
 registers take it without an input delay two clk_sram periods after the
 edge that launches that device edge, as the SRAM timing budget of the Clock
-and Reset Plan derives. Write data goes out 2 cycles after its command. Every read word is checked against its parity,
-and a bad byte sets rd_err on that beat and raises an event. A packet that
-finds no free slot is dropped at ingress and counted as SLOT_EXHAUSTED,
-which happens only when the free count is zero.
+and Reset Plan derives. Write data goes out 2 cycles after its command.
+Every read word is checked against its parity, and a bad byte sets rd_err
+on that beat and raises an event. The word is passed on as read, so the
+copies of its packet carry a new FCS over the corrupted bytes. Only
+PARITY_ERROR and SRAM_PARITY_ERRORS report it. A packet that finds no free
+slot is dropped at ingress and counted as SLOT_EXHAUSTED, which happens only
+when the free count is zero.
 
 The data pins sit on the left and right edges of the die, so the controller
 registers every SRAM signal once in the middle of the die and once at the
