@@ -54,7 +54,8 @@ RGMII receive budget of the Clock and Reset Plan derives.
 
 A frame is accepted when it starts with preamble and SFD, has no RX_ER, has
 a good FCS and is 64 to 1,518 bytes untagged or 64 to 1,522 bytes with a
-tag (0x8100 at bytes 12 and 13). Any other frame is dropped and counted. A
+tag (0x8100 at bytes 12 and 13). The number of preamble bytes before the SFD
+is not checked. Any other frame is dropped and counted. A
 frame with RX_ER counts as an FCS error, a length error is counted ahead of
 an FCS error, and a frame without preamble and SFD is ignored and not
 counted.
@@ -377,11 +378,13 @@ after each reset ends.
 Domain   First access after the release
 =======  ================================================================================
 core     A register access whose address phase ends within 60 ns of the release may
-         still be answered as in reset. A later access is served. Table commands
-         return BUSY until the clearing sweep ends (45.5 us). A request pending
-         across the reset is answered 0xDEADC0DE, not replayed. Counters read
-         zero for 1.3 us. Keys must be written again, because the switch state is
-         cleared while the key RAM is not. The PHYs are not reset.
+         still be answered as in reset. A later access is served. During the
+         clearing sweeps (45.5 us at most) a classifier command ends at once with
+         RESULT 1 (BUSY) and has no effect. A list, key or ONU table command stays
+         BUSY until its sweep ends and then runs. A request pending across the
+         reset is answered 0xDEADC0DE, not replayed. Counters read zero for
+         1.3 us. Keys must be written again, because the switch state is cleared
+         while the key RAM is not. The PHYs are not reset.
 sram     Packets are dropped as NO_MEMBER until the ports rejoin, within 5 frames.
 link     The first column sent is IDLE and the first message is FLUSH, sent once the
          return pair is aligned. Return messages are taken only from then on.
@@ -458,7 +461,8 @@ Register access during a core reset    A read returns 0xDEADC0DE and a write is 
                                        just before the reset may or may not take effect, but the reset clears its result anyway.
 FRAME_BUDGET or FANOUT_LIMIT write     The new value applies from the next booking decision or insert. Bookings and members
 against booking or an insert           already accepted stay, even if they exceed the new value.
-CUTOFF_LEAD write against a cutoff     The new value applies from the next cutoff that has not yet been computed.
+CUTOFF_LEAD write against a cutoff     The new value applies to every cutoff that has not fired by the third core cycle after the
+                                       register takes the write. A cutoff that is then already due fires at once.
 Counter read against an increment      The order is free. The low-word read latches a consistent 64-bit value.
 W1C write against an event of the      The event wins. The bit stays set and cpu_irq_n stays low if the bit is enabled.
 same status bit

@@ -54,9 +54,10 @@ A packet moves through the image as follows.
 5. Each port's walker walks the group's list for the handles of the lowest
    open frame first and writes one list entry per copy into the per-frame
    list of N.
-6. At the cutoff of frame N the port sends the slot map of N. It then
-   dispatches the copies of N in map order, reading each packet from SRAM
-   once, and each copy is rewritten, framed, encrypted and sent in segments.
+6. At the cutoff of frame N the port sends the slot map of N. It dispatches
+   the copies of N in map order once map N - 1 and every copy of N - 1 have
+   gone, often before map N, reading each packet from SRAM once, and each
+   copy is rewritten, framed, encrypted and sent in segments.
 
 2 Clocks
 --------
@@ -188,7 +189,10 @@ the read, because they are registered beside the classifier, far from the
 banks. A packet FIFO of 32 beats holds the packet meanwhile. An INSERT of a key
 that is already present returns DUPLICATE and leaves its group unchanged.
 After a core reset the classifier clears its tables in 2,560 cycles, and
-during the sweep ingress is refused and table commands return BUSY.
+during the sweep ingress is refused. A classifier command written during the
+clearing sweep ends at once with RESULT 1 (BUSY) and has no effect. A list,
+key or ONU table command stays BUSY until the sweep of its own unit ends and
+then runs.
 
 3.3 Buffer Manager and SRAM Controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,10 +238,13 @@ controller, which is 3 cycles after the address at the balls. The devices
 drive it after the device edge that follows the command, and the input
 registers take it without an input delay two clk_sram periods after the
 edge that launches that device edge, as the SRAM timing budget of the Clock
-and Reset Plan derives. Write data goes out 2 cycles after its command. Every read word is checked against its parity,
-and a bad byte sets rd_err on that beat and raises an event. A packet that
-finds no free slot is dropped at ingress and counted as SLOT_EXHAUSTED,
-which happens only when the free count is zero.
+and Reset Plan derives. Write data goes out 2 cycles after its command.
+Every read word is checked against its parity, and a bad byte sets rd_err
+on that beat and raises an event. The word is passed on as read, so the
+copies of its packet carry a new FCS over the corrupted bytes. Only
+PARITY_ERROR and SRAM_PARITY_ERRORS report it. A packet that finds no free
+slot is dropped at ingress and counted as SLOT_EXHAUSTED, which happens only
+when the free count is zero.
 
 The data pins sit on the left and right edges of the die, so the controller
 registers every SRAM signal once in the middle of the die and once at the
@@ -807,9 +814,9 @@ tagged        0      Input frame carries a tag
 Each port keeps eight list regions of 256 entries, indexed by frame bits 2:0,
 in eight DP16KD (32 for four ports). Eight regions are needed because, with
 frame-order dispatch, a port can still send frame D while map D + 1 closes
-and D + 2 to D + 5 take bookings. A port whose dispatch falls more than four
-closed frames behind is flushed (stall_flush), so a region is never reused
-while it still holds a frame. The 256 entries of a region limit the frame
+and D + 2 to D + 5 take bookings. The port flushes (stall_flush) when the
+marker of frame D + 4 passes booking while it is still dispatching frame D,
+so a region is never reused while it still holds a frame. The 256 entries of a region limit the frame
 budget to 256 x 72 B = 18,432 B, which is above the largest legal budget
 derived in section 6.4. The position of an entry in its region is the copy's sequence number
 within the frame, and the map lists the entries in the same order.
@@ -910,8 +917,9 @@ and including the copy. A message that is not closed by K29.7
 with a good CRC is discarded by the MAC.
 
 A port that is in sync sends a map for each frame, with zero entries when
-nothing is booked. A map waits for at most one segment, and segments of a
-later frame are never sent ahead of its map.
+nothing is booked. A map waits for at most one segment. A copy of frame N is
+never sent before map N - 1 and the last copy of N - 1, and can be sent
+before map N, which the MAC awaits (Interface, section 3.3).
 
 4.9 Return Messages
 ~~~~~~~~~~~~~~~~~~~
@@ -1221,14 +1229,14 @@ t0, specified                                                                   
 ==========================================  ==============================================  =========
 
 The specified t0 of 2.00 us leaves 1.67 us for the assumed terms. For another
-CUTOFF_LEAD, t0 = 18.00 us - CUTOFF_LEAD. The lane starts frame N when map N
-is queued, provided it has finished frame N - 1 by then. This holds while
-1.32 us + FRAME_BUDGET x 7.61 ns <= 125 us (the first read and the first
-keystream block, then the budget at the worst lane rate), which any legal
-budget meets with 0.69 us to spare.
-The copies of N also follow map N on the link. That map ends 0.99 us before
-T_N, and the link then needs at most 6.62 ns per byte plus one segment, which
-stays inside A(b) for all b.
+CUTOFF_LEAD, t0 = 18.00 us - CUTOFF_LEAD. The lane starts frame N at the
+latest when map N is queued, provided it has finished frame N - 1 by then.
+This holds while 1.32 us + FRAME_BUDGET x 7.61 ns <= 125 us (the first read
+and the first keystream block, then the budget at the worst lane rate), which
+any legal budget meets with 0.69 us to spare. The copies of N that have not
+left by then follow map N on the link. That map ends 0.99 us before T_N, and
+the link then needs at most 6.62 ns per byte plus one segment, which stays
+inside A(b) for all b.
 
 Credits do not add to t0. At the largest budget the MAC may hold all 448
 units of frame N-1 until that frame ends, which leaves 64 units (32 copies of
@@ -1761,7 +1769,9 @@ Causes 0, 1, 2 and 5 are not reported while the port recovers, from a fault
 until the FLUSH_ACK of the new session, because the realignment and the
 flush produce them. An sram reset, a link side in reset, ENABLE of LINK
 CONTROL low and a write of RESYNC also take the port out of sync. The port
-then runs the steps below, and the other ports are not disturbed.
+then runs the steps below, and the other ports are not disturbed. A stall
+flush (section 4.4) also takes the port out of IN_SYNC (IRQ_STATUS.SYNC_LOST)
+and runs the steps below, but is no sync loss in SYNC_LOSSES.
 
 ==  ======================================================================  ===============================
 #   Step                                                                    Bound
@@ -1845,8 +1855,10 @@ The session number is kept per port in the core and is 8 bits wide. After a
 core reset every port sends FLUSH with session 1, and each later flush or
 retry adds one. A port joins only while booking holds a closed frame, that
 is, once a marker has passed since the cutoff timer last started. While the
-port is out of sync, its copies are counted as OUT_OF_SYNC, and the common
-cutoff is taken from the other ports, so it moves by at most the port skew.
+port is out of sync, each of its packets counts once in OUT_OF_SYNC of the
+port, whatever its member count there, except a packet that the classifier
+drops as NO_MEMBER. The common cutoff is then taken from the other ports, so
+it moves by at most the port skew.
 
 12 Assumed External Figures
 ---------------------------
