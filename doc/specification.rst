@@ -152,8 +152,9 @@ The receive counters follow the rules below.
 * CONTROL.ENABLE takes effect at the first word of a frame in the core.
 
 The transmit mailbox is written by word address. START is refused while a
-frame is being sent, when LENGTH lies outside 60 to 1,518, and while the tx
-domain is in reset.
+frame is being sent and when LENGTH lies outside 60 to 1,518. A START
+written while the tx domain is in reset is held and sent once the domain is
+out of reset.
 
 3.2 Merge and Classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1703,10 +1704,10 @@ Domain   While in reset                                                         
 core     All core state is lost except the key RAM. The crossings report           The units clear their tables, the longest sweep being the copy-list
          not-ready, so the uplinks drop whole frames and the links send IDLE       store's 4,096 cycles (45.5 us). The classifier takes 2,560 cycles,
          columns only. A message cut off in the link is dropped. Reads return      the free slot pool 2,048 (22.8 us, ingress held off), the ONU tables
-         0xDEADC0DE and writes are refused. The PHY resets are asserted only       and the key switch state 256 each. Table commands return BUSY until
-         after configuration, never by a later core reset.                         then, and counters read zero for 1.3 us. Every port sends FLUSH with
-                                                                                   session 1 and runs section 11. The CPU must provision groups, lists,
-                                                                                   ONU tables and keys again.
+         0xDEADC0DE and writes are refused. The PHY resets are asserted only       and the key switch state 256 each. Table commands meanwhile follow
+         after configuration, never by a later core reset.                         section 3.2, and counters read zero for 1.3 us. Every port sends
+                                                                                   FLUSH with session 1 and runs section 11. The CPU must provision
+                                                                                   groups, lists, ONU tables and keys again.
 sram     Both sides of the SRAM crossing restart. Read requests and packet         SRAM contents are kept but not trusted. The ports run the sequence of
          beats are held off, and markers still pass. A packet cut off is           section 11 and resume within 5 frames of the release. Tables are kept.
          aborted, its slot goes back unbooked and an event is raised. An
