@@ -5,7 +5,8 @@
 REGS_BUILD := $(BUILD)/regs
 REGS_RTL   := rtl/regs/regs_top.v rtl/regs/regs_qspi.v rtl/regs/regs_counters.v \
               rtl/regs/regs_flash.v rtl/regs/regs_mdio.v rtl/common/cdc_sync.v
-REGS_TB    := tests/regs/tb_regs.sv tests/regs/regs_flash_model.sv tests/regs/regs_phy_model.sv
+REGS_TB    := tests/regs/tb_regs.sv tests/regs/regs_flash_model.sv tests/regs/regs_phy_model.sv \
+              rtl/uplink/uplink_tx.v rtl/common/toggle_handshake.v rtl/common/reset_sync.v
 REGS_FREQ  ?= 120
 
 # The resource plan gives the register port and counters 2,500 LUTs and six

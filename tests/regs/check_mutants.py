@@ -11,7 +11,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 UNITS = ("regs_top.v", "regs_qspi.v", "regs_counters.v", "regs_flash.v", "regs_mdio.v")
-MODELS = ("tests/regs/tb_regs.sv", "tests/regs/regs_flash_model.sv", "tests/regs/regs_phy_model.sv")
+MODELS = ("tests/regs/tb_regs.sv", "tests/regs/regs_flash_model.sv", "tests/regs/regs_phy_model.sv",
+          "rtl/uplink/uplink_tx.v", "rtl/common/toggle_handshake.v", "rtl/common/reset_sync.v")
 
 # Each fault names its file, the text it replaces and a check that must fail.
 FAULTS = [

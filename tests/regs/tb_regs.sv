@@ -106,6 +106,9 @@ module tb_regs;
     wire [31:0] uplink_mb_data;
     wire [1:0]  uplink_mb_start;
     wire [10:0] uplink_mb_length;
+    wire [1:0]  uplink_mb_busy;
+    wire [1:0]  uplink_mb_done;
+    wire [1:0]  uplink_mb_refused;
 
     wire        classifier_cmd_valid;
     wire [1:0]  classifier_cmd_op;
@@ -246,9 +249,9 @@ module tb_regs;
         .uplink_mb_data             (uplink_mb_data),
         .uplink_mb_start            (uplink_mb_start),
         .uplink_mb_length           (uplink_mb_length),
-        .uplink_mb_busy             (2'b00),
-        .uplink_mb_done             (2'b00),
-        .uplink_mb_refused          (2'b00),
+        .uplink_mb_busy             (uplink_mb_busy),
+        .uplink_mb_done             (uplink_mb_done),
+        .uplink_mb_refused          (uplink_mb_refused),
         .uplink_good_frame          (uplink_good_frame),
         .uplink_good_bytes          (uplink_good_bytes),
         .uplink_fcs_error           (uplink_fcs_error),
@@ -347,6 +350,78 @@ module tb_regs;
         .phy_mdio_out               (phy_mdio_out),
         .phy_mdio_oe                (phy_mdio_oe)
     );
+
+    // ------------------------------------------------------------------------
+    // Transmit mailboxes
+    // ------------------------------------------------------------------------
+
+    reg clk_tx = 1'b0;
+    reg rst_tx = 1'b1;
+
+    always #4 clk_tx = ~clk_tx;
+
+    initial begin
+        repeat (8) @(posedge clk_tx);
+        rst_tx <= 1'b0;
+    end
+
+    // Bytes of the last frame of each uplink, preamble and FCS included
+    reg [7:0] tx_frame [0:1][0:1599];
+    integer   tx_bytes [0:1];
+
+    genvar uplink;
+    generate
+        for (uplink = 0; uplink < 2; uplink = uplink + 1) begin : g_mailbox
+            wire [3:0] data_rise;
+            wire [3:0] data_fall;
+            wire       ctl_rise;
+            wire       ctl_fall;
+            reg        ctl_last = 1'b0;
+
+            uplink_tx u_tx (
+                .clk_core     (clk_core),
+                .rst_core     (rst_core),
+                .mb_write     (uplink_mb_write[uplink]),
+                .mb_address   (uplink_mb_address[9*uplink +: 9]),
+                .mb_data      (uplink_mb_data),
+                .mb_start     (uplink_mb_start[uplink]),
+                .mb_length    (uplink_mb_length),
+                .mb_busy      (uplink_mb_busy[uplink]),
+                .mb_done      (uplink_mb_done[uplink]),
+                .mb_refused   (uplink_mb_refused[uplink]),
+                .clk_tx       (clk_tx),
+                .rst_tx       (rst_tx),
+                .tx_data_rise (data_rise),
+                .tx_data_fall (data_fall),
+                .tx_ctl_rise  (ctl_rise),
+                .tx_ctl_fall  (ctl_fall)
+            );
+
+            always @(posedge clk_tx) begin
+                ctl_last <= ctl_rise;
+                if (ctl_rise && !ctl_last)
+                    tx_bytes[uplink] = 0;
+                if (ctl_rise && tx_bytes[uplink] < 1600) begin
+                    tx_frame[uplink][tx_bytes[uplink]] = {data_fall, data_rise};
+                    tx_bytes[uplink] = tx_bytes[uplink] + 1;
+                end
+            end
+
+            initial tx_bytes[uplink] = 0;
+            wire unused_tx = &{1'b0, ctl_fall};
+        end
+    endgenerate
+
+    function [31:0] fcs_byte;
+        input [31:0] state;
+        input [7:0]  data;
+        integer      i;
+        begin
+            fcs_byte = state;
+            for (i = 0; i < 8; i = i + 1)
+                fcs_byte = {1'b0, fcs_byte[31:1]} ^ (32'hEDB88320 & {32{fcs_byte[0] ^ data[i]}});
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Effect monitors
@@ -731,6 +806,9 @@ module tb_regs;
     integer    baseline;
     integer    words;
     integer    selects;
+    integer    mailbox;
+    integer    frame_errors;
+    reg [31:0] fcs;
 
     initial begin
         for (n = 0; n < CNT_COUNT; n = n + 1)
@@ -1091,6 +1169,37 @@ module tb_regs;
         write_reg(REG_ONU_COMMAND, REG_ONU_COMMAND_OP_READ);
         #200;
         expect_reg(REG_ONU_DATA, 32'hC2C2_C2C2, "ONU read from port 2");
+
+        // A mailbox frame of sixteen words on each uplink
+        for (mailbox = 0; mailbox < 2; mailbox = mailbox + 1) begin
+            write_reg(REG_UPLINK_TX_COMMAND + mailbox[15:0], 32'd1 << REG_UPLINK_TX_COMMAND_CLEAR_LSB);
+            for (n = 0; n < 16; n = n + 1)
+                write_reg(REG_UPLINK_TX_DATA + mailbox[15:0], 32'h1000_0000 * (mailbox + 1) + 32'h0101_0101 * n);
+            expect_reg(REG_UPLINK_TX_STATUS + mailbox[15:0], 32'h0010_0000, "WORDS after sixteen writes");
+            write_reg(REG_UPLINK_TX_COMMAND + mailbox[15:0],
+                      (32'd1 << REG_UPLINK_TX_COMMAND_START_LSB) | 32'd64);
+            poll_idle(REG_UPLINK_TX_STATUS + mailbox[15:0], value);
+            #500;
+            check(tx_bytes[mailbox] == 76, "mailbox frame of 8 + 64 + 4 bytes");
+            for (n = 0; n < 8; n = n + 1)
+                check(tx_frame[mailbox][n] == (n == 7 ? 8'hD5 : 8'h55), "mailbox frame preamble and SFD");
+            frame_errors = 0;
+            fcs = 32'hFFFF_FFFF;
+            for (n = 0; n < 64; n = n + 1) begin
+                other = 32'h1000_0000 * (mailbox + 1) + 32'h0101_0101 * (n / 4);
+                if (tx_frame[mailbox][8 + n] !== other[31 - 8 * (n % 4) -: 8]) begin
+                    if (frame_errors < 6)
+                        $display("       uplink %0d byte %0d sent 0x%02h, written 0x%02h", mailbox, n,
+                                 tx_frame[mailbox][8 + n], other[31 - 8 * (n % 4) -: 8]);
+                    frame_errors = frame_errors + 1;
+                end
+                fcs = fcs_byte(fcs, other[31 - 8 * (n % 4) -: 8]);
+            end
+            check(frame_errors == 0, "mailbox frame carries the sixteen written words in order");
+            check({tx_frame[mailbox][75], tx_frame[mailbox][74], tx_frame[mailbox][73], tx_frame[mailbox][72]}
+                  === ~fcs, "mailbox frame FCS over the written words");
+        end
+        write_reg(REG_GLOBAL_IRQ_STATUS, 32'd1 << REG_GLOBAL_IRQ_STATUS_MAILBOX_DONE_LSB);
 
         $display("regs-tb: %0d checks, %0d errors", checks, errors);
         if (errors == 0)
