@@ -30,7 +30,7 @@ module regs_top #(
     output wire [1:0]    uplink_enable,
     input  wire [1:0]    uplink_rx_clock,
     output reg  [1:0]    uplink_mb_write,
-    output wire [17:0]   uplink_mb_address,
+    output reg  [17:0]   uplink_mb_address,
     output reg  [31:0]   uplink_mb_data,
     output reg  [1:0]    uplink_mb_start,
     output reg  [10:0]   uplink_mb_length,
@@ -438,8 +438,7 @@ module regs_top #(
     reg [8:0] mailbox_words [0:1];
     reg [1:0] mailbox_error;
 
-    assign uplink_enable     = uplink_enable_reg;
-    assign uplink_mb_address = {mailbox_words[1], mailbox_words[0]};
+    assign uplink_enable = uplink_enable_reg;
 
     always @(posedge clk_core) begin : uplink_regs
         integer i;
@@ -457,8 +456,9 @@ module regs_top #(
 
                 if (write_cycle && `REGS_AT(REG_UPLINK_TX_DATA + i[15:0]) &&
                     !uplink_mb_busy[i] && mailbox_words[i] < MAILBOX_WORDS) begin
-                    uplink_mb_write[i] <= 1'b1;
-                    mailbox_words[i]   <= mailbox_words[i] + 9'd1;
+                    uplink_mb_write[i]          <= 1'b1;
+                    uplink_mb_address[9*i +: 9] <= mailbox_words[i];
+                    mailbox_words[i]            <= mailbox_words[i] + 9'd1;
                 end
 
                 if (write_cycle && `REGS_AT(REG_UPLINK_TX_COMMAND + i[15:0])) begin

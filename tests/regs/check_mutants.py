@@ -62,6 +62,10 @@ FAULTS = [
      "{4{32'h0000_00FF}},",
      "{4{32'h0000_01FF}},",
      "configuration register holds its own bits"),
+    ("mailbox written at the count after the write", "regs_top.v",
+     "uplink_mb_address[9*i +: 9] <= mailbox_words[i];",
+     "uplink_mb_address[9*i +: 9] <= mailbox_words[i] + 9'd1;",
+     "mailbox frame carries the sixteen written words in order"),
 ]
 
 
