@@ -49,6 +49,7 @@ module link_port #(
     output reg  [7:0]  status_byte,
     output reg         link_fault,
     output reg  [5:0]  fault_cause,
+    output reg         code_error,
     output wire        link_aligned,
     output wire        link_underrun,
     output wire [1:0]  link_phase,
@@ -291,6 +292,7 @@ module link_port #(
             ack_valid    <= 1'b0;
             status_valid <= 1'b0;
             link_fault   <= 1'b0;
+            code_error   <= 1'b0;
             awaiting     <= 1'b0;
         end else begin
             sync_valid   <= ev_sync;
@@ -298,6 +300,7 @@ module link_port #(
             ack_valid    <= ev_ack && ack_match;
             status_valid <= ev_status;
             link_fault   <= ev_fault;
+            code_error   <= ev_fault && ev_rd_data[1];
             // credits counted before the matching FLUSH_ACK are void
             if (flush_valid && flush_ready)
                 awaiting <= 1'b1;

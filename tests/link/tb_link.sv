@@ -64,6 +64,7 @@ module tb_link;
     wire [15:0] credit_units, ack_credits;
     wire [7:0]  ack_session, status_byte;
     wire [5:0]  fault_cause;
+    wire        code_error;
     wire        link_aligned, link_underrun;
     wire [1:0]  link_phase;
     wire [11:0] lanes;
@@ -83,7 +84,7 @@ module tb_link;
         .credit_valid (credit_valid), .credit_units (credit_units),
         .ack_valid (ack_valid), .ack_session (ack_session), .ack_credits (ack_credits),
         .status_valid (status_valid), .status_byte (status_byte),
-        .link_fault (link_fault), .fault_cause (fault_cause),
+        .link_fault (link_fault), .fault_cause (fault_cause), .code_error (code_error),
         .link_aligned (link_aligned), .link_underrun (link_underrun), .link_phase (link_phase),
         .lanes (lanes), .return_samples (return_samples)
     );
@@ -162,6 +163,9 @@ module tb_link;
     bit        corrupt_credit = 0;   // spoil the count of the next CREDIT
     int        credits_lost_at = 0;
     bit        spoil_next = 0;
+    bit        ret_swap = 0;         // send the next IDLE as ret_swap_sym
+    reg [9:0]  ret_swap_sym = 0;
+    bit        ret_bad_disparity = 0;  // send the next IDLE with the wrong disparity
     int        k281_sent [0:255];    // core time of each K28.1 leaving the MAC
     int        k281_wr = 0;
 
@@ -191,6 +195,17 @@ module tb_link;
         ret_push(1, 8'hBC);
     endtask
 
+    // CREDIT of the current count with its CRC-8 spoilt
+    task automatic ret_bad_credit;
+        reg [7:0] c;
+        c = crc8(crc8(8'd0, mac_freed[15:8]), mac_freed[7:0]);
+        ret_push(1, 8'h9C);
+        ret_push(0, mac_freed[15:8]);
+        ret_push(0, mac_freed[7:0]);
+        ret_push(0, c ^ 8'h5A);
+        ret_push(1, 8'hBC);
+    endtask
+
     initial begin : ret_serializer
         reg [9:0] sym;
         reg       k;
@@ -209,7 +224,17 @@ module tb_link;
                 ret_no_comma--;
             end
             sym = enc_table[ret_rd_state][{k, d}];
-            ret_rd_state = enc_rd[ret_rd_state][{k, d}];
+            // Neither replacement moves the running disparity at either end,
+            // so only the replaced symbol is in error.
+            if (ret_swap && k && d == 8'hBC) begin
+                sym = ret_swap_sym;
+                ret_swap = 0;
+            end else if (ret_bad_disparity && k && d == 8'hBC) begin
+                sym = enc_table[!ret_rd_state][{k, d}];
+                ret_bad_disparity = 0;
+            end else begin
+                ret_rd_state = enc_rd[ret_rd_state][{k, d}];
+            end
             if (k && d == 8'h3C) begin
                 k281_sent[k281_wr[7:0]] = core_time;
                 k281_wr++;
@@ -617,8 +642,11 @@ module tb_link;
 
     int  status_seen = 0;
     int  last_status = -1;
+    int  code_errors_seen = 0;
 
     always @(posedge clk_core) begin
+        if (code_error)
+            code_errors_seen++;
         if (status_valid) begin
             status_seen++;
             last_status = status_byte;
@@ -811,6 +839,16 @@ module tb_link;
         end
     endtask
 
+    task automatic wait_symbols(input int n);
+        #(n * 10 * t_ret);
+    endtask
+
+    task automatic expect_code_errors(input int low, input int high, input string what);
+        if (code_errors_seen < low || code_errors_seen > high)
+            fail($sformatf("%s: %0d code errors reached the core, expected %0d to %0d",
+                           what, code_errors_seen, low, high));
+    endtask
+
     task automatic check_credit_sum(input string where);
         wait_idle();
         // a CREDIT follows every SYNC, so wait for one
@@ -844,7 +882,7 @@ module tb_link;
     // ------------------------------------------------------------------------
 
     initial begin
-        int f0, a0;
+        int f0, a0, c0, c1;
         if ($test$plusargs("vcd")) begin
             $dumpfile("tb_link.vcd");
             $dumpvars(0, tb_link);
@@ -878,9 +916,12 @@ module tb_link;
         wait_idle();
         #(FRAME_NS);
         f0 = faults_seen; a0 = acks_seen;
+        c0 = code_errors_seen;
         ret_corrupt = 6;
         core_cycles(3000);
         if (faults_seen != f0 + 1 || last_cause != 5'b00010) fail("burst not reported once");
+        // the two errors after the fourth fall in the realignment
+        expect_code_errors(c0 + 4, c0 + 4, "burst");
         wait_ready(80000);
         if (acks_seen != a0 + 1) fail("no FLUSH_ACK after the burst");
         if (credits != BUF_UNITS) fail("idle port did not get the whole buffer back");
@@ -1000,6 +1041,47 @@ module tb_link;
         wait_ready(80000);
         traffic(10);
         check_credit_sum("status");
+
+        // Errors far enough apart to raise no fault are each counted once:
+        // three invalid symbols (1110000011, bit a first), a K28.5 of the
+        // wrong disparity and two CREDITs with a bad CRC-8
+        test_name = "code_errors";
+        wait_idle();
+        f0 = faults_seen; c0 = code_errors_seen; c1 = c0;
+        for (int n = 0; n < 3; n++) begin
+            ret_swap_sym = 10'b1100000111;
+            ret_swap = 1;
+            wait_symbols(150);
+            expect_code_errors(c0 + n + 1, c0 + n + 1, "invalid symbol");
+        end
+        ret_bad_disparity = 1;
+        wait_symbols(150);
+        expect_code_errors(c0 + 4, c0 + 5, "K28.5 of the wrong disparity");
+        c0 = code_errors_seen - 4;
+        for (int n = 0; n < 2; n++) begin
+            ret_bad_credit();
+            wait_symbols(150);
+            expect_code_errors(c0 + n + 5, c0 + n + 5, "CREDIT with a bad CRC");
+        end
+        if (faults_seen != f0) fail("code errors 150 symbols apart raised a link fault");
+        if (!link_aligned) fail("return pair not aligned after spaced code errors");
+        $display("%0t ns: %0d code errors counted", $realtime, code_errors_seen - c1);
+
+        // and also while the port recovers, here with its FLUSH_ACK lost
+        test_name = "code_errors_recovering";
+        f0 = faults_seen; c0 = code_errors_seen;
+        ret_drop_ack = 1;
+        request_flush();
+        while (mac_session != session) core_cycles(10);
+        ret_swap_sym = 10'b1100000111;
+        ret_swap = 1;
+        wait_symbols(150);
+        if (faults_seen != f0 || !dut.u_rx.recovering) fail("port left recovery before the error was counted");
+        expect_code_errors(c0 + 1, c0 + 1, "invalid symbol while recovering");
+        while (faults_seen == f0) core_cycles(50);
+        wait_ready(80000);
+        traffic(10);
+        check_credit_sum("code_errors");
 
         // the sample point follows a known drift one way, then the other from
         // the cycle after an early step
