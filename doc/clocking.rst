@@ -251,6 +251,8 @@ g_port[p].u_link.u_link_reset                      link_l, link_r   link_l, link
                                                                                      in the same clock, so no path of it is a crossing
 g_port[p].u_link.u_level_sync                      link_l, link_r   core             Two-flop synchronizer on the sync mark toggle, alignment,
                                                                                      underrun and sample phase
+g_port[p].u_link.u_error_sync                      link_l, link_r   core             Two-flop synchronizer on the 4-bit Gray count of return code
+                                                                                     errors, moving one step per symbol (five link cycles) at most
 u_regs.u_qspi.u_request_sync                       qspi             core             Toggle handshake, the request fields are held until the response
 u_regs.u_qspi.u_response_sync                      core             qspi             Toggle handshake, the response word is held until the next request
 u_regs.u_qspi.u_core_reset_sync                    core             qspi             Two-flop synchronizer on rst_core for the 0xDEADC0DE answer

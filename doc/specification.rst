@@ -648,6 +648,7 @@ linkP_lanes[11:0]           out   link     Four bits per lane per sclk to ODDRX2
 linkP_return[3:0]           in    link     Four samples per sclk from IDDRX2F, sample 0 earliest
 sync, credit, flush ack     out   core     Decoded return messages through a 16 x 52-bit async FIFO
 link fault                  out   core     Fault pulse with fault_cause[5:0]
+code error                  out   core     One pulse per code error on the return pair
 ==========================  ====  =======  ================================================
 
 A segment starts only when all its words are committed in the copy FIFO.
@@ -942,7 +943,11 @@ port's LINK STATUS register. Its bit 0 means that the MAC received a bad
 forward message, and it raises a link fault, because a lost copy segment
 would otherwise hold its credits for good. The other bits have no effect on
 the data path. A message with a bad CRC is dropped and counted as a code
-error.
+error. An invalid symbol and a symbol of the wrong running disparity are
+each counted as a code error too, also while the port recovers. The symbol
+at which the return pair aligns is not counted, because the running
+disparity is not known before it, and no symbol is decoded while the pair
+is unaligned.
 
 4.10 XGEM Header
 ~~~~~~~~~~~~~~~~

@@ -406,6 +406,7 @@ module core_port (
     wire [31:0] link_sync_time;
     wire        link_fault_event;
     wire [5:0]  fault_cause;
+    wire        link_code_error;
     wire        link_aligned;
     wire        ack_valid;
     wire        status_valid;
@@ -448,6 +449,7 @@ module core_port (
         .status_byte    (status_byte),
         .link_fault     (link_fault_event),
         .fault_cause    (fault_cause),
+        .code_error     (link_code_error),
         .link_aligned   (link_aligned),
         .link_underrun  (underrun_flag),
         .link_phase     (link_phase),
@@ -459,7 +461,7 @@ module core_port (
     assign sync_time = link_sync_time[23:0];
     assign fa_valid  = ack_valid;
 
-    wire unused = &{1'b0, link_sync_time[31:24], fault_cause[4:2], fault_cause[0]};
+    wire unused = &{1'b0, link_sync_time[31:24], fault_cause[4:0]};
 
     // ------------------------------------------------------------------------
     // Status and events
@@ -480,7 +482,7 @@ module core_port (
         .drop_packet    (drop_packet_q),
         .drop_copies    (drop_copies_q),
         .link_fault_in  (link_fault_event),
-        .fault_burst    (fault_cause[1]),
+        .code_error     (link_code_error),
         .fault_underrun (fault_cause[5]),
         .underrun_flag  (underrun_flag),
         .status_valid   (status_valid),

@@ -22,7 +22,7 @@ module core_port_status (
 
     // link view
     input  wire         link_fault_in,
-    input  wire         fault_burst,
+    input  wire         code_error,
     input  wire         fault_underrun,
     input  wire         underrun_flag,
     input  wire         status_valid,
@@ -226,7 +226,7 @@ module core_port_status (
             ev_out_of_sync <= drop_copies && !drop_packet;
             ev_copy_sent   <= copy_taken && copy_eop;
             ev_flush_sent  <= flush_taken;
-            ev_code_error  <= link_fault_in && fault_burst;
+            ev_code_error  <= code_error;
             ks_error_last  <= ks_error;
             ev_underrun    <= link_fault_in && fault_underrun;
             ev_ks_error    <= ks_error && !ks_error_last;

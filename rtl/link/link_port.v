@@ -292,7 +292,6 @@ module link_port #(
             ack_valid    <= 1'b0;
             status_valid <= 1'b0;
             link_fault   <= 1'b0;
-            code_error   <= 1'b0;
             awaiting     <= 1'b0;
         end else begin
             sync_valid   <= ev_sync;
@@ -300,7 +299,6 @@ module link_port #(
             ack_valid    <= ev_ack && ack_match;
             status_valid <= ev_status;
             link_fault   <= ev_fault;
-            code_error   <= ev_fault && ev_rd_data[1];
             // credits counted before the matching FLUSH_ACK are void
             if (flush_valid && flush_ready)
                 awaiting <= 1'b1;
@@ -339,6 +337,7 @@ module link_port #(
     wire       aligned;
     wire       tx_underrun;
     wire [1:0] rx_phase;
+    wire       rx_code_error;
 
     // buffers between the block RAM outputs and the framer
     wire        cs_valid, cs_pop, ms_valid, ms_both, ms_pop;
@@ -399,9 +398,57 @@ module link_port #(
         .ev_data       (ev_wr_data),
         .ev_ready      (ev_wr_ready),
         .sync_mark     (sync_mark),
+        .code_error    (rx_code_error),
         .aligned       (aligned),
         .phase         (rx_phase)
     );
+
+    // ------------------------------------------------------------------------
+    // Code errors into the core
+    // ------------------------------------------------------------------------
+
+    // The errors cross as a 4-bit Gray count, which moves at most once per
+    // symbol (five link cycles), while the core takes one error per cycle,
+    // so no more than two are ever pending. The count has no reset, so that
+    // a link reset never reads as a jump, and the core drops what arrives
+    // while it is in reset.
+    reg  [3:0] error_count;
+    reg  [3:0] error_gray;
+    wire [3:0] error_gray_core;
+    reg  [3:0] error_core;
+    reg  [3:0] errors_taken;
+
+    initial begin
+        error_count = 4'd0;
+        error_gray  = 4'd0;
+    end
+
+    always @(posedge clk_link) begin
+        if (rx_code_error)
+            error_count <= error_count + 4'd1;
+        error_gray <= error_count ^ {1'b0, error_count[3:1]};
+    end
+
+    cdc_sync #(.WIDTH(4), .STAGES(2)) u_error_sync (
+        .clk (clk_core), .rst (1'b0), .d (error_gray), .q (error_gray_core)
+    );
+
+    always @(*) begin : gray_to_binary
+        integer b;
+        error_core[3] = error_gray_core[3];
+        for (b = 2; b >= 0; b = b - 1)
+            error_core[b] = error_core[b + 1] ^ error_gray_core[b];
+    end
+
+    always @(posedge clk_core) begin
+        code_error <= 1'b0;
+        if (rst_core) begin
+            errors_taken <= error_core;
+        end else if (errors_taken != error_core) begin
+            errors_taken <= errors_taken + 4'd1;
+            code_error   <= 1'b1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Levels into the core

@@ -20,6 +20,7 @@ module link_rx #(
     input  wire        ev_ready,
 
     output reg         sync_mark,
+    output reg         code_error,
     output reg         aligned,
     output reg  [1:0]  phase
 );
@@ -376,6 +377,20 @@ module link_rx #(
                 loss_comma <= 1'b1;
                 realign    <= 1'b1;
             end
+        end
+    end
+
+    // Every error is counted, one symbol at most. The symbol that gives the
+    // lock is skipped, because its disparity is checked against a guess.
+    reg rd_known;
+    always @(posedge clk_link) begin
+        code_error <= 1'b0;
+        if (rst_link || realign || !locked) begin
+            rd_known <= 1'b0;
+        end else begin
+            if (d_valid)
+                rd_known <= 1'b1;
+            code_error <= (d_valid && d_err && rd_known) || crc_error;
         end
     end
 
