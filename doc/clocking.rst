@@ -100,8 +100,8 @@ Reset       Synchronizer         Asynchronous source
 rst_core    u_resets.u_core      PLL C lock low
 rst_sram    u_resets.u_sram      PLL C lock low
 rst_tx      u_resets.u_tx        PLL T lock low
-rst_link_l  u_resets.u_link_l    gear_rst_l, the end of the left start-up sequence
-rst_link_r  u_resets.u_link_r    gear_rst_r, the end of the right start-up sequence
+rst_link_l  u_resets.u_link_l    link_rst_l, the end of the left start-up sequence
+rst_link_r  u_resets.u_link_r    link_rst_r, the end of the right start-up sequence
 rst_rx0     u_resets.u_rx0       rx0 activity detector low, or PLL C lock low
 rst_rx1     u_resets.u_rx1       rx1 activity detector low, or PLL C lock low
 ==========  ===================  ====================================================
@@ -157,29 +157,54 @@ u_core.u_buffer.g_port[p].u_core_rst       u_rst_buffer    1       Read client p
 4.2 Link start-up
 ~~~~~~~~~~~~~~~~~
 
-The X2 gearing cells need sclk and eclk in a fixed phase. A sequencer on
-osc_125 (top_gear_start) therefore holds each side in four states of 16
-oscillator cycles each once its PLL has locked.
+The X2 gearing cells need sclk and eclk in a fixed phase, and every cell of
+a side must start its 4:1 gearing on the same eclk edge, or a lane or
+forwarded clock moves 2 UI against the rest of its port. The divider
+(CLKDIVF) and the gearing cells (ODDRX2F of the forwarded clocks and lanes,
+IDDRX2F of the return pairs) therefore leave reset while ECLKSYNCB STOP holds
+the edge clock, and the edge clock starts only after both. A sequencer on
+osc_125 (top_gear_start) takes each side through the five states below once
+its PLL has locked. Each state but READY lasts 16 oscillator cycles
+(128 ns, about 38 eclk periods), and every output is a register on osc_125.
 
-=====  =========  ==========  ==========  =================================
-State  eclk_stop  div_rst     gear_rst    Meaning
-=====  =========  ==========  ==========  =================================
-HOLD   1          1           1           PLL unlocked, or first 128 ns
-DIV    1          0           1           Divider leaves reset, eclk stopped
-ECLK   0          0           1           Edge clock runs, sclk follows
-READY  0          0           0           Gearing and link domain released
-=====  =========  ==========  ==========  =================================
+=====  =========  =======  ========  ========  ===========================================
+State  eclk_stop  div_rst  gear_rst  link_rst  Meaning
+=====  =========  =======  ========  ========  ===========================================
+HOLD   1          1        1         1         PLL unlocked, or first 128 ns after lock
+DIV    1          0        1         1         Divider leaves reset, eclk stopped
+GEAR   1          0        0         1         Gearing cells leave reset, eclk stopped
+ECLK   0          0        0         1         Edge clock runs, sclk follows
+READY  0          0        0         0         Link domain released
+=====  =========  =======  ========  ========  ===========================================
 
-A lock loss returns the sequencer to HOLD at once. The sequencer is the only
-source of rst_link_l and rst_link_r, so a side's link reset is asserted only
-in HOLD, DIV and ECLK. In HOLD and DIV the edge clock and sclk are stopped,
-and in ECLK the gearing cells are still held in reset, so the forwarded
-clocks and data lanes of the side are static for as long as its reset lasts.
-The serializer restarts from its configuration values seven sclk edges after
-READY (three in the side's synchronizer, three in the port's and one
-register), and the MAC must then regain its symbol and lane alignment. The
-serializer keeps its running disparity only through a reset with its clock
-running, which the image never applies to the link domain.
+Each reset line falls on its own oscillator edge, 16 cycles after the
+previous step, and no eclk or sclk edge comes near it. ECLKSYNCB
+synchronizes STOP to the edge clock itself, so eclk starts with a whole
+period, and the divider and every gearing cell of the side take that first
+edge together.
+
+A loss of PLL L or PLL R lock, seen through the two-flop synchronizer of
+the sequencer, returns that side to HOLD at once, which stops its edge clock
+and asserts all four lines on one oscillator edge. When the lock returns,
+the side goes through DIV, GEAR, ECLK and READY again in the same order, so
+a restart after a lock loss starts the gearing exactly as configuration
+does. A side's link reset (rst_link_l or rst_link_r) comes from link_rst
+alone, so it is asserted in every state but READY. In HOLD, DIV and GEAR
+the edge clock and sclk are stopped, and in ECLK the link domain is still
+held in reset, so the forwarded clocks and data lanes of the side are static
+for as long as its reset lasts. The serializer restarts from its
+configuration values seven sclk edges after READY (three in the side's
+synchronizer, three in the port's and one register), and the MAC must then
+regain its symbol and lane alignment. The serializer keeps its running
+disparity only through a reset with its clock running, which the image
+never applies to the link domain.
+
+``make top-smoke`` runs a second sequencer alone and requires each step to
+last 16 oscillator cycles, the divider and gearing resets to fall only
+while eclk_stop is high, and link_rst to fall only after eclk_stop, after
+configuration and again after a lock loss. The simulation models of the
+gearing cells have no gearing phase, so no simulation shows the 2 UI shift
+itself.
 
 4.3 Receive clock detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +234,8 @@ u_resets.u_rx0, u_resets.u_rx1            core        rx0, rx1        Reset sync
 u_resets.u_core, u_sram, u_tx             PLL lock    core, sram, tx  Reset synchronizer
 u_clocks.u_link_l.u_start.u_lock_sync     PLL L lock  osc             Two-flop synchronizer on a level
 u_clocks.u_link_r.u_start.u_lock_sync     PLL R lock  osc             Two-flop synchronizer on a level
-u_resets.u_link_l, u_resets.u_link_r      osc         link_l, link_r  Reset synchronizer of gear_rst
-Gearing RST, CLKDIVF RST, ECLKSYNCB STOP  osc         link_l, link_r  Static level, changes only while the side is stopped or held
+u_resets.u_link_l, u_resets.u_link_r      osc         link_l, link_r  Reset synchronizer of link_rst
+Gearing RST, CLKDIVF RST, ECLKSYNCB STOP  osc         link_l, link_r  Static level, resets fall only while STOP holds eclk
 ========================================  ==========  ==============  ============================================================
 
 The data inputs of the clk_sram90 and clk_tx90 output cells are constants,

@@ -65,6 +65,8 @@ module replicator_top (
     wire pll_t_lock;
     wire gear_rst_l;
     wire gear_rst_r;
+    wire link_rst_l;
+    wire link_rst_r;
 
     wire rst_core;
     wire rst_sram;
@@ -88,9 +90,11 @@ module replicator_top (
         .eclk_link_l (eclk_link_l),
         .clk_link_l  (clk_link_l),
         .gear_rst_l  (gear_rst_l),
+        .link_rst_l  (link_rst_l),
         .eclk_link_r (eclk_link_r),
         .clk_link_r  (clk_link_r),
-        .gear_rst_r  (gear_rst_r)
+        .gear_rst_r  (gear_rst_r),
+        .link_rst_r  (link_rst_r)
     );
 
     top_resets u_resets (
@@ -103,8 +107,8 @@ module replicator_top (
         .clk_rx1    (clk_rx1),
         .pll_c_lock (pll_c_lock),
         .pll_t_lock (pll_t_lock),
-        .gear_rst_l (gear_rst_l),
-        .gear_rst_r (gear_rst_r),
+        .link_rst_l (link_rst_l),
+        .link_rst_r (link_rst_r),
         .rst_core   (rst_core),
         .rst_sram   (rst_sram),
         .rst_link_l (rst_link_l),

@@ -19,10 +19,12 @@ module top_clocks (
     output wire eclk_link_l,
     output wire clk_link_l,
     output wire gear_rst_l,
+    output wire link_rst_l,
 
     output wire eclk_link_r,
     output wire clk_link_r,
-    output wire gear_rst_r
+    output wire gear_rst_r,
+    output wire link_rst_r
 );
 
     // ------------------------------------------------------------------------
@@ -207,7 +209,8 @@ module top_clocks (
         .pll_lock (pll_l_lock),
         .eclk     (eclk_link_l),
         .sclk     (clk_link_l),
-        .gear_rst (gear_rst_l)
+        .gear_rst (gear_rst_l),
+        .link_rst (link_rst_l)
     );
 
     top_link_clock u_link_r (
@@ -216,7 +219,8 @@ module top_clocks (
         .pll_lock (pll_r_lock),
         .eclk     (eclk_link_r),
         .sclk     (clk_link_r),
-        .gear_rst (gear_rst_r)
+        .gear_rst (gear_rst_r),
+        .link_rst (link_rst_r)
     );
 
 endmodule

@@ -2,9 +2,10 @@
 // top_gear_start.v : start-up order for an edge clock and its gearing
 // ============================================================================
 
-// The divider leaves reset while the edge clock is stopped, so sclk and eclk
-// start in a known phase, and the X2 gearing cells leave reset last. Runs on
-// the oscillator because sclk does not exist until the sequence is done.
+// The divider and the X2 gearing cells leave reset while ECLKSYNCB holds the
+// edge clock, so every cell of the side takes the same first eclk edge when
+// it starts. The link domain is released last. Runs on the oscillator
+// because sclk does not exist until the sequence is done.
 module top_gear_start #(
     parameter STEP_CYCLES = 16
 ) (
@@ -12,13 +13,15 @@ module top_gear_start #(
     input  wire pll_lock,
     output reg  eclk_stop,
     output reg  div_rst,
-    output reg  gear_rst
+    output reg  gear_rst,
+    output reg  link_rst
 );
 
-    localparam HOLD      = 2'd0;
-    localparam DIV_RUN   = 2'd1;
-    localparam ECLK_RUN  = 2'd2;
-    localparam READY     = 2'd3;
+    localparam HOLD     = 3'd0;
+    localparam DIV_RUN  = 3'd1;
+    localparam GEAR_RUN = 3'd2;
+    localparam ECLK_RUN = 3'd3;
+    localparam READY    = 3'd4;
 
     wire lock_sync;
 
@@ -29,7 +32,7 @@ module top_gear_start #(
         .q   (lock_sync)
     );
 
-    reg [1:0] state;
+    reg [2:0] state;
     reg [4:0] count;
 
     initial begin
@@ -38,8 +41,10 @@ module top_gear_start #(
         eclk_stop = 1'b1;
         div_rst   = 1'b1;
         gear_rst  = 1'b1;
+        link_rst  = 1'b1;
     end
 
+    // step counter
     always @(posedge clk) begin
         if (!lock_sync) begin
             state <= HOLD;
@@ -47,15 +52,21 @@ module top_gear_start #(
         end else if (state != READY) begin
             if (count == STEP_CYCLES[4:0] - 5'd1) begin
                 count <= 5'd0;
-                state <= state + 2'd1;
+                state <= state + 3'd1;
             end else begin
                 count <= count + 5'd1;
             end
         end
+    end
 
-        eclk_stop <= (state == HOLD) || (state == DIV_RUN);
-        div_rst   <= (state == HOLD);
-        gear_rst  <= (state == HOLD) || (state == DIV_RUN) || (state == ECLK_RUN);
+    // Each output is released on entry to its own step and held again in
+    // HOLD. The outputs are registers, so no decode glitch reaches ECLKSYNCB
+    // or the gearing cells.
+    always @(posedge clk) begin
+        div_rst   <= (state < DIV_RUN);
+        gear_rst  <= (state < GEAR_RUN);
+        eclk_stop <= (state < ECLK_RUN);
+        link_rst  <= (state < READY);
     end
 
 endmodule

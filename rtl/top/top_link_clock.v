@@ -8,7 +8,8 @@ module top_link_clock (
     input  wire pll_lock,
     output wire eclk,
     output wire sclk,
-    output wire gear_rst
+    output wire gear_rst,
+    output wire link_rst
 );
 
     wire eclk_stop;
@@ -34,7 +35,8 @@ module top_link_clock (
         .pll_lock  (pll_lock),
         .eclk_stop (eclk_stop),
         .div_rst   (div_rst),
-        .gear_rst  (gear_rst)
+        .gear_rst  (gear_rst),
+        .link_rst  (link_rst)
     );
 
 endmodule

@@ -15,6 +15,11 @@ module top_link_io (
     input  wire        pad_return
 );
 
+    // gear_rst falls only while ECLKSYNCB holds eclk (top_gear_start), so the
+    // clock, lane and return cells of a side all start on one eclk edge.
+    // Releasing it with eclk running would let each cell start its gearing
+    // on a different edge, 2 UI apart.
+
     // forwarded clock
     // One 150 MHz period per sclk, rising with the first bit of each nibble.
     (* keep *)

@@ -13,8 +13,8 @@ module top_resets (
 
     input  wire pll_c_lock,
     input  wire pll_t_lock,
-    input  wire gear_rst_l,
-    input  wire gear_rst_r,
+    input  wire link_rst_l,
+    input  wire link_rst_r,
 
     output wire rst_core,
     output wire rst_sram,
@@ -34,8 +34,8 @@ module top_resets (
     reset_sync #(.STAGES(3)) u_core   (.clk(clk_core),   .arst(!pll_c_lock), .rst(rst_core));
     reset_sync #(.STAGES(3)) u_sram   (.clk(clk_sram),   .arst(!pll_c_lock), .rst(rst_sram));
     reset_sync #(.STAGES(3)) u_tx     (.clk(clk_tx),     .arst(!pll_t_lock), .rst(rst_tx));
-    reset_sync #(.STAGES(3)) u_link_l (.clk(clk_link_l), .arst(gear_rst_l),  .rst(rst_link_l));
-    reset_sync #(.STAGES(3)) u_link_r (.clk(clk_link_r), .arst(gear_rst_r),  .rst(rst_link_r));
+    reset_sync #(.STAGES(3)) u_link_l (.clk(clk_link_l), .arst(link_rst_l),  .rst(rst_link_l));
+    reset_sync #(.STAGES(3)) u_link_r (.clk(clk_link_r), .arst(link_rst_r),  .rst(rst_link_r));
 
     // ------------------------------------------------------------------------
     // PHY receive clocks

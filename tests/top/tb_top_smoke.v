@@ -407,16 +407,37 @@ module tb_top_smoke;
     wire gear_eclk_stop;
     wire gear_div_rst;
     wire gear_rst_out;
+    wire gear_link_rst;
 
     top_gear_start #(.STEP_CYCLES(16)) u_gear_check (
         .clk       (osc_125),
         .pll_lock  (gear_lock),
         .eclk_stop (gear_eclk_stop),
         .div_rst   (gear_div_rst),
-        .gear_rst  (gear_rst_out)
+        .gear_rst  (gear_rst_out),
+        .link_rst  (gear_link_rst)
     );
 
+    // The divider and gearing resets may be released only while the edge
+    // clock is stopped, and the link domain only once the edge clock runs.
+    integer gear_order_errors = 0;
+
+    always @(negedge gear_div_rst or negedge gear_rst_out) begin
+        if (gear_eclk_stop !== 1'b1) begin
+            gear_order_errors = gear_order_errors + 1;
+            $display("ERROR %0t: gearing or divider reset released with the edge clock running", $time);
+        end
+    end
+
+    always @(negedge gear_link_rst) begin
+        if (gear_eclk_stop !== 1'b0 || gear_rst_out !== 1'b0 || gear_div_rst !== 1'b0) begin
+            gear_order_errors = gear_order_errors + 1;
+            $display("ERROR %0t: link domain released before the edge clock and gearing", $time);
+        end
+    end
+
     integer step_hold;
+    integer step_gear;
     integer step_divider;
     integer step_edge;
 
@@ -424,6 +445,7 @@ module tb_top_smoke;
         integer cycle;
         begin
             step_hold    = -1;
+            step_gear    = -1;
             step_divider = -1;
             step_edge    = -1;
             cycle        = 0;
@@ -434,9 +456,11 @@ module tb_top_smoke;
                 cycle = cycle + 1;
                 if (step_hold < 0 && gear_div_rst === 1'b0)
                     step_hold = cycle;
+                if (step_gear < 0 && gear_rst_out === 1'b0)
+                    step_gear = cycle;
                 if (step_divider < 0 && gear_eclk_stop === 1'b0)
                     step_divider = cycle;
-                if (step_edge < 0 && gear_rst_out === 1'b0)
+                if (step_edge < 0 && gear_link_rst === 1'b0)
                     step_edge = cycle;
             end
         end
@@ -445,11 +469,13 @@ module tb_top_smoke;
     task check_gear_steps(input [8*40-1:0] when);
         begin
             time_gear_steps;
-            $display("      %0s: divider released at %0d, edge clock at %0d, gearing at %0d",
-                     when, step_hold, step_divider, step_edge);
+            $display("      %0s: divider released at %0d, gearing at %0d, edge clock at %0d, link at %0d",
+                     when, step_hold, step_gear, step_divider, step_edge);
             // one extra cycle for the registered output
-            check(step_hold == 17 && step_divider - step_hold == 16 && step_edge - step_divider == 16,
+            check(step_hold == 17 && step_gear - step_hold == 16 && step_divider - step_gear == 16
+                  && step_edge - step_divider == 16,
                   "gearing start-up steps last STEP_CYCLES each");
+            check(gear_order_errors == 0, "gearing leaves reset with the edge clock stopped");
         end
     endtask
 
@@ -549,7 +575,8 @@ module tb_top_smoke;
         check_gear_steps("first lock");
         @(negedge osc_125) gear_lock = 1'b0;
         repeat (10) @(posedge osc_125);
-        check(gear_div_rst === 1'b1 && gear_eclk_stop === 1'b1 && gear_rst_out === 1'b1,
+        check(gear_div_rst === 1'b1 && gear_eclk_stop === 1'b1 && gear_rst_out === 1'b1
+              && gear_link_rst === 1'b1,
               "gearing held after a lock loss");
         @(negedge osc_125) gear_lock = 1'b1;
         check_gear_steps("relock");
