@@ -338,6 +338,18 @@ Seed  Worst hold slack   Crossing nearest its bound                  qspi_sck an
 The longest crossing between qspi_sck and clk_core runs from clk_core to
 qspi_sck on every seed.
 
+The fallback image is held to the same bounds. ``make golden-image`` places
+and routes it (static placer, seed 1), runs check_hold.py with the pair
+bounds of the release flow (FLOW_PAIR_LIMITS, one definition used by both
+flows) and then requires its crossing table to list every one of those
+pairs with its own bound, so a check run without the bounds fails.
+``make golden-image-negative`` runs the check on the same routed image
+without the bounds and requires that failure. Built from the register port
+of commit 37c5b7b, the fallback has 2,628 hold endpoints on clk_core and
+qspi_sck with a worst slack of 0.359 ns, and 85 crossing endpoints, the
+longest 2.083 of 6.0 ns from clk_core to qspi_sck and 1.200 of 6.0 ns from
+qspi_sck to clk_core.
+
 6 Interface Timing
 ------------------
 
@@ -734,7 +746,44 @@ the IDDRX2F is at least 1.667 + 0.382 = 2.05 ns wide, so 6.667 - 2.05 =
 4.62 ns of the 6.667 ns bit is left for the MAC's output skew, jitter and
 any drift after startup, none of which is given.
 
-6.8 Summary
+6.8 Fallback Image
+~~~~~~~~~~~~~~~~~~
+
+The fallback image has the register port and flash bridge of the primary
+and holds every other pin at a constant level, so only the budgets of
+sections 6.5 and 6.6 apply to it, and it is held to both. ``make
+golden-image`` runs scripts/io_budget.py with ``--image fallback`` on the
+routed SDF of the fallback (build/golden/golden.sdf), which takes the input
+wire of qspi_io[0] in place of rgmii0_rxd[0] and budgets the QSPI and flash
+pins alone. It fails on the conditions of section 6, and ``make
+golden-image-negative`` removes the input arc of qspi_io[0] from the same
+SDF and requires the script to stop on it. Both steps run in CI, and ``make
+golden-io-budget`` runs the budget alone. The routed figures of the
+fallback built from the register port of commit 37c5b7b are listed below,
+in ns.
+
+========================================  =============  ==================================
+Figure                                    Value          Source
+========================================  =============  ==================================
+Register to qspi_io ball, data            4.285 - 4.846  Clock to Q + routed 2.220 - 2.685 + buffer
+Register to qspi_io ball, enable          4.782 - 6.056  Clock to Q + routed 2.706 - 3.721 + PADDT
+flash_clk register to USRMCLK             3.630 - 4.120  Routed SDF
+flash_io[0] registers to output buffer    4.036 - 6.953  Routed SDF, across the bit select LUT
+flash_io[1] input buffer to register      3.779 - 4.222  Routed SDF
+========================================  =============  ==================================
+
+The slacks of the fallback are listed below, in ns, and every one is met.
+
+===================  =========  =========  =========================================
+Interface            Setup      Hold       Note
+===================  =========  =========  =========================================
+QSPI input           5.47       6.57       I/O registers, as in the primary
+QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
+QSPI output          4.99       9.10       Routes of the fallback's rising-edge registers
+Flash                17.07      21.44      Room for flash and USRMCLK figures
+===================  =========  =========  =========================================
+
+6.9 Summary
 ~~~~~~~~~~~
 
 The slacks at the pins are listed below, in ns, with the figures of the

@@ -1513,10 +1513,12 @@ The data can be loaded at edge 17, so D = 11 is the minimum. D = 12 is used
 to leave one SCK period for a synchronizer edge lost to metastability. The
 two routes, from the toggle register of one clock to the first synchronizer
 stage of the other, include the clock to output of the toggle register.
-The crossing check of the routed image bounds each at 6.0 ns instead of the
-core period that bounds other crossings. A read
-whose response has not reached the shift register by edge 18 returns
-0xDEADC0DE.
+The fallback image has the same register port, so the table holds for it
+too. The crossing check of each routed image, the primary and the fallback,
+bounds both routes at 6.0 ns instead of the core period that bounds other
+crossings. At the core period (11.1 ns) each, the core path would take
+187.8 ns and miss edge 15. A read whose response has not reached the shift
+register by edge 18 returns 0xDEADC0DE.
 
 9.3 Core Reset Seen from the Port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -103,6 +103,7 @@ FLOW_PLACER := --placer heap --pre-place flow/anchor.py
 # The QSPI read request and response cross between qspi_sck and clk_core
 # within the dummy clocks, and the Specification, section 9.2, leaves their
 # two routes 6 ns each, less than the core period that bounds other crossings.
+# The fallback image (golden.mk) is checked against the same bounds.
 FLOW_PAIR_LIMITS := --pair-limit qspi_sck:clk_core:6.0 --pair-limit clk_core:qspi_sck:6.0
 
 # Every seed routes into its own folder, so seeds can run side by side. The
@@ -158,7 +159,7 @@ IO_BUDGET_DIR := $(FLOW_BUILD)/io_budget
 io-budget:
 	@test -s $(IO_SDF) || { echo "io-budget: no routed SDF at $(IO_SDF), run make pnr SEED=$(SEED) first"; exit 1; }
 	@mkdir -p $(IO_BUDGET_DIR)
-	set -o pipefail; $(PYTHON) scripts/io_budget.py --sdf $(IO_SDF) | tee $(IO_BUDGET_DIR)/seed$(SEED).txt
+	set -o pipefail; $(PYTHON) scripts/io_budget.py --image primary --sdf $(IO_SDF) | tee $(IO_BUDGET_DIR)/seed$(SEED).txt
 
 # The same SDF without the PADDI arc of rgmii0_rxd[0] must stop the script.
 io-budget-negative:

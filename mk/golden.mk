@@ -12,7 +12,8 @@ FLASH_MBIT     := 128
 FLASH_FALLBACK := 0x400000
 FLASH_SPARE    := 0x800000
 
-.PHONY: golden golden-lint golden-image flash-image flash-test flash-test-selftest
+.PHONY: golden golden-lint golden-image golden-image-negative golden-io-budget flash-image flash-test \
+        flash-test-selftest
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -44,8 +45,24 @@ $(GOLDEN_BUILD)/golden.json: $(GOLDEN_RTL) rtl/include/regmap.vh
 	    -p 'synth_ecp5 -nowidelut -top golden_top -json $@' \
 	    -p 'tee -q -o $(GOLDEN_BUILD)/synth_stat.txt stat'
 
+# Every pair bound of the release flow must appear in a crossing report
+# with its own limit, so a call without the bounds fails.
+define pair_limits_check
+status=0; count=0; \
+for limit in $(filter-out --pair-limit,$(FLOW_PAIR_LIMITS)); do \
+    IFS=: read from to bound <<< "$$limit"; count=$$((count + 1)); \
+    awk -v from=$$from -v to=$$to -v bound=$$bound \
+        '$$1 == from && $$2 == to && NF == 6 && $$5 + 0 == bound + 0 { found = 1 } END { exit !found }' $(1) \
+    || { echo "pair limits: no crossing $$from -> $$to bounded at $$bound ns in $(1)"; status=1; }; \
+done; \
+[ $$count -ge 2 ] || { echo "pair limits: only $$count pair bounds in FLOW_PAIR_LIMITS"; status=1; }; \
+[ $$status -ne 0 ] || echo "pair limits: $$count pair bounds found in $(1)"; \
+exit $$status
+endef
+
 # The frozen constraints name clocks that only the primary image has, so
-# nextpnr warns about them and times the two clocks that remain.
+# nextpnr warns about them and times the two clocks that remain. The QSPI
+# crossings carry the bounds of the release flow (flow.mk).
 $(GOLDEN_BUILD)/golden.config: $(GOLDEN_BUILD)/golden.json $(FLOW_LPF)
 	@rm -f $@ $@.new
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< --placer static --seed 1 \
@@ -55,14 +72,28 @@ $(GOLDEN_BUILD)/golden.config: $(GOLDEN_BUILD)/golden.json $(FLOW_LPF)
 	$(PYTHON) flow/check_report.py --report $(GOLDEN_BUILD)/report.json --lpf $(FLOW_LPF)
 	$(PYTHON) flow/check_hold.py --sdf $(GOLDEN_BUILD)/golden.sdf --netlist $(GOLDEN_BUILD)/routed.json \
 	    --lpf $(FLOW_LPF) --crossings $(GOLDEN_BUILD)/crossings.txt --summary $(GOLDEN_BUILD)/hold.json \
-	    > $(GOLDEN_BUILD)/hold.txt || { cat $(GOLDEN_BUILD)/hold.txt; exit 1; }
+	    $(FLOW_PAIR_LIMITS) > $(GOLDEN_BUILD)/hold.txt || { cat $(GOLDEN_BUILD)/hold.txt; exit 1; }
 	@grep -v '^ \|^hold \|^$$' $(GOLDEN_BUILD)/hold.txt
+	@( $(call pair_limits_check,$(GOLDEN_BUILD)/hold.txt) )
 	@mv $@.new $@
 
 $(GOLDEN_BUILD)/golden.bit: $(GOLDEN_BUILD)/golden.config
 	ecppack $< $@
 
 golden: $(GOLDEN_BUILD)/golden.bit
+
+# ----------------------------------------------------------------------------
+# Pin budgets
+# ----------------------------------------------------------------------------
+
+# The QSPI and flash pins of the fallback, from its routed SDF. Any miss
+# fails the target.
+$(GOLDEN_BUILD)/io_budget.txt: $(GOLDEN_BUILD)/golden.config scripts/io_budget.py
+	set -o pipefail; $(PYTHON) scripts/io_budget.py --image fallback --sdf $(GOLDEN_BUILD)/golden.sdf \
+	    | tee $@.new | sed -n '/^Interface/,$$p'
+	@mv $@.new $@
+
+golden-io-budget: $(GOLDEN_BUILD)/io_budget.txt
 
 # ----------------------------------------------------------------------------
 # Flash image
@@ -88,7 +119,7 @@ flash-image: $(FLASH_PRIMARY_BIT) $(GOLDEN_BUILD)/golden.bit
 # must fail, and for the reason its name gives.
 GOLDEN_SOURCES := --primary-bit $(GOLDEN_BUILD)/golden.bit --fallback-bit $(GOLDEN_BUILD)/golden.bit
 
-golden-image: $(GOLDEN_BUILD)/golden.bit
+golden-image: $(GOLDEN_BUILD)/golden.bit $(GOLDEN_BUILD)/io_budget.txt
 	@mkdir -p $(GOLDEN_BUILD)/standin
 	$(call assemble_flash,$(GOLDEN_BUILD)/golden.bit,$(GOLDEN_BUILD)/standin/flash.bin)
 	$(PYTHON) scripts/check_flash_image.py --image $(GOLDEN_BUILD)/standin/flash.bin $(GOLDEN_SOURCES)
@@ -108,6 +139,37 @@ golden-image: $(GOLDEN_BUILD)/golden.bit
 	exit $$status
 
 TEST_STEPS += golden-image
+
+# The crossing check without the pair bounds, and the pin budget without
+# the PADDI arc of qspi_io[0], must each fail on the routed fallback.
+GOLDEN_NEGATIVE := $(GOLDEN_BUILD)/negative
+
+golden-image-negative: $(GOLDEN_BUILD)/golden.config
+	@mkdir -p $(GOLDEN_NEGATIVE)
+	$(PYTHON) flow/check_hold.py --sdf $(GOLDEN_BUILD)/golden.sdf --netlist $(GOLDEN_BUILD)/routed.json \
+	    --lpf $(FLOW_LPF) > $(GOLDEN_NEGATIVE)/hold.txt
+	@grep '^qspi_sck\|^clk_core  *qspi_sck' $(GOLDEN_NEGATIVE)/hold.txt
+	@( $(call pair_limits_check,$(GOLDEN_NEGATIVE)/hold.txt) ) > $(GOLDEN_NEGATIVE)/pairs.log 2>&1; \
+	    code=$$?; cat $(GOLDEN_NEGATIVE)/pairs.log; \
+	    if [ $$code -ne 0 ] && grep -q 'no crossing qspi_sck -> clk_core bounded at 6.0 ns' $(GOLDEN_NEGATIVE)/pairs.log \
+	        && grep -q 'no crossing clk_core -> qspi_sck bounded at 6.0 ns' $(GOLDEN_NEGATIVE)/pairs.log; then \
+	        echo "golden-image-negative: crossings without the pair bounds caught"; \
+	    else \
+	        echo "golden-image-negative: crossings without the pair bounds not caught (exit $$code)"; exit 1; \
+	    fi
+	grep -vF 'INTERCONNECT qspi_io\[0\]\$$tr_io/O ' $(GOLDEN_BUILD)/golden.sdf > $(GOLDEN_NEGATIVE)/missing_arc.sdf || true
+	@test $$(($$(wc -l < $(GOLDEN_BUILD)/golden.sdf) - $$(wc -l < $(GOLDEN_NEGATIVE)/missing_arc.sdf))) -eq 1 \
+	    || { echo "golden-image-negative: the PADDI arc of qspi_io[0] was not found once"; exit 1; }
+	@$(PYTHON) scripts/io_budget.py --image fallback --sdf $(GOLDEN_NEGATIVE)/missing_arc.sdf \
+	    > $(GOLDEN_NEGATIVE)/io_budget.log 2>&1; \
+	    code=$$?; rm -f $(GOLDEN_NEGATIVE)/missing_arc.sdf; cat $(GOLDEN_NEGATIVE)/io_budget.log; \
+	    if [ $$code -eq 2 ] && grep -q 'cannot run: routed SDF has no arc qspi_io\[0\]' $(GOLDEN_NEGATIVE)/io_budget.log; then \
+	        echo "golden-image-negative: the missing arc is caught"; \
+	    else \
+	        echo "golden-image-negative: exit $$code without the missing arc"; exit 1; \
+	    fi
+
+TEST_STEPS += golden-image-negative
 
 # ----------------------------------------------------------------------------
 # Field update bench

@@ -13,6 +13,15 @@ TRELLIS = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 CLOCKS_RTL = "rtl/top/top_clocks.v"
 OSC_MHZ = 125.0
 
+# Interfaces of each image, and the input pin whose PADDI wire stands for
+# every input cell. The fallback drives its other pins to constants.
+IMAGES = {
+    "primary":  {"input": "rgmii0_rxd[0]",
+                 "interfaces": ("RGMII receive", "RGMII transmit", "SRAM", "QSPI", "Flash", "MAC links")},
+    "fallback": {"input": "qspi_io[0]",
+                 "interfaces": ("QSPI", "Flash")},
+}
+
 
 class Missing(Exception):
     pass
@@ -189,7 +198,7 @@ class Sdf:
 # Budgets
 # ----------------------------------------------------------------------------
 
-def budgets(cells, sdf, sram_timing):
+def budgets(cells, sdf, image, sram_timing):
     figures = []
     slacks = []
 
@@ -199,6 +208,9 @@ def budgets(cells, sdf, sram_timing):
 
     def slack(interface, check, value):
         slacks.append((interface, check, value))
+
+    def has(interface):
+        return interface in IMAGES[image]["interfaces"]
 
     # Device cells
     pio_in = figure("LVCMOS25 input buffer", *cell_path(cells, "PIO:IOTYPE=LVCMOS25", "PAD", "PADDI"),
@@ -227,12 +239,16 @@ def budgets(cells, sdf, sram_timing):
     figure("Slice register M setup, hold", *ff_m, "cells.json SLOGICB M0")
 
     # Routed wires that nextpnr gives the I/O cells
-    paddi = figure("Input buffer to IOLOGIC", *sdf.arc("rgmii0_rxd[0]$tr_io/O", "rgmii0_rxd[0]$tr_io$IOL/PADDI"),
-                   "SDF rgmii0_rxd[0] O-PADDI")
-    ioldo = figure("IOLOGIC to output buffer", *sdf.arc("rgmii0_txd[0]$tr_io$IOL/IOLDO", "rgmii0_txd[0]$tr_io/IOLDO"),
-                   "SDF rgmii0_txd[0] IOLDO")
-    rxc_dcc = figure("RXC ball to DCC", *sdf.arc("rgmii0_rxc$tr_io/O", "$gbuf$rgmii0_rxc$TRELLIS_IO_IN/CLKI"),
-                     "SDF rgmii0_rxc O-CLKI")
+    pin = IMAGES[image]["input"]
+    paddi = figure("Input buffer to IOLOGIC", *sdf.arc(f"{pin}$tr_io/O", f"{pin}$tr_io$IOL/PADDI"),
+                   f"SDF {pin} O-PADDI")
+    if has("SRAM"):
+        ioldo = figure("IOLOGIC to output buffer",
+                       *sdf.arc("rgmii0_txd[0]$tr_io$IOL/IOLDO", "rgmii0_txd[0]$tr_io/IOLDO"),
+                       "SDF rgmii0_txd[0] IOLDO")
+    if has("RGMII receive"):
+        rxc_dcc = figure("RXC ball to DCC", *sdf.arc("rgmii0_rxc$tr_io/O", "$gbuf$rgmii0_rxc$TRELLIS_IO_IN/CLKI"),
+                         "SDF rgmii0_rxc O-CLKI")
     sck_dcc = figure("qspi_sck ball to DCC", *sdf.arc("qspi_sck$tr_io/O", "$gbuf$qspi_sck$TRELLIS_IO_IN/CLKI"),
                      "SDF qspi_sck O-CLKI")
 
@@ -243,86 +259,91 @@ def budgets(cells, sdf, sram_timing):
     trace = 1.0
 
     # RGMII receive
-    data_rx = (pio_in[0] + paddi[0], pio_in[1] + paddi[1])
-    clock_rx = (pio_in[0] + rxc_dcc[0] + tree[0], pio_in[1] + rxc_dcc[1] + tree[1])
-    figure("RGMII RXC ball to IDDRX1F", *clock_rx, "sum")
-    figure("RGMII data ball to IDDRX1F", *data_rx, "sum")
-    window_start = phy_skew + mismatch
-    window_end = 4.0 - phy_skew - mismatch
-    sample_early = clock_rx[0] - data_rx[1]
-    sample_late = clock_rx[1] - data_rx[0]
-    slack("RGMII receive", "setup", sample_early - iddrx1[0] - window_start)
-    slack("RGMII receive", "hold", window_end - sample_late - iddrx1[1])
-    figure("RXC insertion met from", window_start + iddrx1[0] + data_rx[1],
-           window_end - iddrx1[1] + data_rx[0], "derived")
+    if has("RGMII receive"):
+        data_rx = (pio_in[0] + paddi[0], pio_in[1] + paddi[1])
+        clock_rx = (pio_in[0] + rxc_dcc[0] + tree[0], pio_in[1] + rxc_dcc[1] + tree[1])
+        figure("RGMII RXC ball to IDDRX1F", *clock_rx, "sum")
+        figure("RGMII data ball to IDDRX1F", *data_rx, "sum")
+        window_start = phy_skew + mismatch
+        window_end = 4.0 - phy_skew - mismatch
+        sample_early = clock_rx[0] - data_rx[1]
+        sample_late = clock_rx[1] - data_rx[0]
+        slack("RGMII receive", "setup", sample_early - iddrx1[0] - window_start)
+        slack("RGMII receive", "hold", window_end - sample_late - iddrx1[1])
+        figure("RXC insertion met from", window_start + iddrx1[0] + data_rx[1],
+               window_end - iddrx1[1] + data_rx[0], "derived")
 
     # RGMII transmit
-    tx_spread = (oddrx1[1] - oddrx1[0]) + (pio_out[1] - pio_out[0])
-    figure("TXC to data cell spread", tx_spread, tx_spread, "derived")
-    for check in ("setup", "hold"):
-        slack("RGMII transmit", check, 2.0 - tx_spread - 0.5 - mismatch - 1.0)
+    if has("RGMII transmit"):
+        tx_spread = (oddrx1[1] - oddrx1[0]) + (pio_out[1] - pio_out[0])
+        figure("TXC to data cell spread", tx_spread, tx_spread, "derived")
+        for check in ("setup", "hold"):
+            slack("RGMII transmit", check, 2.0 - tx_spread - 0.5 - mismatch - 1.0)
 
     # SRAM
-    period, phase, label = sram_timing
-    figure("SRAM period T", period, period, "u_pll_c CLKOS")
-    figure("SRAM clock phase p", phase, phase, f"u_pll_c {label}")
-    address = figure("SRAM address ball, after clk_sram", oreg[0] + ioldo[0] + pio_out[0],
-                     oreg[1] + ioldo[1] + pio_out[1], "sum")
-    clock = figure("SRAM clock ball, after clk_sram90", oddrx1[0] + ioldo[0] + pio_out[0],
-                   oddrx1[1] + ioldo[1] + pio_out[1], "sum")
-    tree_skew = 0.4
+    if has("SRAM"):
+        period, phase, label = sram_timing
+        figure("SRAM period T", period, period, "u_pll_c CLKOS")
+        figure("SRAM clock phase p", phase, phase, f"u_pll_c {label}")
+        address = figure("SRAM address ball, after clk_sram", oreg[0] + ioldo[0] + pio_out[0],
+                         oreg[1] + ioldo[1] + pio_out[1], "sum")
+        clock = figure("SRAM clock ball, after clk_sram90", oddrx1[0] + ioldo[0] + pio_out[0],
+                       oddrx1[1] + ioldo[1] + pio_out[1], "sum")
+        tree_skew = 0.4
 
-    slack("SRAM", "write setup", phase + clock[0] - address[1] - tree_skew - mismatch - 1.5)
-    slack("SRAM", "write hold", period - phase + address[0] - clock[1] - tree_skew - mismatch - 0.5)
-    arrive = phase + clock[1] + trace + 3.2 + trace + pio_in[1] + paddi[1] + tree_skew
-    change = period + phase + clock[0] + trace + 0.5 + trace + pio_in[0] + paddi[0] - tree_skew
-    slack("SRAM", "read setup", 2 * period - ireg[0] - arrive)
-    slack("SRAM", "read hold", change - 2 * period - ireg[1])
+        slack("SRAM", "write setup", phase + clock[0] - address[1] - tree_skew - mismatch - 1.5)
+        slack("SRAM", "write hold", period - phase + address[0] - clock[1] - tree_skew - mismatch - 0.5)
+        arrive = phase + clock[1] + trace + 3.2 + trace + pio_in[1] + paddi[1] + tree_skew
+        change = period + phase + clock[0] + trace + 0.5 + trace + pio_in[0] + paddi[0] - tree_skew
+        slack("SRAM", "read setup", 2 * period - ireg[0] - arrive)
+        slack("SRAM", "read hold", change - 2 * period - ireg[1])
 
     # QSPI
-    sck_half = 10.0
-    sck = (pio_in[0] + sck_dcc[0] + tree[0], pio_in[1] + sck_dcc[1] + tree[1])
-    figure("qspi_sck ball to registers", *sck, "sum")
-    data_in = figure("qspi_io ball to input register", pio_in[0] + paddi[0], pio_in[1] + paddi[1], "sum")
-    route_out = figure("Register to qspi_io data", *sdf.registers_to_pads("qspi_io", "I"), "SDF traced")
-    route_oe = figure("Register to qspi_io enable", *sdf.registers_to_pads("qspi_io", "T"), "SDF traced")
-    slack("QSPI", "input setup", sck_half - 6.0 - mismatch - data_in[1] + sck[0] - ireg[0])
-    slack("QSPI", "input hold", sck_half - mismatch + data_in[0] - sck[1] - ireg[1])
-    # A write is taken at the falling edge after its last data clock, by
-    # registers whose inputs chip select clears. Only the input buffer is
-    # counted on the clear path, so the bound holds for any placement.
-    cpu_cs_hold = 4.0
-    cs_need = sck[1] + ff_m[1] + mismatch - pio_in[0]
-    figure("qspi_cs_n low after last fall, needed", cs_need, cs_need, "derived")
-    slack("QSPI", "chip select hold", cpu_cs_hold - cs_need)
-    late = trace + sck[1] + ff_q[1] + max(route_out[1] + pio_out[1], route_oe[1] + pio_tri[1]) + trace
-    early = trace + sck[0] + ff_q[0] + route_out[0] + pio_out[0] + trace
-    # Read nibbles leave on the rising edge before the one that samples them.
-    slack("QSPI", "output setup", 2 * sck_half - 3.0 - late)
-    slack("QSPI", "output hold", early)
+    if has("QSPI"):
+        sck_half = 10.0
+        sck = (pio_in[0] + sck_dcc[0] + tree[0], pio_in[1] + sck_dcc[1] + tree[1])
+        figure("qspi_sck ball to registers", *sck, "sum")
+        data_in = figure("qspi_io ball to input register", pio_in[0] + paddi[0], pio_in[1] + paddi[1], "sum")
+        route_out = figure("Register to qspi_io data", *sdf.registers_to_pads("qspi_io", "I"), "SDF traced")
+        route_oe = figure("Register to qspi_io enable", *sdf.registers_to_pads("qspi_io", "T"), "SDF traced")
+        slack("QSPI", "input setup", sck_half - 6.0 - mismatch - data_in[1] + sck[0] - ireg[0])
+        slack("QSPI", "input hold", sck_half - mismatch + data_in[0] - sck[1] - ireg[1])
+        # A write is taken at the falling edge after its last data clock, by
+        # registers whose inputs chip select clears. Only the input buffer is
+        # counted on the clear path, so the bound holds for any placement.
+        cpu_cs_hold = 4.0
+        cs_need = sck[1] + ff_m[1] + mismatch - pio_in[0]
+        figure("qspi_cs_n low after last fall, needed", cs_need, cs_need, "derived")
+        slack("QSPI", "chip select hold", cpu_cs_hold - cs_need)
+        late = trace + sck[1] + ff_q[1] + max(route_out[1] + pio_out[1], route_oe[1] + pio_tri[1]) + trace
+        early = trace + sck[0] + ff_q[0] + route_out[0] + pio_out[0] + trace
+        # Read nibbles leave on the rising edge before the one that samples them.
+        slack("QSPI", "output setup", 2 * sck_half - 3.0 - late)
+        slack("QSPI", "output hold", early)
 
     # Configuration flash
-    core = 100.0 / 9.0
-    mclk = figure("flash_clk register to USRMCLK", *sdf.arc("u_core.u_regs.u_flash.flash_clk_TRELLIS_FF_Q/Q",
-                                                              "u_usrmclk/PADDO"), "SDF")
-    mosi = figure("flash_io[0] register to ball", *sdf.registers_to_pad("flash_io[0]$tr_io/I"), "SDF traced")
-    miso = figure("flash_io[1] ball buffer to register", *sdf.pad_to_registers("flash_io[1]"), "SDF traced")
-    clock_out = (ff_q[0] + mclk[0], ff_q[1] + mclk[1])
-    data_out = (ff_q[0] + mosi[0] + pio_out[0], ff_q[1] + mosi[1] + pio_out[1])
-    slack("Flash", "setup less flash tSU, plus USRMCLK", 2 * core + clock_out[0] - data_out[1])
-    slack("Flash", "hold less flash tH and USRMCLK", 2 * core + data_out[0] - clock_out[1])
-    slack("Flash", "read, bound on tV plus USRMCLK",
-          3 * core - clock_out[1] - 2 * trace - pio_in[1] - miso[1] - ff_m[0])
-    # The bit sampled three cycles after a falling edge changes after the next
-    # one, a cycle after the sample.
-    slack("Flash", "read hold, plus tHO and USRMCLK",
-          core + clock_out[0] + 2 * trace + pio_in[0] + miso[0] - ff_m[1])
+    if has("Flash"):
+        core = 100.0 / 9.0
+        mclk = figure("flash_clk register to USRMCLK", *sdf.registers_to_pad("u_usrmclk/PADDO"), "SDF")
+        mosi = figure("flash_io[0] register to ball", *sdf.registers_to_pad("flash_io[0]$tr_io/I"), "SDF traced")
+        miso = figure("flash_io[1] ball buffer to register", *sdf.pad_to_registers("flash_io[1]"), "SDF traced")
+        clock_out = (ff_q[0] + mclk[0], ff_q[1] + mclk[1])
+        data_out = (ff_q[0] + mosi[0] + pio_out[0], ff_q[1] + mosi[1] + pio_out[1])
+        slack("Flash", "setup less flash tSU, plus USRMCLK", 2 * core + clock_out[0] - data_out[1])
+        slack("Flash", "hold less flash tH and USRMCLK", 2 * core + data_out[0] - clock_out[1])
+        slack("Flash", "read, bound on tV plus USRMCLK",
+              3 * core - clock_out[1] - 2 * trace - pio_in[1] - miso[1] - ff_m[0])
+        # The bit sampled three cycles after a falling edge changes after the next
+        # one, a cycle after the sample.
+        slack("Flash", "read hold, plus tHO and USRMCLK",
+              core + clock_out[0] + 2 * trace + pio_in[0] + miso[0] - ff_m[1])
 
     # MAC links
-    link_spread = (oddrx2[1] - oddrx2[0]) + (lvds_out[1] - lvds_out[0])
-    figure("Link lane to clock cell spread", link_spread, link_spread, "derived")
-    slack("MAC links", "lane window before MAC figures", 10.0 / 6.0 - link_spread - mismatch)
-    slack("MAC links", "return eye margin", 20.0 / 3.0 - 10.0 / 6.0 - iddrx2[0] - iddrx2[1])
+    if has("MAC links"):
+        link_spread = (oddrx2[1] - oddrx2[0]) + (lvds_out[1] - lvds_out[0])
+        figure("Link lane to clock cell spread", link_spread, link_spread, "derived")
+        slack("MAC links", "lane window before MAC figures", 10.0 / 6.0 - link_spread - mismatch)
+        slack("MAC links", "return eye margin", 20.0 / 3.0 - 10.0 / 6.0 - iddrx2[0] - iddrx2[1])
     return figures, slacks
 
 
@@ -331,14 +352,15 @@ def main():
     parser.add_argument("--cells", default=TRELLIS)
     parser.add_argument("--sdf", required=True, help="routed SDF of a full run")
     parser.add_argument("--rtl", default=CLOCKS_RTL, help="file holding the PLL C instance")
+    parser.add_argument("--image", choices=sorted(IMAGES), default="primary", help="image the SDF was routed from")
     args = parser.parse_args()
 
     # Exit 2 when the budgets cannot be formed, 1 when one of them misses
     try:
         cells = load_cells(args.cells)
-        sram_timing = sram_clocks(args.rtl)
+        sram_timing = sram_clocks(args.rtl) if "SRAM" in IMAGES[args.image]["interfaces"] else None
         sdf = Sdf(args.sdf)
-        figures, slacks = budgets(cells, sdf, sram_timing)
+        figures, slacks = budgets(cells, sdf, args.image, sram_timing)
     except (Missing, OSError, ValueError, KeyError) as error:
         print(f"io_budget: cannot run: {error}", file=sys.stderr)
         return 2
