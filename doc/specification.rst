@@ -93,8 +93,9 @@ The SRAM clock balls are driven from clk_sram90, because the SRAM timing
 budget does not close with the device clock in phase with clk_sram or
 inverted. The link start-up sequencer of each side runs on osc_125, since
 it must step the edge clock and gearing while clk_link_l or clk_link_r is
-stopped. It holds the side in reset, releases the divider, starts the edge
-clock and then releases the gearing.
+stopped. It holds the side in reset, releases the divider and then the
+gearing while the edge clock is stopped, starts the edge clock and then
+releases the link domain.
 
 Each domain except qspi has a reset of its own, asserted asynchronously and
 released on its clock, and held while its PLL is unlocked or its source
