@@ -190,12 +190,12 @@ the side goes through DIV, GEAR, ECLK and READY again in the same order, so
 a restart after a lock loss starts the gearing exactly as configuration
 does. A side's link reset (rst_link_l or rst_link_r) comes from link_rst
 alone, so it is asserted in every state but READY. In HOLD, DIV and GEAR
-the edge clock and sclk are stopped, and in ECLK the link domain is still
-held in reset, so the forwarded clocks and data lanes of the side are static
-for as long as its reset lasts. The serializer restarts from its
-configuration values seven sclk edges after READY (three in the side's
-synchronizer, three in the port's and one register), and the MAC must then
-regain its symbol and lane alignment. The serializer keeps its running
+the edge clock and sclk are stopped, so the forwarded clocks and data lanes
+of the side are static. In ECLK the forwarded clocks run, and the
+serializer, which runs on through a link reset, sends IDLE on every lane.
+The link logic leaves reset seven sclk edges after READY (three in the
+side's synchronizer, three in the port's and one register), and the MAC
+must then regain its symbol and lane alignment. The serializer keeps its running
 disparity only through a reset with its clock running, which the image
 never applies to the link domain.
 

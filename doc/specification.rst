@@ -672,8 +672,9 @@ The serializer starts from its configuration values. A link reset comes
 only from the start-up sequencer of its side, which stops the edge clock and
 sclk when it asserts the reset (Clock and Reset Plan, section 4.2). The
 forwarded clocks and data lanes of both ports of the side are static while
-the reset lasts, and the MAC must regain its symbol and lane alignment once
-the serializer restarts. With its clock running, as in a core reset or in a
+the clocks are stopped, carry the forwarded clock and IDLE for the last
+128 ns of the reset, and the MAC must regain its symbol and lane alignment
+once the serializer restarts. With its clock running, as in a core reset or in a
 testbench that forces rst_link, the serializer runs on and sends IDLE
 columns with the running disparity of each lane intact, and the MAC keeps
 its alignment. A link reset holds the code registers of lanes 0 and 1 at
