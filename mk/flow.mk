@@ -71,8 +71,11 @@ $(FLOW_BUILD)/lpf.hash: FORCE
 # Synthesis and packing
 # ----------------------------------------------------------------------------
 
+# synth.tcl names build/flow, so another BUILD gets a copy aimed at its own
+# folder, as the gate-level flow does.
 $(FLOW_BUILD)/replicator.json: $(FLOW_BUILD)/synth.hash
-	yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
+	sed 's#build/flow/#$(FLOW_BUILD)/#g' flow/synth.tcl > $(FLOW_BUILD)/synth.tcl
+	yosys -q -l $(FLOW_BUILD)/synth.log -c $(FLOW_BUILD)/synth.tcl
 	@sed -n '/ cells$$/,$$p' $(FLOW_BUILD)/synth_stat.txt
 
 $(FLOW_BUILD)/pack.done: $(FLOW_BUILD)/replicator.json $(FLOW_BUILD)/lpf.hash
