@@ -100,8 +100,8 @@ Reset       Synchronizer         Asynchronous source
 rst_core    u_resets.u_core      PLL C lock low
 rst_sram    u_resets.u_sram      PLL C lock low
 rst_tx      u_resets.u_tx        PLL T lock low
-rst_link_l  u_resets.u_link_l    gear_rst_l, the end of the left start-up sequence
-rst_link_r  u_resets.u_link_r    gear_rst_r, the end of the right start-up sequence
+rst_link_l  u_resets.u_link_l    link_rst_l, the end of the left start-up sequence
+rst_link_r  u_resets.u_link_r    link_rst_r, the end of the right start-up sequence
 rst_rx0     u_resets.u_rx0       rx0 activity detector low, or PLL C lock low
 rst_rx1     u_resets.u_rx1       rx1 activity detector low, or PLL C lock low
 ==========  ===================  ====================================================
@@ -157,29 +157,54 @@ u_core.u_buffer.g_port[p].u_core_rst       u_rst_buffer    1       Read client p
 4.2 Link start-up
 ~~~~~~~~~~~~~~~~~
 
-The X2 gearing cells need sclk and eclk in a fixed phase. A sequencer on
-osc_125 (top_gear_start) therefore holds each side in four states of 16
-oscillator cycles each once its PLL has locked.
+The X2 gearing cells need sclk and eclk in a fixed phase, and every cell of
+a side must start its 4:1 gearing on the same eclk edge, or a lane or
+forwarded clock moves 2 UI against the rest of its port. The divider
+(CLKDIVF) and the gearing cells (ODDRX2F of the forwarded clocks and lanes,
+IDDRX2F of the return pairs) therefore leave reset while ECLKSYNCB STOP holds
+the edge clock, and the edge clock starts only after both. A sequencer on
+osc_125 (top_gear_start) takes each side through the five states below once
+its PLL has locked. Each state but READY lasts 16 oscillator cycles
+(128 ns, about 38 eclk periods), and every output is a register on osc_125.
 
-=====  =========  ==========  ==========  =================================
-State  eclk_stop  div_rst     gear_rst    Meaning
-=====  =========  ==========  ==========  =================================
-HOLD   1          1           1           PLL unlocked, or first 128 ns
-DIV    1          0           1           Divider leaves reset, eclk stopped
-ECLK   0          0           1           Edge clock runs, sclk follows
-READY  0          0           0           Gearing and link domain released
-=====  =========  ==========  ==========  =================================
+=====  =========  =======  ========  ========  ===========================================
+State  eclk_stop  div_rst  gear_rst  link_rst  Meaning
+=====  =========  =======  ========  ========  ===========================================
+HOLD   1          1        1         1         PLL unlocked, or first 128 ns after lock
+DIV    1          0        1         1         Divider leaves reset, eclk stopped
+GEAR   1          0        0         1         Gearing cells leave reset, eclk stopped
+ECLK   0          0        0         1         Edge clock runs, sclk follows
+READY  0          0        0         0         Link domain released
+=====  =========  =======  ========  ========  ===========================================
 
-A lock loss returns the sequencer to HOLD at once. The sequencer is the only
-source of rst_link_l and rst_link_r, so a side's link reset is asserted only
-in HOLD, DIV and ECLK. In HOLD and DIV the edge clock and sclk are stopped,
-and in ECLK the gearing cells are still held in reset, so the forwarded
-clocks and data lanes of the side are static for as long as its reset lasts.
-The serializer restarts from its configuration values seven sclk edges after
-READY (three in the side's synchronizer, three in the port's and one
-register), and the MAC must then regain its symbol and lane alignment. The
-serializer keeps its running disparity only through a reset with its clock
-running, which the image never applies to the link domain.
+Each reset line falls on its own oscillator edge, 16 cycles after the
+previous step, and no eclk or sclk edge comes near it. ECLKSYNCB
+synchronizes STOP to the edge clock itself, so eclk starts with a whole
+period, and the divider and every gearing cell of the side take that first
+edge together.
+
+A loss of PLL L or PLL R lock, seen through the two-flop synchronizer of
+the sequencer, returns that side to HOLD at once, which stops its edge clock
+and asserts all four lines on one oscillator edge. When the lock returns,
+the side goes through DIV, GEAR, ECLK and READY again in the same order, so
+a restart after a lock loss starts the gearing exactly as configuration
+does. A side's link reset (rst_link_l or rst_link_r) comes from link_rst
+alone, so it is asserted in every state but READY. In HOLD, DIV and GEAR
+the edge clock and sclk are stopped, so the forwarded clocks and data lanes
+of the side are static. In ECLK the forwarded clocks run, and the
+serializer, which runs on through a link reset, sends IDLE on every lane.
+The link logic leaves reset seven sclk edges after READY (three in the
+side's synchronizer, three in the port's and one register), and the MAC
+must then regain its symbol and lane alignment. The serializer keeps its running
+disparity only through a reset with its clock running, which the image
+never applies to the link domain.
+
+``make top-smoke`` runs a second sequencer alone and requires each step to
+last 16 oscillator cycles, the divider and gearing resets to fall only
+while eclk_stop is high, and link_rst to fall only after eclk_stop, after
+configuration and again after a lock loss. The simulation models of the
+gearing cells have no gearing phase, so no simulation shows the 2 UI shift
+itself.
 
 4.3 Receive clock detectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +234,8 @@ u_resets.u_rx0, u_resets.u_rx1            core        rx0, rx1        Reset sync
 u_resets.u_core, u_sram, u_tx             PLL lock    core, sram, tx  Reset synchronizer
 u_clocks.u_link_l.u_start.u_lock_sync     PLL L lock  osc             Two-flop synchronizer on a level
 u_clocks.u_link_r.u_start.u_lock_sync     PLL R lock  osc             Two-flop synchronizer on a level
-u_resets.u_link_l, u_resets.u_link_r      osc         link_l, link_r  Reset synchronizer of gear_rst
-Gearing RST, CLKDIVF RST, ECLKSYNCB STOP  osc         link_l, link_r  Static level, changes only while the side is stopped or held
+u_resets.u_link_l, u_resets.u_link_r      osc         link_l, link_r  Reset synchronizer of link_rst
+Gearing RST, CLKDIVF RST, ECLKSYNCB STOP  osc         link_l, link_r  Static level, resets fall only while STOP holds eclk
 ========================================  ==========  ==============  ============================================================
 
 The data inputs of the clk_sram90 and clk_tx90 output cells are constants,
@@ -314,6 +339,18 @@ Seed  Worst hold slack   Crossing nearest its bound                  qspi_sck an
 
 The longest crossing between qspi_sck and clk_core runs from clk_core to
 qspi_sck on every seed.
+
+The fallback image is held to the same bounds. ``make golden-image`` places
+and routes it (static placer, seed 1), runs check_hold.py with the pair
+bounds of the release flow (FLOW_PAIR_LIMITS, one definition used by both
+flows) and then requires its crossing table to list every one of those
+pairs with its own bound, so a check run without the bounds fails.
+``make golden-image-negative`` runs the check on the same routed image
+without the bounds and requires that failure. Built from the register port
+of commit 37c5b7b, the fallback has 2,628 hold endpoints on clk_core and
+qspi_sck with a worst slack of 0.359 ns, and 85 crossing endpoints, the
+longest 2.083 of 6.0 ns from clk_core to qspi_sck and 1.200 of 6.0 ns from
+qspi_sck to clk_core.
 
 6 Interface Timing
 ------------------
@@ -711,7 +748,44 @@ the IDDRX2F is at least 1.667 + 0.382 = 2.05 ns wide, so 6.667 - 2.05 =
 4.62 ns of the 6.667 ns bit is left for the MAC's output skew, jitter and
 any drift after startup, none of which is given.
 
-6.8 Summary
+6.8 Fallback Image
+~~~~~~~~~~~~~~~~~~
+
+The fallback image has the register port and flash bridge of the primary
+and holds every other pin at a constant level, so only the budgets of
+sections 6.5 and 6.6 apply to it, and it is held to both. ``make
+golden-image`` runs scripts/io_budget.py with ``--image fallback`` on the
+routed SDF of the fallback (build/golden/golden.sdf), which takes the input
+wire of qspi_io[0] in place of rgmii0_rxd[0] and budgets the QSPI and flash
+pins alone. It fails on the conditions of section 6, and ``make
+golden-image-negative`` removes the input arc of qspi_io[0] from the same
+SDF and requires the script to stop on it. Both steps run in CI, and ``make
+golden-io-budget`` runs the budget alone. The routed figures of the
+fallback built from the register port of commit 37c5b7b are listed below,
+in ns.
+
+========================================  =============  ==================================
+Figure                                    Value          Source
+========================================  =============  ==================================
+Register to qspi_io ball, data            4.285 - 4.846  Clock to Q + routed 2.220 - 2.685 + buffer
+Register to qspi_io ball, enable          4.782 - 6.056  Clock to Q + routed 2.706 - 3.721 + PADDT
+flash_clk register to USRMCLK             3.630 - 4.120  Routed SDF
+flash_io[0] registers to output buffer    4.036 - 6.953  Routed SDF, across the bit select LUT
+flash_io[1] input buffer to register      3.779 - 4.222  Routed SDF
+========================================  =============  ==================================
+
+The slacks of the fallback are listed below, in ns, and every one is met.
+
+===================  =========  =========  =========================================
+Interface            Setup      Hold       Note
+===================  =========  =========  =========================================
+QSPI input           5.47       6.57       I/O registers, as in the primary
+QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
+QSPI output          4.99       9.10       Routes of the fallback's rising-edge registers
+Flash                17.07      21.44      Room for flash and USRMCLK figures
+===================  =========  =========  =========================================
+
+6.9 Summary
 ~~~~~~~~~~~
 
 The slacks at the pins are listed below, in ns, with the figures of the

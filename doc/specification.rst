@@ -94,8 +94,9 @@ The SRAM clock balls are driven from clk_sram90, because the SRAM timing
 budget does not close with the device clock in phase with clk_sram or
 inverted. The link start-up sequencer of each side runs on osc_125, since
 it must step the edge clock and gearing while clk_link_l or clk_link_r is
-stopped. It holds the side in reset, releases the divider, starts the edge
-clock and then releases the gearing.
+stopped. It holds the side in reset, releases the divider and then the
+gearing while the edge clock is stopped, starts the edge clock and then
+releases the link domain.
 
 Each domain except qspi has a reset of its own, asserted asynchronously and
 released on its clock, and held while its PLL is unlocked or its source
@@ -680,8 +681,9 @@ The serializer starts from its configuration values. A link reset comes
 only from the start-up sequencer of its side, which stops the edge clock and
 sclk when it asserts the reset (Clock and Reset Plan, section 4.2). The
 forwarded clocks and data lanes of both ports of the side are static while
-the reset lasts, and the MAC must regain its symbol and lane alignment once
-the serializer restarts. With its clock running, as in a core reset or in a
+the clocks are stopped, carry the forwarded clock and IDLE for the last
+128 ns of the reset, and the MAC must regain its symbol and lane alignment
+once the serializer restarts. With its clock running, as in a core reset or in a
 testbench that forces rst_link, the serializer runs on and sends IDLE
 columns with the running disparity of each lane intact, and the MAC keeps
 its alignment. A link reset holds the code registers of lanes 0 and 1 at
@@ -1527,10 +1529,12 @@ The data can be loaded at edge 17, so D = 11 is the minimum. D = 12 is used
 to leave one SCK period for a synchronizer edge lost to metastability. The
 two routes, from the toggle register of one clock to the first synchronizer
 stage of the other, include the clock to output of the toggle register.
-The crossing check of the routed image bounds each at 6.0 ns instead of the
-core period that bounds other crossings. A read
-whose response has not reached the shift register by edge 18 returns
-0xDEADC0DE.
+The fallback image has the same register port, so the table holds for it
+too. The crossing check of each routed image, the primary and the fallback,
+bounds both routes at 6.0 ns instead of the core period that bounds other
+crossings. At the core period (11.1 ns) each, the core path would take
+187.8 ns and miss edge 15. A read whose response has not reached the shift
+register by edge 18 returns 0xDEADC0DE.
 
 9.3 Core Reset Seen from the Port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
