@@ -9,7 +9,8 @@ module top_gear_start #(
     input  wire pll_lock,
     output reg  eclk_stop,
     output reg  div_rst,
-    output reg  gear_rst
+    output reg  gear_rst,
+    output reg  link_rst
 );
 
     localparam HOLD     = 2'd0;
@@ -35,6 +36,7 @@ module top_gear_start #(
         eclk_stop = 1'b1;
         div_rst   = 1'b1;
         gear_rst  = 1'b1;
+        link_rst  = 1'b1;
     end
 
     always @(posedge clk) begin
@@ -53,6 +55,7 @@ module top_gear_start #(
         eclk_stop <= (state != READY);
         div_rst   <= (state == HOLD);
         gear_rst  <= (state == HOLD) || (state == DIV_RUN);
+        link_rst  <= (state != READY);
     end
 
 endmodule
