@@ -341,6 +341,8 @@ module tb_sched;
     // ========================================================================
     integer skew [0:3];
     integer sync_n [0:3];
+    integer sync_advance [0:3];
+    integer sync_error [0:3];
     reg [3:0] sync_mask = 4'hF;
 
     initial begin
@@ -369,14 +371,20 @@ module tb_sched;
         end
     endfunction
 
+    // SYNCs sent early or with a wrong number, for the cutoff cases
     integer p_s;
+    initial for (p_s = 0; p_s < 4; p_s = p_s + 1) begin
+        sync_advance[p_s] = 0;
+        sync_error[p_s]   = 0;
+    end
+
     always @(posedge clk_core) begin
         for (p_s = 0; p_s < PORTS; p_s = p_s + 1) begin
             sync_valid[p_s] <= 1'b0;
-            if (cycle + 1 == boundary(p_s, sync_n[p_s])) begin
+            if (cycle + 1 == boundary(p_s, sync_n[p_s]) - sync_advance[p_s]) begin
                 if (sync_mask[p_s]) begin
                     sync_valid[p_s]                   <= 1'b1;
-                    sync_frame[p_s*48 +: 48]          <= N0 + sync_n[p_s];
+                    sync_frame[p_s*48 +: 48]          <= N0 + sync_n[p_s] + sync_error[p_s];
                     sync_time[p_s*TIME_W +: TIME_W]   <= core_time + 1'b1;
                 end
                 sync_n[p_s] = sync_n[p_s] + 1;
@@ -1404,6 +1412,189 @@ module tb_sched;
     endtask
 
     // ========================================================================
+    // Cutoff timer against sync loss
+    // ========================================================================
+    // The timer must take the sync flag, next frame and next boundary of a
+    // port from one cycle, so a port in sync shows the boundary of its own
+    // next frame there.
+    integer ct_p;
+    integer ct_offset;
+    integer ct_error;
+    integer ct_cuts = 0;
+    integer ct_cut_time = -1;
+    integer ct_start = -1;
+    integer ct_stop = -1;
+    integer ct_close = -1;
+    integer ct_marker = -1;
+    reg     ct_running = 1'b0;
+    reg     ct_held = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (!rst_core) begin
+            ct_offset = cycle - core_time;
+            for (ct_p = 0; ct_p < 4; ct_p = ct_p + 1)
+                if (dut.u_cutoff.port_sync[ct_p]) begin
+                    ct_error = dut.u_cutoff.port_next_boundary[ct_p*TIME_W +: TIME_W] + ct_offset -
+                               boundary(ct_p, frame_offset(dut.u_cutoff.port_next_frame[ct_p*48 +: 48]));
+                    if (ct_error > 8 || ct_error < -8)
+                        fail("timer sees a port in sync at another frame's boundary", ct_p, ct_error);
+                end
+
+            if (cutoff) begin
+                ct_cuts = ct_cuts + 1;
+                ct_cut_time = cycle;
+            end
+
+            // booking holds a closed frame only from a marker since the last start
+            if (cut_running && !ct_running)
+                ct_start = cycle;
+            if (!cut_running && ct_running) begin
+                ct_stop = cycle;
+                ct_held = 1'b0;
+            end
+            ct_running = cut_running;
+            if (dut.u_booking.close_event)
+                ct_close = cycle;
+            if (!cut_running && ct_stop >= 0 && cycle - ct_stop >= 2 && common_closed_valid && !ct_held) begin
+                ct_held = 1'b1;
+                fail("booking holds a closed frame while the timer is stopped", frame_offset(common_closed_frame),
+                     cycle - ct_stop);
+            end
+            for (ct_p = 0; ct_p < 4; ct_p = ct_p + 1)
+                if (dut.u_booking.join_ack[ct_p] && ct_close < ct_start)
+                    fail("port joined with no marker since the timer started", ct_p,
+                         frame_offset(dut.u_booking.open_frame));
+        end
+    end
+
+    always @(posedge clk_core)
+        if (!rst_core && bk_valid && bk_ready && bk_marker)
+            ct_marker = cycle;
+
+    // One SYNC of port p is sent advance cycles early, or on time with its
+    // number off by error. The port leaves sync, and the cutoff of the next
+    // frame must still come at its lead from the other ports.
+    task cutoff_bad_sync(input integer p, input integer advance, input integer error,
+                         input [8*32-1:0] name);
+        integer n;
+        integer t_sync;
+        integer due;
+        integer n_cuts;
+        integer n_flushes;
+        integer i;
+        begin
+            n = sync_n[p];
+            while (sync_n[p] == n) @(negedge clk_core);
+            n = sync_n[p];
+            n_flushes = flushes[p];
+            sync_advance[p] = advance;
+            sync_error[p]   = error;
+            while (sync_n[p] == n) @(negedge clk_core);
+            t_sync = cycle;
+            sync_advance[p] = 0;
+            sync_error[p]   = 0;
+
+            // traffic up to the cutoff of frame n + 1, due from port 0
+            due = boundary(0, n + 1) - LEAD;
+            n_cuts = ct_cuts;
+            for (i = 0; cycle < due - 10; i = i + 1) begin
+                if (i % 150 == 0)
+                    arrive(1, 200, 0);
+                @(negedge clk_core);
+            end
+            if (ct_cuts != n_cuts)
+                fail("cutoff ahead of its lead after a rejected SYNC", p, ct_cut_time - due);
+            n_cuts = ct_cuts;
+            while (ct_cuts == n_cuts && cycle < due + 2 * PERIOD)
+                @(negedge clk_core);
+            if (ct_cut_time - due > 4 || due - ct_cut_time > 4)
+                fail("cutoff after a rejected SYNC away from its lead", p, ct_cut_time - due);
+            if (sync_fall[p] < t_sync || sync_fall[p] > t_sync + 10)
+                fail("rejected SYNC did not take the port out of sync", p, sync_fall[p] - t_sync);
+
+            while (!(port_run[p] && run_rise[p] > t_sync) && cycle - t_sync < 8 * PERIOD)
+                @(negedge clk_core);
+            if (!port_run[p] || run_rise[p] < t_sync)
+                fail("port did not rejoin after a rejected SYNC", p, cycle - t_sync);
+            if (flushes[p] != n_flushes + 1)
+                fail("flush count after a rejected SYNC", flushes[p], n_flushes + 1);
+            $display("[%0d] port %0d left sync %0d cycles after its SYNC, rejoined %0d cycles after it, next cutoff %0d cycles from its lead",
+                     cycle, p, sync_fall[p] - t_sync, run_rise[p] - t_sync, ct_cut_time - due);
+            for (i = 0; i < 6; i = i + 1) begin
+                arrive(1 + (i % 3), 64 + (i * 41) % 700, i % 2);
+                wait_cycles(300);
+            end
+            report(name);
+        end
+    endtask
+
+    // Ports 0 to 2 resynchronize ahead of a cutoff, which then fires from
+    // port 3 alone, and port 3 follows just after it. Two packets without
+    // members hold the cutoff's marker back, so it reaches booking after the
+    // timer stopped. The ports that come back first must not join on the
+    // frame that marker named.
+    task cutoff_stop_marker;
+        integer n;
+        integer due;
+        integer n_cuts;
+        integer t_cut;
+        integer t_stop;
+        integer t_marker;
+        integer i;
+        integer p;
+        begin
+            n = frame_offset(cut_frame);
+            due = boundary(3, n) - LEAD;
+            while (due - 400 <= cycle) begin
+                n = n + 1;
+                due = boundary(3, n) - LEAD;
+            end
+            while (cycle < due - 400) @(negedge clk_core);
+            for (p = 0; p < 3; p = p + 1) begin
+                link_fault[p] = 1'b1;
+                @(negedge clk_core);
+                link_fault[p] = 1'b0;
+                wait_cycles(29);
+            end
+
+            while (cycle < due - 10) @(negedge clk_core);
+            arrive(7, 1518, 1);
+            arrive(7, 1518, 1);
+            n_cuts = ct_cuts;
+            while (ct_cuts == n_cuts && cycle < due + 20)
+                @(negedge clk_core);
+            if (ct_cuts == n_cuts || port_sync != 4'h8)
+                fail("cutoff from port 3 alone not built", ct_cut_time - due, port_sync);
+            t_cut = ct_cut_time;
+            wait_cycles(20);
+            link_fault[3] = 1'b1;
+            @(negedge clk_core);
+            link_fault[3] = 1'b0;
+
+            while (ct_stop < t_cut && cycle - t_cut < 40)
+                @(negedge clk_core);
+            t_stop = ct_stop;
+            while (ct_marker < t_cut && cycle - t_cut < 600)
+                @(negedge clk_core);
+            t_marker = ct_marker;
+            if (t_stop < t_cut || t_marker < t_stop + 5)
+                fail("marker not in flight at the stop", t_stop - t_cut, t_marker - t_stop);
+
+            while (port_run != 4'hF && cycle - t_stop < 8 * PERIOD)
+                @(negedge clk_core);
+            $display("[%0d] timer stopped %0d cycles after the cutoff, its marker reached booking %0d cycles after the stop, ports back %0d cycles after it",
+                     cycle, t_stop - t_cut, t_marker - t_stop, cycle - t_stop);
+            if (port_run != 4'hF)
+                fail("ports did not rejoin after resynchronizing together", port_run, cycle - t_stop);
+            for (i = 0; i < 20; i = i + 1) begin
+                arrive(1 + (i % 3), 64 + (i * 29) % 700, i % 2);
+                wait_cycles(300);
+            end
+            report("stop with a marker in flight");
+        end
+    endtask
+
+    // ========================================================================
     // Scenario
     // ========================================================================
     integer i;
@@ -1762,6 +1953,11 @@ module tb_sched;
             wait_cycles(300);
         end
         report("lost FLUSH_ACK on port 2");
+
+        // cutoff timer against sync loss
+        cutoff_bad_sync(1, 400, 0, "early SYNC on port 1");
+        cutoff_bad_sync(2, 0, 5, "wrong SYNC number on port 2");
+        cutoff_stop_marker;
 
         // drain
         wait_cycles(8 * PERIOD);
