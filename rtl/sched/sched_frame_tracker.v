@@ -20,7 +20,7 @@ module sched_frame_tracker #(
     input  wire [TIME_W-1:0]   sync_time,
     input  wire                link_fault,
 
-    output wire                in_sync,
+    output reg                 in_sync,
     output reg                 sync_lost,
     output reg  [47:0]         next_frame,
     output reg  [TIME_W-1:0]   next_boundary,
@@ -36,7 +36,8 @@ module sched_frame_tracker #(
     reg [TIME_W-1:0] last_time;
     reg [1:0]        settling;
 
-    assign in_sync = (state == ST_LOCKED);
+    // in_sync follows state == ST_LOCKED as a register of its own, so it
+    // reaches the cutoff timer with no logic in front, like the predictions
 
     // ------------------------------------------------------------------------
     // Window tests
@@ -131,6 +132,7 @@ module sched_frame_tracker #(
 
         if (rst_core) begin
             state         <= ST_EMPTY;
+            in_sync       <= 1'b0;
             period_known  <= 1'b0;
             period        <= {PERIOD_W{1'b0}};
             last_time     <= {TIME_W{1'b0}};
@@ -140,7 +142,8 @@ module sched_frame_tracker #(
         end else if (link_fault) begin
             if (state == ST_LOCKED)
                 sync_lost <= 1'b1;
-            state <= ST_EMPTY;
+            state   <= ST_EMPTY;
+            in_sync <= 1'b0;
         end else begin
             // match point and boundary offset lag an update by one cycle
             if (sync_valid || s1_valid || s2_valid)
@@ -169,6 +172,7 @@ module sched_frame_tracker #(
                         period_known  <= 1'b1;
                         next_boundary <= predicted;
                         state         <= ST_LOCKED;
+                        in_sync       <= 1'b1;
                     end
                 end
             end
@@ -186,14 +190,19 @@ module sched_frame_tracker #(
                         // a wrong or badly timed sync becomes the new reference
                         sync_lost <= 1'b1;
                         state     <= ST_SECOND;
+                        in_sync   <= 1'b0;
                     end
                 end else if (settling == 2'd0 && overdue) begin
                     sync_lost <= 1'b1;
                     state     <= ST_EMPTY;
+                    in_sync   <= 1'b0;
                 end
             end
 
-            default: state <= ST_EMPTY;
+            default: begin
+                state   <= ST_EMPTY;
+                in_sync <= 1'b0;
+            end
             endcase
         end
     end

@@ -23,7 +23,6 @@ module sched_port #(
     input  wire [TIME_W-1:0]   sync_time,
     input  wire                link_fault,
     output wire                trk_sync,
-    output reg                 trk_sync_q,
     output wire [47:0]         trk_next_frame,
     output wire [TIME_W-1:0]   trk_next_boundary,
     output wire [PERIOD_W-1:0] trk_period,
@@ -172,7 +171,6 @@ module sched_port #(
             walk_empty_q  <= 8'hFF;
             port_run      <= 1'b0;
             join_req      <= 1'b0;
-            trk_sync_q    <= 1'b0;
             flushed       <= 1'b0;
         end else begin
             close_event_q <= close_event;
@@ -181,7 +179,6 @@ module sched_port #(
             walk_empty_q  <= walk_empty;
             port_run      <= running;
             join_req      <= (fl_state == FL_JOIN) && trk_sync;
-            trk_sync_q    <= trk_sync;
             flushed       <= (fl_state == FL_REQ) || (fl_state == FL_ACK) || (fl_state == FL_JOIN);
         end
     end

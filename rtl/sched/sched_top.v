@@ -159,8 +159,11 @@ module sched_top #(
     // Port state on the booking side
     // ========================================================================
     // The trackers are placed with their ports, so their predictions are
-    // registered here before the cutoff timer uses them.
-    wire [PORTS-1:0]          trk_sync;
+    // registered here before the cutoff timer uses them. The sync flag must
+    // pass the same single register as the frame and boundary. A flag one
+    // cycle later would show the timer a port still in sync with the frame of
+    // a SYNC that its tracker has just rejected, and the next cutoff would
+    // fire at once.
     wire [PORTS*48-1:0]       trk_next_frame;
     wire [PORTS*TIME_W-1:0]   trk_next_boundary;
     wire [PORTS*PERIOD_W-1:0] trk_period;
@@ -179,8 +182,8 @@ module sched_top #(
             cut_sync     <= {PORTS{1'b0}};
             cut_sync_any <= 1'b0;
         end else begin
-            cut_sync     <= trk_sync;
-            cut_sync_any <= |trk_sync;
+            cut_sync     <= port_sync;
+            cut_sync_any <= |port_sync;
         end
     end
 
@@ -358,7 +361,6 @@ module sched_top #(
                 .sync_time         (sync_time[g*TIME_W +: TIME_W]),
                 .link_fault        (link_fault[g]),
                 .trk_sync          (port_sync[g]),
-                .trk_sync_q        (trk_sync[g]),
                 .trk_next_frame    (trk_next_frame[g*48 +: 48]),
                 .trk_next_boundary (trk_next_boundary[g*TIME_W +: TIME_W]),
                 .trk_period        (trk_period[g*PERIOD_W +: PERIOD_W]),

@@ -1480,6 +1480,7 @@ module tb_sched;
         integer t_sync;
         integer due;
         integer n_cuts;
+        integer t_next;
         integer n_flushes;
         integer i;
         begin
@@ -1507,8 +1508,9 @@ module tb_sched;
             n_cuts = ct_cuts;
             while (ct_cuts == n_cuts && cycle < due + 2 * PERIOD)
                 @(negedge clk_core);
-            if (ct_cut_time - due > 4 || due - ct_cut_time > 4)
-                fail("cutoff after a rejected SYNC away from its lead", p, ct_cut_time - due);
+            t_next = ct_cut_time;
+            if (t_next - due > 4 || due - t_next > 4)
+                fail("cutoff after a rejected SYNC away from its lead", p, t_next - due);
             if (sync_fall[p] < t_sync || sync_fall[p] > t_sync + 10)
                 fail("rejected SYNC did not take the port out of sync", p, sync_fall[p] - t_sync);
 
@@ -1519,7 +1521,7 @@ module tb_sched;
             if (flushes[p] != n_flushes + 1)
                 fail("flush count after a rejected SYNC", flushes[p], n_flushes + 1);
             $display("[%0d] port %0d left sync %0d cycles after its SYNC, rejoined %0d cycles after it, next cutoff %0d cycles from its lead",
-                     cycle, p, sync_fall[p] - t_sync, run_rise[p] - t_sync, ct_cut_time - due);
+                     cycle, p, sync_fall[p] - t_sync, run_rise[p] - t_sync, t_next - due);
             for (i = 0; i < 6; i = i + 1) begin
                 arrive(1 + (i % 3), 64 + (i * 41) % 700, i % 2);
                 wait_cycles(300);
