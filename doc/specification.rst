@@ -288,7 +288,9 @@ first has its counts read in the copy-list store (section 3.5), so booking
 takes a request at most once every 15 cycles, or 21 when none fits. A marker closes
 its frame, clears that frame's booked bytes and makes the next frame the
 first open frame, so the first open frame is always the last frame closed
-by a marker plus one. The epoch of a request is only checked against it,
+by a marker plus one. The cutoff timer forgets the frames of its epochs when
+it starts and when it stops, so a marker still on its way at either moment
+closes nothing. The epoch of a request is only checked against it,
 and a mismatch raises epoch_mismatch. Booked bytes are kept per port for the
 four frames of the window, since the closing frame takes no more bookings.
 A request that arrives with a count of zero on every port, because its last

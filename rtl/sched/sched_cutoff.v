@@ -281,11 +281,14 @@ module sched_cutoff #(
             end else if (!port_sync_any) begin
                 // Pulsed on the stop as well, so booking forgets its closed
                 // frame at once and no port can join on that stale frame
-                // while the start pulse is still on its way.
-                running    <= 1'b0;
-                restart    <= 1'b1;
-                armed      <= 1'b0;
-                armed_fire <= 1'b0;
+                // while the start pulse is still on its way. The epochs are
+                // forgotten with it, or a marker still on its way would close
+                // that frame again after the pulse.
+                running     <= 1'b0;
+                restart     <= 1'b1;
+                epoch_valid <= 4'b0000;
+                armed       <= 1'b0;
+                armed_fire  <= 1'b0;
             end else if (holdoff != 3'd0) begin
                 holdoff    <= holdoff - 3'd1;
                 armed      <= (holdoff == 3'd1);

@@ -64,7 +64,7 @@ Each window test takes one difference (sync time minus predicted boundary, or sp
 
 ### 3.2 Cutoff and epoch
 
-The cutoff for frame N falls `cutoff_lead` cycles before the earliest predicted boundary of N among ports in sync. The epoch register changes on that cycle, and the frame is entered in a four-entry table under the epoch that ends. A port whose next frame number lies more than two frames from the cutoff frame is left out of the cutoff and raises the skew alarm. The alarm is sampled at each cutoff and is set when the boundaries of the ports in sync differ by more than `skew_limit`. A cutoff that is already due when the timer starts is skipped, so no map is promised late.
+The cutoff for frame N falls `cutoff_lead` cycles before the earliest predicted boundary of N among ports in sync. The epoch register changes on that cycle, and the frame is entered in a four-entry table under the epoch that ends. The table is emptied whenever the timer starts or stops, so a marker still on its way then closes nothing and booking keeps no closed frame while the timer is stopped. A port whose next frame number lies more than two frames from the cutoff frame is left out of the cutoff and raises the skew alarm. The alarm is sampled at each cutoff and is set when the boundaries of the ports in sync differ by more than `skew_limit`. A cutoff that is already due when the timer starts is skipped, so no map is promised late.
 
 The timer also keeps its state decoded, so that the advance and the cutoff are each the AND of three registers: `armed` is running with the holdoff over, `armed_fire` is that without a pending first check, `found_due` is the registered lead compare with a port in use, and `sched_top` registers the OR of the sync flags beside them. The skew flags decide from their own copy of `armed_fire`, so they can sit with the lateness compares, and each port's frame distance uses its own count of the low 16 bits of `cut_frame` (`cut_low`). `make sched-cutoff-formal` proves by k-induction that each of these registers equals what it stands for in every cycle, so the timer decides exactly as before, and `make sched-cutoff-formal-negative` shows the proof failing on a copy in which `armed` rises one cycle early.
 
@@ -172,10 +172,13 @@ The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilat
 | Port 0 credits held until the last copy of a frame waits with its map out, then released with the lane stalling the copy slice 0 to 3 cycles, with and without a copy of the next frame listed | The slice alone holds the dispatch frame (20 cycles) and the pending view, the copy stays covered by `pend_valid` and `dispatch_frame` |
 | Port 3 leaves run 4 cycles before to 16 cycles after the start of a booking that has it as member, 21 runs | Handles after the leave for 8 to 11 cycles, every slot returned after each rejoin |
 | The MAC's answer to a FLUSH of port 2 is lost, the link model raises the timeout fault 11,250 cycles (125 us) after the FLUSH and passes a stale answer of the lost session 20 cycles after the retry | Retry 1 to 16 cycles past FLUSH_RETRY with the next session, stale answer ignored, one flush only, rejoin after the retry's answer and within three frames of the fault |
+| One SYNC of port 1 sent 400 cycles (4.4 us) before its boundary, outside MISS_WINDOW, with packets up to the next cutoff | Port 1 leaves sync 3 cycles after the SYNC, the next cutoff comes at its lead from the other ports, rejoin within eight frames |
+| One SYNC of port 2 on time with its frame number 5 ahead | The same |
+| Link faults, as a RESYNC gives, on ports 0 to 2 from 400 to 340 cycles before a cutoff that then fires from port 3 alone, and on port 3 20 cycles after it, its marker held behind two 1,518 B packets without members until 350 cycles after the timer stopped | The marker closes nothing, every port rejoins at a frame closed after the timer restarted, maps on time |
 
 The worst map margin of the run is 1,155 cycles on port 0, three cycles less than without the slices.
 
-Throughout, the testbench checks the cutoff time against the lead, one frame number per packet on all ports, copy sequence, GEM port and length against the map, the copy's GEM port, VLAN ID and priority against the ONU table at the time of its walk, the ONU read address against the walk entry, no gap in a map once its first word is taken while `map_ready` is high, strict frame order, map completion at least 1 us before the boundary, credit bounds, and that every slot reference is returned once. For the registers between units it checks that no list entry lands in a frame whose map has started, no handle reaches a port after its flush scan has started, `join_ack` goes only to a joining port, every copy leaving the scheduler is covered by `newest_frame` one cycle old (as the lane sees it), a copy held in the copy slice or read for dispatch is covered one cycle later by `pend_valid` and `dispatch_frame`, and the common closed frame never falls while valid. With the fast walker model a copy can leave the scheduler 15 cycles after its frame became the newest.
+Throughout, the testbench checks the cutoff time against the lead, one frame number per packet on all ports, copy sequence, GEM port and length against the map, the copy's GEM port, VLAN ID and priority against the ONU table at the time of its walk, the ONU read address against the walk entry, no gap in a map once its first word is taken while `map_ready` is high, strict frame order, map completion at least 1 us before the boundary, credit bounds, and that every slot reference is returned once. For the registers between units it checks that no list entry lands in a frame whose map has started, no handle reaches a port after its flush scan has started, `join_ack` goes only to a joining port, every copy leaving the scheduler is covered by `newest_frame` one cycle old (as the lane sees it), a copy held in the copy slice or read for dispatch is covered one cycle later by `pend_valid` and `dispatch_frame`, and the common closed frame never falls while valid. A port that the cutoff timer sees in sync must show it the boundary of its own next frame, booking must hold no closed frame while the timer is stopped, and no port may join before a marker has passed since the timer last started. With the fast walker model a copy can leave the scheduler 15 cycles after its frame became the newest.
 
 Each new check was seen to fail on a broken copy of the design, as the table shows.
 
@@ -192,6 +195,8 @@ Each new check was seen to fail on a broken copy of the design, as the table sho
 | Booking keeps a joining port only for two cycles after `join_ack` | Join acknowledged to a port that is not joining (7) |
 | A copy in the copy slice left out of `pend_valid` | Copy in the slice missing from the pending view |
 | Lane view of `newest_frame` 16 cycles late instead of one | Copy left before the lane saw its booking |
+| Sync flag registered in the port before the timer's register, one cycle behind the predictions | Timer sees a port in sync at another frame's boundary (both rejected SYNCs), cutoff 690 cycles ahead of its lead, skew alarm |
+| Epoch table kept when the timer stops | Booking holds a closed frame while the timer is stopped, port joined with no marker since the timer started, map not ahead of its boundary (port 0, every frame) |
 
 The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against five more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken) and the former retry of 65,535 cycles (2, retry time and rejoin). It takes about three and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
 
