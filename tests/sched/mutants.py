@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mutants.py : scheduler bench against planted pending and flush faults
+# mutants.py : scheduler bench against planted pending, flush and cutoff faults
 # ============================================================================
 """Build tb_sched against copies of the scheduler with one fault planted in
 each, and require the named scenario to report errors. A mutant that no
@@ -13,6 +13,7 @@ import sys
 
 PORT = "rtl/sched/sched_port.v"
 TOP = "rtl/sched/sched_top.v"
+CUTOFF = "rtl/sched/sched_cutoff.v"
 
 # name, file, text to replace, replacement, scenario that must show errors
 MUTANTS = [
@@ -36,6 +37,14 @@ MUTANTS = [
      "parameter FLUSH_RETRY = 16'd12600",
      "parameter FLUSH_RETRY = 16'hFFFF",
      "lost FLUSH_ACK on port 2"),
+    ("frame_ahead_of_sync", TOP,
+     ".port_next_frame    (cut_next_frame),",
+     ".port_next_frame    (trk_next_frame),",
+     "early SYNC on port 1"),
+    ("epochs_kept_at_stop", CUTOFF,
+     "                restart     <= 1'b1;\n                epoch_valid <= 4'b0000;\n",
+     "                restart     <= 1'b1;\n",
+     "stop with a marker in flight"),
 ]
 
 # A change that alters nothing, which the script must report as not caught.

@@ -198,7 +198,7 @@ Each new check was seen to fail on a broken copy of the design, as the table sho
 | Sync flag registered in the port before the timer's register, one cycle behind the predictions | Timer sees a port in sync at another frame's boundary (both rejected SYNCs), cutoff 690 cycles ahead of its lead, skew alarm |
 | Epoch table kept when the timer stops | Booking holds a closed frame while the timer is stopped, port joined with no marker since the timer started, map not ahead of its boundary (port 0, every frame) |
 
-The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against five more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken) and the former retry of 65,535 cycles (2, retry time and rejoin). It takes about three and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
+The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against seven more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken), the former retry of 65,535 cycles (2, retry time and rejoin), the next frame of each port reaching the cutoff timer one cycle ahead of its sync flag (30, early SYNC on port 1) and the epoch table kept when the timer stops (6, stop with a marker in flight). It takes about two and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
 
 `make sched-copies-check` reads the netlist of `make synth` and checks that every unit and port has its own flop for the core reset, fed by `rst_core`, and that the per-port copies of `open_frame`, the common closed frame and `core_time` are four separate sets of flops. It fails on a netlist synthesized with the copies not kept, in which all 16 reset copies merge into one flop of 7,696 loads.
 
