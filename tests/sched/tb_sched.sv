@@ -1484,6 +1484,8 @@ module tb_sched;
         integer n_flushes;
         integer i;
         begin
+            // The advance is set just after a SYNC, because one set past its
+            // send cycle would stop the generator of the port.
             n = sync_n[p];
             while (sync_n[p] == n) @(negedge clk_core);
             n = sync_n[p];
