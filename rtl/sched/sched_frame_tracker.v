@@ -31,13 +31,12 @@ module sched_frame_tracker #(
                      ST_SECOND = 2'd1,
                      ST_LOCKED = 2'd2;
 
+    // in_sync is kept as a register beside state, high in ST_LOCKED, so it
+    // reaches the cutoff timer with no logic in front, like the predictions
     reg [1:0]        state;
     reg              period_known;
     reg [TIME_W-1:0] last_time;
     reg [1:0]        settling;
-
-    // in_sync follows state == ST_LOCKED as a register of its own, so it
-    // reaches the cutoff timer with no logic in front, like the predictions
 
     // ------------------------------------------------------------------------
     // Window tests
