@@ -22,6 +22,7 @@ module sched_port #(
     input  wire [47:0]         sync_frame,
     input  wire [TIME_W-1:0]   sync_time,
     input  wire                link_fault,
+    input  wire                resync,
     output wire                trk_sync,
     output reg                 trk_sync_q,
     output wire [47:0]         trk_next_frame,

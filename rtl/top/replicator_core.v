@@ -861,6 +861,7 @@ module replicator_core (
         .sync_frame          (sync_frame),
         .sync_time           (sync_time),
         .link_fault          (link_fault),
+        .resync              (link_resync),
         .cr_valid            (cr_valid),
         .cr_units            (cr_units),
         .fa_valid            (fa_valid),

@@ -89,6 +89,7 @@ module tb_sched;
     reg  [4*48-1:0]       sync_frame = 0;
     reg  [4*TIME_W-1:0]   sync_time = 0;
     reg  [3:0]            link_fault = 0;
+    reg  [3:0]            resync = 0;
     reg  [3:0]            cr_valid = 0;
     reg  [63:0]           cr_units = 0;
     reg  [3:0]            fa_valid = 0;
@@ -214,6 +215,7 @@ module tb_sched;
         .sync_frame          (sync_frame),
         .sync_time           (sync_time),
         .link_fault          (link_fault),
+        .resync              (resync),
         .cr_valid            (cr_valid),
         .cr_units            (cr_units),
         .fa_valid            (fa_valid),
@@ -1763,12 +1765,224 @@ module tb_sched;
         end
         report("lost FLUSH_ACK on port 2");
 
+        // RESYNC during a resync, newest frame after a flush
+        rs_case_flushing(1);
+        rs_case_wait_ack(1);
+        rs_case_acquire(1, -100);
+        for (i = 0; i <= 4; i = i + 1)
+            rs_case_acquire(1, i);
+        report("RESYNC during a resync on port 1");
+        nf_sweep;
+        report("newest frame after a flush on port 3");
+
         // drain
         wait_cycles(8 * PERIOD);
         report("drain");
         final_checks;
         $finish;
     end
+
+    // ========================================================================
+    // RESYNC during a resync, newest frame after a flush
+    // ========================================================================
+    localparam [2:0] FL_ACK_STATE  = 3'd6;
+    localparam [2:0] FL_JOIN_STATE = 3'd7;
+    localparam       RESYNC_WAIT   = 2700;
+
+    wire [2:0] port_fl_state [0:3];
+    assign port_fl_state[0] = dut.g_port[0].u_port.fl_state;
+    assign port_fl_state[1] = dut.g_port[1].u_port.fl_state;
+    assign port_fl_state[2] = dut.g_port[2].u_port.fl_state;
+    assign port_fl_state[3] = dut.g_port[3].u_port.fl_state;
+
+    // The register pulse reaches the port directly and, a cycle later, as a
+    // link fault, as the core's port status passes it on.
+    task rs_write(input integer p);
+        begin
+            resync[p] = 1'b1;
+            @(negedge clk_core);
+            resync[p] = 1'b0;
+            link_fault[p] = 1'b1;
+            @(negedge clk_core);
+            link_fault[p] = 1'b0;
+        end
+    endtask
+
+    task rs_wait_takes(input integer p, input integer n, input integer limit);
+        integer t;
+        begin
+            t = cycle;
+            while (flush_takes[p] < n && cycle - t < limit)
+                @(negedge clk_core);
+        end
+    endtask
+
+    task rs_wait_run(input integer p, input integer limit);
+        integer t;
+        begin
+            t = cycle;
+            while (!port_run[p] && cycle - t < limit)
+                @(negedge clk_core);
+            // run_rise is taken on the same edge
+            wait_cycles(2);
+        end
+    endtask
+
+    // A second RESYNC while the answer to the first FLUSH is outstanding
+    // must send FLUSH with the next session at once, and the port must wait
+    // for that FLUSH's answer, ignoring a late one of the old session.
+    task rs_case_wait_ack(input integer p);
+        integer n0;
+        integer s0;
+        integer t1;
+        integer t2;
+        begin
+            wait_cycles(PERIOD);
+            n0 = flush_takes[p];
+            ack_lose[p] = 1'b1;
+            rs_write(p);
+            rs_wait_takes(p, n0 + 1, 4 * PERIOD);
+            s0 = last_session[p];
+            wait_cycles(200);
+            if (port_fl_state[p] != FL_ACK_STATE)
+                fail("RESYNC case: port not waiting for FLUSH_ACK", p, port_fl_state[p]);
+            rs_write(p);
+            t1 = cycle;
+            rs_wait_takes(p, n0 + 2, RESYNC_WAIT);
+            t2 = flush_take[p];
+            $display("[%0d] port %0d RESYNC while waiting for FLUSH_ACK: FLUSHes %0d, session %0d then %0d, %0d cycles after the second RESYNC",
+                     cycle, p, flush_takes[p] - n0, s0, last_session[p], t2 - t1);
+            if (flush_takes[p] != n0 + 2) begin
+                fail("no FLUSH after a RESYNC while waiting for FLUSH_ACK", p, flush_takes[p] - n0);
+            end else begin
+                if (last_session[p] != s0 + 8'd1)
+                    fail("FLUSH after the second RESYNC without the next session", last_session[p], s0);
+                stale_session[p] = s0;
+                stale_time[p] = t2 + ACK_DELAY / 2;
+                while (cycle < t2 + ACK_DELAY - 2)
+                    @(negedge clk_core);
+                if (port_fl_state[p] != FL_ACK_STATE || port_credits[p*16 +: 16] != 16'd0)
+                    fail("answer to the FLUSH before the second RESYNC taken", port_fl_state[p],
+                         port_credits[p*16 +: 16]);
+            end
+            rs_wait_run(p, 2 * RETRY);
+            if (!port_run[p] || run_rise[p] - t1 > 8 * PERIOD)
+                fail("port did not resume within eight frames of the second RESYNC", p, run_rise[p] - t1);
+            else if (flush_takes[p] == n0 + 2 && run_rise[p] <= t2 + ACK_DELAY)
+                fail("port rejoined before the answer to its last FLUSH", run_rise[p], t2);
+        end
+    endtask
+
+    // A second RESYNC after the answer, while the port acquires sync, at
+    // steps around its tracker coming back in sync so that a join can be
+    // under way. The port must flush again with the next session.
+    task rs_case_acquire(input integer p, input integer delay);
+        integer n0;
+        integer s0;
+        integer t1;
+        integer t;
+        begin
+            wait_cycles(PERIOD);
+            n0 = flush_takes[p];
+            rs_write(p);
+            rs_wait_takes(p, n0 + 1, 4 * PERIOD);
+            s0 = last_session[p];
+            t = cycle;
+            if (delay < 0) begin
+                while (port_fl_state[p] != FL_JOIN_STATE && cycle - t < PERIOD)
+                    @(negedge clk_core);
+                wait_cycles(-delay);
+            end else begin
+                while (!(port_sync[p] && port_fl_state[p] == FL_JOIN_STATE) && cycle - t < 4 * PERIOD)
+                    @(negedge clk_core);
+                wait_cycles(delay);
+            end
+            if (delay < 0 && port_fl_state[p] != FL_JOIN_STATE)
+                fail("RESYNC case: port not acquiring sync", p, port_fl_state[p]);
+            rs_write(p);
+            t1 = cycle;
+            rs_wait_takes(p, n0 + 2, RESYNC_WAIT);
+            $display("[%0d] port %0d RESYNC while acquiring sync (%0d): FLUSHes %0d, session %0d then %0d, %0d cycles after the second RESYNC",
+                     cycle, p, delay, flush_takes[p] - n0, s0, last_session[p], flush_take[p] - t1);
+            if (flush_takes[p] != n0 + 2)
+                fail("no FLUSH after a RESYNC while acquiring sync", p, delay);
+            else if (last_session[p] != s0 + 8'd1)
+                fail("FLUSH after the second RESYNC without the next session", last_session[p], s0);
+            rs_wait_run(p, 2 * RETRY);
+            if (!port_run[p] || run_rise[p] - t1 > 8 * PERIOD)
+                fail("port did not resume within eight frames of the second RESYNC", p, run_rise[p] - t1);
+        end
+    endtask
+
+    // Two RESYNCs before the FLUSH is taken give one FLUSH.
+    task rs_case_flushing(input integer p);
+        integer n0;
+        integer s0;
+        begin
+            wait_cycles(PERIOD);
+            n0 = flush_takes[p];
+            s0 = last_session[p];
+            rs_write(p);
+            wait_cycles(2);
+            rs_write(p);
+            rs_wait_takes(p, n0 + 1, 4 * PERIOD);
+            wait_cycles(600);
+            $display("[%0d] port %0d two RESYNCs while flushing: FLUSHes %0d, session %0d then %0d",
+                     cycle, p, flush_takes[p] - n0, s0, last_session[p]);
+            if (flush_takes[p] != n0 + 1 || last_session[p] != s0 + 8'd1)
+                fail("two RESYNCs before the FLUSH did not give one FLUSH", flush_takes[p] - n0, last_session[p]);
+            rs_wait_run(p, 8 * PERIOD);
+            if (!port_run[p])
+                fail("port did not resume after two RESYNCs", p, 0);
+        end
+    endtask
+
+    // Port 3 leaves with its link fault held, as with ENABLE low, at steps
+    // around a booking that has it as member, and once long after every copy
+    // has left. With its bookings flushed the port must show no newest
+    // frame, or the lane refuses an ARM with S = 0 as ARM_LATE.
+    task nf_case(input integer delay);
+        integer late_before;
+        integer t;
+        begin
+            wait_cycles(100);
+            late_before = late_handles;
+            arrive(10, 200, 0);
+            wait_cycles(delay);
+            link_fault[3] = 1'b1;
+            t = cycle;
+            while (port_fl_state[3] != FL_JOIN_STATE && cycle - t < 4 * PERIOD)
+                @(negedge clk_core);
+            wait_cycles(4);
+            $display("[%0d] port 3 down %0d cycles after its booking, %0d handle(s) after it left, newest frame valid %0d, lane view %0d",
+                     cycle, delay, late_handles - late_before, newest_valid[3], newest_lane_valid[3]);
+            if (port_fl_state[3] != FL_JOIN_STATE || !flushed[3])
+                fail("port 3 did not flush while down", delay, port_fl_state[3]);
+            if (newest_valid[3] || newest_lane_valid[3])
+                fail("newest frame still valid after the port flushed", delay, frame_offset(newest_frame[3*48 +: 48]));
+            wait_cycles(PERIOD);
+            if (newest_valid[3])
+                fail("newest frame valid on a port that is down", delay, 0);
+            link_fault[3] = 1'b0;
+            rs_wait_run(3, 8 * PERIOD);
+            if (!port_run[3])
+                fail("port 3 did not rejoin after being down", delay, 0);
+        end
+    endtask
+
+    task nf_sweep;
+        integer d;
+        integer late_start;
+        begin
+            late_start = late_handles;
+            wait_cycles(2 * PERIOD);
+            for (d = 6; d <= 12; d = d + 1)
+                nf_case(d);
+            if (late_handles == late_start)
+                fail("newest frame sweep booked no port after it left", 0, 0);
+            nf_case(3 * PERIOD);
+        end
+    endtask
 
     // ========================================================================
     // End of test
