@@ -447,7 +447,9 @@ Flush against copies in flight         Each booked handle releases its slot refe
                                        scheduler's scan releases the others. A copy cut off in the cipher or on the link is
                                        not closed by K29.7 and is discarded by the MAC. CREDIT messages are ignored from the
                                        flush until FLUSH_ACK of the new session.
-RESYNC against a running resync        The sequence restarts at its first step with the next session number.
+RESYNC against a running resync        Once the link has taken the FLUSH of the running sequence, the sequence restarts at its
+                                       first step with the next session number, and only the FLUSH_ACK of that session is
+                                       taken. A RESYNC written before that FLUSH is taken is served by it.
 Release of one slot by several ports   Decrements are taken one per cycle and the slot is freed exactly once, at zero.
 in one cycle
 Release against the set of its slot    A release that arrives before booking has set the count is held and never frees the

@@ -157,6 +157,7 @@ module sched_port #(
     // late.
     reg        close_event_q;
     reg        join_ack_q;
+    reg [1:0]  join_past;
     reg [47:0] join_frame_q;
     reg        book_idle_q;
     reg [7:0]  walk_empty_q;
@@ -173,6 +174,7 @@ module sched_port #(
             walk_empty_q  <= 8'hFF;
             port_run      <= 1'b0;
             join_req      <= 1'b0;
+            join_past     <= 2'b00;
             trk_sync_q    <= 1'b0;
             flushed       <= 1'b0;
         end else begin
@@ -182,6 +184,7 @@ module sched_port #(
             walk_empty_q  <= walk_empty;
             port_run      <= running;
             join_req      <= (fl_state == FL_JOIN) && trk_sync;
+            join_past     <= {join_past[0], join_req};
             trk_sync_q    <= trk_sync;
             flushed       <= (fl_state == FL_REQ) || (fl_state == FL_ACK) || (fl_state == FL_JOIN);
         end
@@ -722,6 +725,26 @@ module sched_port #(
     assign scan_rd_addr = {sc_tag, sc_index[7:0]};
     assign scan_done    = (fl_state == FL_SCAN) && (sc_state == SC_END);
 
+    // A RESYNC after the link has taken the FLUSH of this sequence starts it
+    // again. One that comes earlier is served by that FLUSH. In FL_JOIN the
+    // restart waits until booking can no longer answer a join request, three
+    // cycles after the last one, and a join already answered goes ahead.
+    reg resync_q;
+    reg restart_held;
+
+    wire restart   = resync_q || restart_held;
+    wire join_idle = !trk_sync && !join_req && (join_past == 2'b00);
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            resync_q     <= 1'b0;
+            restart_held <= 1'b0;
+        end else begin
+            resync_q     <= resync;
+            restart_held <= (fl_state == FL_JOIN) && restart;
+        end
+    end
+
     // A map leaves the idle state only once its slice is empty, and the copy
     // slice must have handed its copy to the framer before the flush.
     wire quiet = (ds_state != DS_SEND) && (ds_state != DS_READ) && !cp_valid &&
@@ -831,7 +854,9 @@ module sched_port #(
 
             FL_ACK: begin
                 retry <= retry + 16'd1;
-                if (ack_match) begin
+                if (resync_q) begin
+                    fl_state <= FL_QUIESCE;
+                end else if (ack_match) begin
                     fl_state <= FL_JOIN;
                 end else if (retry == FLUSH_RETRY) begin
                     flush_session <= flush_session + 8'd1;
@@ -839,7 +864,12 @@ module sched_port #(
                 end
             end
 
-            FL_JOIN: if (join_ack_q) fl_state <= FL_RUN;
+            FL_JOIN: begin
+                if (join_ack_q)
+                    fl_state <= FL_RUN;
+                else if (restart && join_idle)
+                    fl_state <= FL_QUIESCE;
+            end
 
             default: fl_state <= FL_REQ;
             endcase

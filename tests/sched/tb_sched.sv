@@ -1769,7 +1769,7 @@ module tb_sched;
         rs_case_flushing(1);
         rs_case_wait_ack(1);
         rs_case_acquire(1, -100);
-        for (i = 0; i <= 4; i = i + 1)
+        for (i = 0; i <= 8; i = i + 1)
             rs_case_acquire(1, i);
         report("RESYNC during a resync on port 1");
         nf_sweep;
@@ -1794,6 +1794,12 @@ module tb_sched;
     assign port_fl_state[1] = dut.g_port[1].u_port.fl_state;
     assign port_fl_state[2] = dut.g_port[2].u_port.fl_state;
     assign port_fl_state[3] = dut.g_port[3].u_port.fl_state;
+
+    wire [1:0] port_tracker_state [0:3];
+    assign port_tracker_state[0] = dut.g_port[0].u_port.u_tracker.state;
+    assign port_tracker_state[1] = dut.g_port[1].u_port.u_tracker.state;
+    assign port_tracker_state[2] = dut.g_port[2].u_port.u_tracker.state;
+    assign port_tracker_state[3] = dut.g_port[3].u_port.u_tracker.state;
 
     // The register pulse reaches the port directly and, a cycle later, as a
     // link fault, as the core's port status passes it on.
@@ -1873,10 +1879,11 @@ module tb_sched;
         end
     endtask
 
-    // A second RESYNC after the answer, while the port acquires sync, at
-    // steps around its tracker coming back in sync so that a join can be
-    // under way. The port must flush again with the next session.
+    // A second RESYNC after the answer, while the port acquires sync, and at
+    // steps after the SYNC that brings its tracker back in sync, so that a
+    // join can be under way. The port must flush again with the next session.
     task rs_case_acquire(input integer p, input integer delay);
+        integer t0;
         integer n0;
         integer s0;
         integer t1;
@@ -1893,17 +1900,20 @@ module tb_sched;
                     @(negedge clk_core);
                 wait_cycles(-delay);
             end else begin
-                while (!(port_sync[p] && port_fl_state[p] == FL_JOIN_STATE) && cycle - t < 4 * PERIOD)
+                while (!(port_fl_state[p] == FL_JOIN_STATE && port_tracker_state[p] == 2'd1 && sync_valid[p]) &&
+                       cycle - t < 4 * PERIOD)
                     @(negedge clk_core);
                 wait_cycles(delay);
             end
             if (delay < 0 && port_fl_state[p] != FL_JOIN_STATE)
                 fail("RESYNC case: port not acquiring sync", p, port_fl_state[p]);
+            t0 = run_rise[p];
             rs_write(p);
             t1 = cycle;
             rs_wait_takes(p, n0 + 2, RESYNC_WAIT);
-            $display("[%0d] port %0d RESYNC while acquiring sync (%0d): FLUSHes %0d, session %0d then %0d, %0d cycles after the second RESYNC",
-                     cycle, p, delay, flush_takes[p] - n0, s0, last_session[p], flush_take[p] - t1);
+            $display("[%0d] port %0d RESYNC while acquiring sync (%0d): FLUSHes %0d, session %0d then %0d, %0d cycles after the second RESYNC, %0s",
+                     cycle, p, delay, flush_takes[p] - n0, s0, last_session[p], flush_take[p] - t1,
+                     (run_rise[p] != t0) ? "joined first" : "restarted from the join");
             if (flush_takes[p] != n0 + 2)
                 fail("no FLUSH after a RESYNC while acquiring sync", p, delay);
             else if (last_session[p] != s0 + 8'd1)

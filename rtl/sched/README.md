@@ -32,7 +32,7 @@ Every stream uses valid/ready. Per-port signals are packed with port 0 in the lo
 | Booking taken | `bk_taken` | out | Pulse one cycle after the booking step itself takes a request |
 | Reference count | `ref_valid`, `ref_ready`, `ref_slot[10:0]`, `ref_count[2:0]` | out | Count of member ports booked, zero frees the slot |
 | Flush release | `rel_valid[4]`, `rel_ready[4]`, `rel_slot[4][10:0]` | out | One release per booked handle whose first copy never reached the lane |
-| Sync | `sync_valid[4]`, `sync_frame[4][47:0]`, `sync_time[4][23:0]`, `link_fault[4]` | in | `sync_time` is `core_time` at the boundary |
+| Sync | `sync_valid[4]`, `sync_frame[4][47:0]`, `sync_time[4][23:0]`, `link_fault[4]`, `resync[4]` | in | `sync_time` is `core_time` at the boundary, `resync` is the RESYNC pulse of LINK CONTROL |
 | Credits | `cr_valid[4]`, `cr_units[4][15:0]` | in | Units of 64 B returned |
 | Flush | `flush_req_valid[4]`, `flush_req_ready[4]`, `flush_session[4][7:0]`, `fa_valid[4]`, `fa_session[4][7:0]`, `fa_credits[4][15:0]` | out, in | FLUSH request and FLUSH_ACK with absolute credit |
 | Handle push | `hp_valid[4]`, `hp_ready[4]`, `hp_slot`, `hp_len`, `hp_tagged`, `hp_group`, `hp_frame[47:0]` | out | Fields shared, one valid per member port |
@@ -100,6 +100,8 @@ The dispatcher sends the copies of its frame D in list order, which is map order
 ### 3.6 Sync loss and flush
 
 When a running port loses sync, it stops booking at once, lets the copy in hand and any map in progress finish, waits for the copy slice to hand its copy to the framer, and pulses `flush_event`. It then waits for the booking step to go idle and for its walk queues to drain, scans its lists from D onward, and releases every handle whose first copy never reached the lane. Credits are cleared and ignored until the FLUSH_ACK that carries the new session, whose absolute count is loaded. The port joins again when its tracker is back in sync, starting at the booking step's current open frame with empty lists and zero booked bytes. The other ports are not touched.
+
+A RESYNC also reaches the port as a link fault, which takes a running port out of sync. During a flush it is acted on only once the link has taken the FLUSH, because until then that FLUSH already carries the next session. From then on, in `FL_ACK` or `FL_JOIN`, it sends the port back to `FL_QUIESCE`, so the port flushes again with the next session and waits for the answer to that FLUSH. In `FL_JOIN` the restart waits until no join request of the port can still be answered by booking, three cycles after the last one. A join that booking has already answered goes ahead, and the port then leaves sync on the same RESYNC.
 
 After a reset the ports start with the same FLUSH (session 1). An unanswered FLUSH is repeated with the next session FLUSH_RETRY cycles after the link took it. The value is above the link's 125 us FLUSH_ACK timeout and the longest wait of a FLUSH in the link, so the first FLUSH has expired before its retry and only one is outstanding. The specification derives the bound of a resync with lost FLUSH_ACKs from it. A port whose dispatch falls more than four closed frames behind is flushed the same way (`stall_flush`), which keeps a list region from being reused while it still holds a frame.
 
@@ -172,6 +174,9 @@ The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilat
 | Port 0 credits held until the last copy of a frame waits with its map out, then released with the lane stalling the copy slice 0 to 3 cycles, with and without a copy of the next frame listed | The slice alone holds the dispatch frame (20 cycles) and the pending view, the copy stays covered by `pend_valid` and `dispatch_frame` |
 | Port 3 leaves run 4 cycles before to 16 cycles after the start of a booking that has it as member, 21 runs | Handles after the leave for 8 to 11 cycles, every slot returned after each rejoin |
 | The MAC's answer to a FLUSH of port 2 is lost, the link model raises the timeout fault 11,250 cycles (125 us) after the FLUSH and passes a stale answer of the lost session 20 cycles after the retry | Retry 1 to 16 cycles past FLUSH_RETRY with the next session, stale answer ignored, one flush only, rejoin after the retry's answer and within three frames of the fault |
+| Two RESYNCs on port 1 before its FLUSH is taken | One FLUSH, with the next session |
+| RESYNC on port 1 with the answer lost, a second RESYNC 200 cycles after the FLUSH is taken, and the answer of the first session 20 cycles after the second FLUSH | FLUSH with the next session within 2,700 cycles (30 us), old answer ignored, rejoin after the new answer and within eight frames |
+| A second RESYNC on port 1 while it acquires sync, and 0 to 8 cycles after the SYNC that brings it back in sync | FLUSH with the next session within 2,700 cycles and a rejoin within eight frames, whether the port restarts from `FL_JOIN` (up to 1 cycle) or joins first (2 cycles and later) |
 
 The worst map margin of the run is 1,155 cycles on port 0, three cycles less than without the slices.
 
