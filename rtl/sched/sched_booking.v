@@ -29,6 +29,7 @@ module sched_booking #(
     input  wire [PORTS*16-1:0]  frame_budget,
     input  wire [PORTS-1:0]     port_run,
     input  wire [PORTS-1:0]     join_req,
+    input  wire [PORTS-1:0]     port_flushed,
     output reg  [PORTS-1:0]     join_ack,
     output wire [47:0]          open_frame,
     output reg                  closed_valid,
@@ -94,16 +95,19 @@ module sched_booking #(
     // the flush scan.
     reg [PORTS-1:0]   run_q;
     reg [PORTS-1:0]   join_q;
+    reg [PORTS-1:0]   flushed_q;
     reg [3*PORTS-1:0] join_ack_q;
 
     always @(posedge clk_core) begin
         if (rst_core) begin
             run_q      <= {PORTS{1'b0}};
             join_q     <= {PORTS{1'b0}};
+            flushed_q  <= {PORTS{1'b0}};
             join_ack_q <= {(3*PORTS){1'b0}};
         end else begin
             run_q      <= port_run;
             join_q     <= join_req;
+            flushed_q  <= port_flushed;
             join_ack_q <= {join_ack_q[2*PORTS-1:0], join_ack};
         end
     end
@@ -318,6 +322,13 @@ module sched_booking #(
 
             default: state <= S_IDLE;
             endcase
+
+            // A port has nothing booked once its flush scan is over. The
+            // flush waited for booking to go idle after the port left, so a
+            // request that still booked the port is already counted here.
+            for (p = 0; p < PORTS; p = p + 1)
+                if (flushed_q[p])
+                    newest_valid[p] <= 1'b0;
         end
     end
 

@@ -296,6 +296,7 @@ module sched_top #(
         .frame_budget   (frame_budget),
         .port_run       (port_run),
         .join_req       (join_req),
+        .port_flushed   (flushed),
         .join_ack       (join_ack),
         .open_frame     (open_frame),
         .closed_valid   (common_closed_valid),

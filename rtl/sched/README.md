@@ -101,6 +101,8 @@ The dispatcher sends the copies of its frame D in list order, which is map order
 
 When a running port loses sync, it stops booking at once, lets the copy in hand and any map in progress finish, waits for the copy slice to hand its copy to the framer, and pulses `flush_event`. It then waits for the booking step to go idle and for its walk queues to drain, scans its lists from D onward, and releases every handle whose first copy never reached the lane. Credits are cleared and ignored until the FLUSH_ACK that carries the new session, whose absolute count is loaded. The port joins again when its tracker is back in sync, starting at the booking step's current open frame with empty lists and zero booked bytes. The other ports are not touched.
 
+Booking clears `newest_valid` of a port while the port shows `flushed`, from the end of its flush scan until it runs again. The scan starts only after booking has gone idle since the port left, so a request that booked the port after it left has set `newest_frame` by then and is cleared with the rest. An ARM with S = 0 is therefore accepted on a port that has flushed.
+
 A RESYNC also reaches the port as a link fault, which takes a running port out of sync. During a flush it is acted on only once the link has taken the FLUSH, because until then that FLUSH already carries the next session. From then on, in `FL_ACK` or `FL_JOIN`, it sends the port back to `FL_QUIESCE`, so the port flushes again with the next session and waits for the answer to that FLUSH. In `FL_JOIN` the restart waits until no join request of the port can still be answered by booking, three cycles after the last one. A join that booking has already answered goes ahead, and the port then leaves sync on the same RESYNC.
 
 After a reset the ports start with the same FLUSH (session 1). An unanswered FLUSH is repeated with the next session FLUSH_RETRY cycles after the link took it. The value is above the link's 125 us FLUSH_ACK timeout and the longest wait of a FLUSH in the link, so the first FLUSH has expired before its retry and only one is outstanding. The specification derives the bound of a resync with lost FLUSH_ACKs from it. A port whose dispatch falls more than four closed frames behind is flushed the same way (`stall_flush`), which keeps a list region from being reused while it still holds a frame.
@@ -177,6 +179,7 @@ The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilat
 | Two RESYNCs on port 1 before its FLUSH is taken | One FLUSH, with the next session |
 | RESYNC on port 1 with the answer lost, a second RESYNC 200 cycles after the FLUSH is taken, and the answer of the first session 20 cycles after the second FLUSH | FLUSH with the next session within 2,700 cycles (30 us), old answer ignored, rejoin after the new answer and within eight frames |
 | A second RESYNC on port 1 while it acquires sync, and 0 to 8 cycles after the SYNC that brings it back in sync | FLUSH with the next session within 2,700 cycles and a rejoin within eight frames, whether the port restarts from `FL_JOIN` (up to 1 cycle) or joins first (2 cycles and later) |
+| Port 3 held down, as with ENABLE low, 6 to 12 cycles after the start of a booking that has it as member (handles after the leave at 8 to 11), and once three frames after its copies left | `newest_valid` low at booking and in the lane's view once the port has flushed, and while it stays down |
 
 The worst map margin of the run is 1,155 cycles on port 0, three cycles less than without the slices.
 
@@ -197,6 +200,8 @@ Each new check was seen to fail on a broken copy of the design, as the table sho
 | Booking keeps a joining port only for two cycles after `join_ack` | Join acknowledged to a port that is not joining (7) |
 | A copy in the copy slice left out of `pend_valid` | Copy in the slice missing from the pending view |
 | Lane view of `newest_frame` 16 cycles late instead of one | Copy left before the lane saw its booking |
+| RESYNC not acted on in `FL_ACK` and `FL_JOIN` | No FLUSH after a RESYNC while waiting for FLUSH_ACK, and while acquiring sync |
+| `newest_valid` cleared on the cycle booking sees the port leave instead of while it shows `flushed` | Newest frame still valid after the port flushed (leave 8 cycles after the booking start) |
 
 The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against five more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken) and the former retry of 65,535 cycles (2, retry time and rejoin). It takes about three and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
 
