@@ -62,7 +62,7 @@ TEST_STEPS += sched-test-negative
 sched-cutoff-formal:
 	@mkdir -p $(SCHED_BUILD)
 	rm -rf $(SCHED_BUILD)/cutoff_prove
-	cd tests/sched && timeout 300 sby -f -d $(CURDIR)/$(SCHED_BUILD)/cutoff_prove cutoff.sby > /dev/null
+	cd tests/sched && timeout 300 sby -f -d $(abspath $(SCHED_BUILD))/cutoff_prove cutoff.sby > /dev/null
 	@grep -h "summary: successful\|DONE" $(SCHED_BUILD)/cutoff_prove/logfile.txt | tail -2
 	@grep -q "^PASS" $(SCHED_BUILD)/cutoff_prove/status
 
