@@ -120,7 +120,7 @@ Every signal between the booking step, the list banks and a port is registered n
 | `walk_base_tag` | Beside the banks | 1 cycle | No handle of the old map frame is left when it changes, so only a set-aside can come a cycle late |
 | `close_event`, `join_ack`, `open_frame` | In the port | 1 cycle | All three are delayed alike, so a joining port still takes the open frame of its own join |
 | `book_idle` | At booking and in the port | 2 cycles | A request that includes a leaving port started at least 7 cycles before it left, and booking stays busy until that request's handles are in the slice |
-| `port_run`, `join_req` | In the port and at booking | 2 cycles | Booking keeps a joining port active for four cycles after `join_ack`, and a handle booked after a port left is released by its flush scan |
+| `port_run`, `join_req`, `flushed` | In the port and at booking | 2 cycles | Booking keeps a joining port active for four cycles after `join_ack`, a handle booked after a port left is released by its flush scan, and `flushed` only delays the clear of `newest_valid` on a port that holds nothing |
 | Tracker predictions, sync state | In the port and before the cutoff timer | 1 to 2 cycles | Boundaries are absolute times and change only at a SYNC, far from a cutoff |
 | Map words | Two-entry slice | 1 cycle | One word per cycle, and a map is closed only once the slice is empty |
 | Copy requests | One-entry slice | 1 cycle | A copy is offered at most once in six cycles. The copy counts as pending, the frame does not advance past it, and a flush waits for it to reach the framer |
