@@ -1843,13 +1843,15 @@ with no frame to spare.
 
 The session number is kept per port in the core and is 8 bits wide. After a
 core reset every port sends FLUSH with session 1, and each later flush or
-retry adds one. A RESYNC written while the port recovers restarts the steps
-at step 1 once the link has taken the FLUSH of step 3, so the port sends
-FLUSH with the next session and waits for its FLUSH_ACK. A RESYNC written
-before that FLUSH is taken is served by it. A port joins only while booking holds a closed frame, that
+retry adds one. A port joins only while booking holds a closed frame, that
 is, once a marker has passed since the cutoff timer last started. While the
 port is out of sync, its copies are counted as OUT_OF_SYNC, and the common
 cutoff is taken from the other ports, so it moves by at most the port skew.
+
+A RESYNC written while the port recovers restarts the steps at step 1 once
+the link has taken the FLUSH of step 3, so the port sends FLUSH with the
+next session and waits for its FLUSH_ACK. A RESYNC written before that FLUSH
+is taken is served by it.
 
 12 Assumed External Figures
 ---------------------------
