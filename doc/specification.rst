@@ -1872,6 +1872,11 @@ port, whatever its member count there, except a packet that the classifier
 drops as NO_MEMBER. The common cutoff is then taken from the other ports, so
 it moves by at most the port skew.
 
+A RESYNC written while the port recovers restarts the steps at step 1 once
+the link has taken the FLUSH of step 3, so the port sends FLUSH with the
+next session and waits for its FLUSH_ACK. A RESYNC written before that FLUSH
+is taken is served by it.
+
 12 Assumed External Figures
 ---------------------------
 

@@ -32,7 +32,7 @@ Every stream uses valid/ready. Per-port signals are packed with port 0 in the lo
 | Booking taken | `bk_taken` | out | Pulse one cycle after the booking step itself takes a request |
 | Reference count | `ref_valid`, `ref_ready`, `ref_slot[10:0]`, `ref_count[2:0]` | out | Count of member ports booked, zero frees the slot |
 | Flush release | `rel_valid[4]`, `rel_ready[4]`, `rel_slot[4][10:0]` | out | One release per booked handle whose first copy never reached the lane |
-| Sync | `sync_valid[4]`, `sync_frame[4][47:0]`, `sync_time[4][23:0]`, `link_fault[4]` | in | `sync_time` is `core_time` at the boundary |
+| Sync | `sync_valid[4]`, `sync_frame[4][47:0]`, `sync_time[4][23:0]`, `link_fault[4]`, `resync[4]` | in | `sync_time` is `core_time` at the boundary, `resync` is the RESYNC pulse of LINK CONTROL |
 | Credits | `cr_valid[4]`, `cr_units[4][15:0]` | in | Units of 64 B returned |
 | Flush | `flush_req_valid[4]`, `flush_req_ready[4]`, `flush_session[4][7:0]`, `fa_valid[4]`, `fa_session[4][7:0]`, `fa_credits[4][15:0]` | out, in | FLUSH request and FLUSH_ACK with absolute credit |
 | Handle push | `hp_valid[4]`, `hp_ready[4]`, `hp_slot`, `hp_len`, `hp_tagged`, `hp_group`, `hp_frame[47:0]` | out | Fields shared, one valid per member port |
@@ -101,6 +101,10 @@ The dispatcher sends the copies of its frame D in list order, which is map order
 
 When a running port loses sync, it stops booking at once, lets the copy in hand and any map in progress finish, waits for the copy slice to hand its copy to the framer, and pulses `flush_event`. It then waits for the booking step to go idle and for its walk queues to drain, scans its lists from D onward, and releases every handle whose first copy never reached the lane. Credits are cleared and ignored until the FLUSH_ACK that carries the new session, whose absolute count is loaded. The port joins again when its tracker is back in sync, starting at the booking step's current open frame with empty lists and zero booked bytes. The other ports are not touched.
 
+Booking clears `newest_valid` of a port while the port shows `flushed`, from the end of its flush scan until it runs again. The scan starts only after booking has gone idle since the port left, so a request that booked the port after it left has set `newest_frame` by then and is cleared with the rest. An ARM with S = 0 is therefore accepted on a port that has flushed.
+
+A RESYNC also reaches the port as a link fault, which takes a running port out of sync. During a flush it is acted on only once the link has taken the FLUSH, because until then that FLUSH already carries the next session. From then on, in `FL_ACK` or `FL_JOIN`, it sends the port back to `FL_QUIESCE`, so the port flushes again with the next session and waits for the answer to that FLUSH. In `FL_JOIN` the restart waits until no join request of the port can still be answered by booking, three cycles after the last one. A join that booking has already answered goes ahead, and the port then leaves sync on the same RESYNC.
+
 After a reset the ports start with the same FLUSH (session 1). An unanswered FLUSH is repeated with the next session FLUSH_RETRY cycles after the link took it. The value is above the link's 125 us FLUSH_ACK timeout and the longest wait of a FLUSH in the link, so the first FLUSH has expired before its retry and only one is outstanding. The specification derives the bound of a resync with lost FLUSH_ACKs from it. A port whose dispatch falls more than four closed frames behind is flushed the same way (`stall_flush`), which keeps a list region from being reused while it still holds a frame.
 
 ### 3.7 Registers between units
@@ -116,7 +120,7 @@ Every signal between the booking step, the list banks and a port is registered n
 | `walk_base_tag` | Beside the banks | 1 cycle | No handle of the old map frame is left when it changes, so only a set-aside can come a cycle late |
 | `close_event`, `join_ack`, `open_frame` | In the port | 1 cycle | All three are delayed alike, so a joining port still takes the open frame of its own join |
 | `book_idle` | At booking and in the port | 2 cycles | A request that includes a leaving port started at least 7 cycles before it left, and booking stays busy until that request's handles are in the slice |
-| `port_run`, `join_req` | In the port and at booking | 2 cycles | Booking keeps a joining port active for four cycles after `join_ack`, and a handle booked after a port left is released by its flush scan |
+| `port_run`, `join_req`, `flushed` | In the port and at booking | 2 cycles | Booking keeps a joining port active for four cycles after `join_ack`, a handle booked after a port left is released by its flush scan, and `flushed` only delays the clear of `newest_valid` on a port that holds nothing |
 | Tracker predictions, sync state | In the tracker and before the cutoff timer | 1 cycle | Boundaries are absolute times. The sync flag, next frame and next boundary of a port pass the same registers, so the timer never sees a port in sync with the frame of a rejected SYNC |
 | Map words | Two-entry slice | 1 cycle | One word per cycle, and a map is closed only once the slice is empty |
 | Copy requests | One-entry slice | 1 cycle | A copy is offered at most once in six cycles. The copy counts as pending, the frame does not advance past it, and a flush waits for it to reach the framer |
@@ -175,6 +179,10 @@ The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilat
 | One SYNC of port 1 sent 400 cycles (4.4 us) before its boundary, outside MISS_WINDOW, with packets up to the next cutoff | Port 1 leaves sync 3 cycles after the SYNC, the next cutoff comes at its lead from the other ports, rejoin within eight frames |
 | One SYNC of port 2 on time with its frame number 5 ahead | The same |
 | Link faults, as a RESYNC gives, on ports 0 to 2 from 400 to 340 cycles before a cutoff that then fires from port 3 alone, and on port 3 20 cycles after it, its marker held behind two 1,518 B packets without members until 350 cycles after the timer stopped | The marker closes nothing, every port rejoins at a frame closed after the timer restarted, maps on time |
+| Two RESYNCs on port 1 before its FLUSH is taken | One FLUSH, with the next session |
+| RESYNC on port 1 with the answer lost, a second RESYNC 200 cycles after the FLUSH is taken, and the answer of the first session 20 cycles after the second FLUSH | FLUSH with the next session within 2,700 cycles (30 us), old answer ignored, rejoin after the new answer and within eight frames |
+| A second RESYNC on port 1 while it acquires sync, and 0 to 8 cycles after the SYNC that brings it back in sync | FLUSH with the next session within 2,700 cycles and a rejoin within eight frames, whether the port restarts from `FL_JOIN` (up to 1 cycle) or joins first (2 cycles and later) |
+| Port 3 held down, as with ENABLE low, 6 to 12 cycles after the start of a booking that has it as member (handles after the leave at 8 to 11), and once three frames after its copies left | `newest_valid` low at booking and in the lane's view once the port has flushed, and while it stays down |
 
 The worst map margin of the run is 1,155 cycles on port 0, three cycles less than without the slices.
 
@@ -197,6 +205,8 @@ Each new check was seen to fail on a broken copy of the design, as the table sho
 | Lane view of `newest_frame` 16 cycles late instead of one | Copy left before the lane saw its booking |
 | Sync flag registered in the port before the timer's register, one cycle behind the predictions | Timer sees a port in sync at another frame's boundary (both rejected SYNCs), cutoff 690 cycles ahead of its lead, skew alarm |
 | Epoch table kept when the timer stops | Booking holds a closed frame while the timer is stopped, port joined with no marker since the timer started, map not ahead of its boundary (port 0, every frame) |
+| RESYNC not acted on in `FL_ACK` and `FL_JOIN` | No FLUSH after a RESYNC while waiting for FLUSH_ACK, and while acquiring sync |
+| `newest_valid` cleared on the cycle booking sees the port leave instead of while it shows `flushed` | Newest frame still valid after the port flushed (leave 8 cycles after the booking start) |
 
 The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against seven more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken), the former retry of 65,535 cycles (2, retry time and rejoin), the next frame of each port reaching the cutoff timer one cycle ahead of its sync flag (30, early SYNC on port 1) and the epoch table kept when the timer stops (6, stop with a marker in flight). It takes about two and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
 
