@@ -743,6 +743,8 @@ module mac_model #(
             return;
         end
 
+        if (return_fault(due, symbol_ps)) return;
+
         if (error_burst > 0) error_gap--;
         if (error_burst > 0 && error_gap <= 0) begin
             ret_queue.push_back(bad_code);
@@ -823,6 +825,99 @@ module mac_model #(
             bit_index++;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Return-pair errors by kind
+    // ------------------------------------------------------------------------
+    // From traffic frame port<p>_ret_errors_frame the MAC sends, one after
+    // another and port<p>_ret_spacing symbols apart at least, the invalid
+    // symbols, the K28.5s of the wrong disparity and the CREDITs with a bad
+    // CRC-8 that the case asks for. All counts are 0 unless a case sets them.
+    // abcdei fghj = 111000 0011 with bit a in bit 0, a code at neither disparity
+    localparam logic [9:0] INVALID_SYMBOL = 10'b1100000111;
+
+    int     ret_invalid   = -1;
+    int     ret_disparity = 0;
+    int     ret_bad_crc   = 0;
+    int     ret_spacing   = 0;
+    int     ret_wait      = 0;
+    longint resend_after  = -1;
+    string  ret_errors_key = "";
+
+    initial begin
+        #1;
+        if (params.exists($sformatf("port%0d_ret_errors_frame", PORT)))
+            ret_errors_key = $sformatf("port%0d_ret_errors_frame", PORT);
+    end
+
+    function automatic void ret_errors_start();
+        string prefix = $sformatf("port%0d_ret_", PORT);
+        ret_invalid   = int'(param({prefix, "invalid"}, 0));
+        ret_disparity = int'(param({prefix, "disparity"}, 0));
+        ret_bad_crc   = int'(param({prefix, "bad_credits"}, 0));
+        ret_spacing   = int'(param({prefix, "spacing"}, 150));
+        ret_wait      = ret_spacing;
+    endfunction
+
+    // A CREDIT with a bad CRC carries units, so the port loses them until
+    // the MAC repeats its running count after the next SYNC.
+    function automatic void send_credit(input bit bad);
+        byte unsigned data [$];
+        logic [7:0] crc = 0;
+        returned += owed;
+        freed_count = (freed_count + owed) % 65536;
+        owed = 0;
+        data.push_back(freed_count[15:8]);
+        data.push_back(freed_count[7:0]);
+        queue_symbol(K28_4, 1);
+        foreach (data[i]) begin
+            queue_symbol(data[i], 0);
+            crc = crc8_byte(crc, data[i]);
+        end
+        queue_symbol(bad ? ~crc : crc, 0);
+    endfunction
+
+    function automatic bit return_fault(input longint due, input longint symbol_ps);
+        bit room = $time + 6 * symbol_ps < due;
+        if (ret_invalid < 0) begin
+            if (ret_errors_key != "" && params.exists("base_index")
+                    && next_index - 1 >= params["base_index"] + params[ret_errors_key])
+                ret_errors_start();
+            return 0;
+        end
+
+        if (resend_after >= 0 && cur_frame > resend_after && room && !credit_held()) begin
+            resend_after = -1;
+            send_credit(0);
+            $fdisplay(log, "RET_REPEAT %0d %0d %0d", PORT, freed_count, $time);
+            return 1;
+        end
+
+        if (ret_wait > 0) ret_wait--;
+        if (ret_wait > 0) return 0;
+        if (ret_invalid > 0) begin
+            ret_queue.push_back(INVALID_SYMBOL);
+            ret_invalid--;
+            $fdisplay(log, "RET_ERROR %0d invalid %0d", PORT, $time);
+        end else if (ret_disparity > 0) begin
+            // The symbol of the other disparity leaves ret_rd as it was,
+            // which is also where a decoder that follows the received code
+            // ends up.
+            bit flipped = !ret_rd;
+            ret_queue.push_back(enc8b10b(K28_5, 1, flipped));
+            ret_disparity--;
+            $fdisplay(log, "RET_ERROR %0d disparity %0d", PORT, $time);
+        end else if (ret_bad_crc > 0 && owed > 0 && room && !credit_held()) begin
+            send_credit(1);
+            ret_bad_crc--;
+            resend_after = cur_frame;
+            $fdisplay(log, "RET_ERROR %0d bad_crc %0d %0d", PORT, $time, freed_count);
+        end else begin
+            return 0;
+        end
+        ret_wait = ret_spacing;
+        return 1;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Summary

@@ -20,6 +20,7 @@ module rgmii_monitor #(
     bit           err;
     int           frames = 0;
     int           log = 0;
+    int           bytes_log = 0;
 
     // Zero-width pulses from the output cell models are filtered out.
     logic txc_clean = 0;
@@ -57,6 +58,7 @@ module rgmii_monitor #(
             end
         if (log == 0) log = $fopen($sformatf("%s/tx%0d.log", case_dir, INDEX), "w");
         frames++;
+        log_bytes();
         if (start < 0 || frame.size() - start < 5) begin
             $fdisplay(log, "TXFRAME %0d %0d 0 %0d", INDEX, frame.size(), $time);
             return;
@@ -66,6 +68,15 @@ module rgmii_monitor #(
         fcs_ok = eth_fcs(body) == fcs && !err;
         $fdisplay(log, "TXFRAME %0d %0d %0d %0d", INDEX, body.size() + 4, fcs_ok, $time);
         $fflush(log);
+    endfunction
+
+    // Every byte between TX_CTL rising and falling, preamble and FCS included
+    function automatic void log_bytes();
+        string text = "";
+        if (bytes_log == 0) bytes_log = $fopen($sformatf("%s/tx%0d_bytes.log", case_dir, INDEX), "w");
+        foreach (frame[i]) text = {text, $sformatf("%02x", frame[i])};
+        $fdisplay(bytes_log, "TXBYTES %0d %0d %0d %0d %s", INDEX, frame.size(), err, $time, text);
+        $fflush(bytes_log);
     endfunction
 
 endmodule

@@ -2,11 +2,13 @@
 # ============================================================================
 # top_cases.py : review-row scenarios, their checks and the case runner
 # ============================================================================
+import functools
 import json
 import os
 import subprocess
 import sys
 import time
+import zlib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
@@ -623,6 +625,7 @@ class ReviewChecker(tb_check.Checker):
         handlers = {"lost_ack": self.check_lost_ack, "lock_drop": self.check_lock_drop,
                     "undisturbed": self.check_undisturbed, "last_member": self.check_last_member,
                     "edit_bound": self.check_edit_bound}
+        handlers.update({kind: functools.partial(check, self) for kind, check in MISC_CHECKS.items()})
         stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters"}
         for check in self.case["checks"]:
             if check["kind"] in handlers:
@@ -722,6 +725,174 @@ def negative(folders):
             failed += 1
     print(f"tb-rows-negative: {len(folders) - failed} rejected, {failed} not")
     return 1 if failed else 0
+
+
+# ----------------------------------------------------------------------------
+# Mailbox frames and return-pair code errors
+# ----------------------------------------------------------------------------
+
+RETURN_SYMBOL_PS = 66_667
+BURST_SYMBOLS = 64
+PREAMBLE = bytes([0x55] * 7 + [0xD5])
+
+
+def sc_mailbox(case, desc):
+    """CLEAR, sixteen TX_DATA writes and START with LENGTH 64 on each uplink."""
+    reg = case.reg
+    words = desc.get("words", 16)
+    busy = 1 << reg["REG_UPLINK_TX_STATUS_BUSY_LSB"]
+    error = 1 << reg["REG_UPLINK_TX_STATUS_ERROR_LSB"]
+    count_lsb = reg["REG_UPLINK_TX_STATUS_WORDS_LSB"]
+    count_mask = ((1 << reg["REG_UPLINK_TX_STATUS_WORDS_WIDTH"]) - 1) << count_lsb
+    case.start_traffic()
+    case.idle_until(0, 1000)
+
+    frames = []
+    for uplink in desc.get("uplinks", [0, 1]):
+        data = [case.rng.randrange(1 << 32) for _ in range(words)]
+        case.write(f"REG_UPLINK_TX_COMMAND_{uplink}", 1 << reg["REG_UPLINK_TX_COMMAND_CLEAR_LSB"])
+        case.read(f"REG_UPLINK_TX_STATUS_{uplink}", f"mailbox_cleared_{uplink}", 0, count_mask | error | busy)
+        for word in data:
+            case.write(f"REG_UPLINK_TX_DATA_{uplink}", word)
+        case.read(f"REG_UPLINK_TX_STATUS_{uplink}", f"mailbox_words_{uplink}", words << count_lsb,
+                  count_mask | error | busy)
+        case.write(f"REG_UPLINK_TX_COMMAND_{uplink}", 1 << reg["REG_UPLINK_TX_COMMAND_START_LSB"] | 4 * words)
+        # 8 + 4 x words + 4 bytes at 8 ns, well inside the wait
+        case.wait_ns(desc.get("send_wait_ns", 3000))
+        case.read(f"REG_UPLINK_TX_STATUS_{uplink}", f"mailbox_sent_{uplink}", 0, count_mask | error | busy)
+        frames.append({"uplink": uplink, "bytes": b"".join(word.to_bytes(4, "big") for word in data).hex()})
+
+    case.checks.append({"kind": "mailbox", "frames": frames})
+    case.finish(drain_frames=1, counters=False)
+
+
+def sc_return_errors(case, desc):
+    """Invalid symbols, a K28.5 of the wrong disparity and CREDITs with a bad CRC on one port's return pair."""
+    reg = case.reg
+    port = desc.get("port", 2)
+    tb_gen.simple_groups(case, 1, [1, 1, 1, 1])
+    case.provision()
+    before = [(f"REG_LINK_CODE_ERRORS_{port}", "code_errors_before"),
+              (reg.counter(f"PORT{port}_CODE_ERRORS"), "code_count_before"),
+              (reg.counter(f"PORT{port}_SYNC_LOSSES"), "sync_losses_before")]
+    for name, label in before:
+        case.read(name, label, 0, 0)
+    case.start_traffic()
+
+    kinds = {"invalid": desc.get("invalid", 3), "disparity": desc.get("disparity", 1),
+             "bad_credits": desc.get("bad_credits", 2)}
+    prefix = f"port{port}_ret_"
+    case.params[prefix + "errors_frame"] = desc.get("error_frame", 1)
+    case.params[prefix + "spacing"] = desc.get("spacing", 150)
+    for kind, count in kinds.items():
+        case.params[prefix + kind] = count
+
+    # Copies in every frame, so each bad CREDIT carries units
+    for rel in range(desc.get("frames", 10)):
+        for uplink in range(2):
+            case.at(uplink, rel, 3000 + 8000 * uplink)
+            case.packet(uplink, 512, 0)
+
+    case.checks.append({"kind": "return_errors", "port": port, "units": case.params["credit_units"], **kinds})
+    finish_with_reads(case, [(f"REG_LINK_CODE_ERRORS_{port}", "code_errors_after", 0, 0),
+                             (reg.counter(f"PORT{port}_CODE_ERRORS"), "code_count_after", 0, 0),
+                             (reg.counter(f"PORT{port}_SYNC_LOSSES"), "sync_losses_after", 0, 0),
+                             (f"REG_LINK_CREDITS_{port}", "credits_after", 0, 0)])
+
+
+def check_mailbox(checker, check):
+    """Preamble, SFD, the words in the order written, first byte in bits 31:24, and their FCS."""
+    for uplink in sorted({frame["uplink"] for frame in check["frames"]}):
+        wanted = [bytes.fromhex(frame["bytes"]) for frame in check["frames"] if frame["uplink"] == uplink]
+        sent = [fields for fields in checker.lines(f"tx{uplink}_bytes.log", required=False) if fields[0] == "TXBYTES"]
+        if len(sent) != len(wanted):
+            checker.fail(f"uplink {uplink} sent {len(sent)} mailbox frames, {len(wanted)} were started")
+        for number, (fields, body) in enumerate(zip(sent, wanted)):
+            raw = bytes.fromhex(fields[5]) if len(fields) > 5 else b""
+            where = f"uplink {uplink} mailbox frame {number} at {int(fields[4]) / 1e6:.3f} us"
+            if raw[:8] != PREAMBLE:
+                checker.fail(f"{where}: starts {raw[:8].hex()}, expected preamble and SFD {PREAMBLE.hex()}")
+                continue
+            data, fcs = raw[8:-4], raw[-4:]
+            good = fields[3] == "0"
+            if not good:
+                checker.fail(f"{where}: TX_CTL error inside the frame")
+            if data != body:
+                offset = next((index for index in range(min(len(data), len(body))) if data[index] != body[index]),
+                              min(len(data), len(body)))
+                word = offset // 4
+                text = (f"{where}: {len(data)} bytes after the SFD, {len(body)} written; first difference at byte "
+                        f"{offset}, word {word} sent as {data[4 * word:4 * word + 4].hex() or 'nothing'}, "
+                        f"written as {body[4 * word:4 * word + 4].hex() or 'nothing'}")
+                if len(data) == len(body) and data[4:] == body[:-4]:
+                    text += "; the frame is one word late, it opens with an unwritten word and lacks the last"
+                checker.fail(text)
+                good = False
+            if fcs != (zlib.crc32(data) & 0xFFFFFFFF).to_bytes(4, "little"):
+                checker.fail(f"{where}: FCS {fcs.hex()} does not match the bytes sent")
+                good = False
+            if good:
+                checker.notes.append(f"{where}: {len(body)} bytes as written, FCS good")
+
+
+def check_return_errors(checker, check):
+    """Every invalid symbol and bad CRC counted once, the port in sync and its credits made good."""
+    port = check["port"]
+    sent = {"invalid": [], "disparity": [], "bad_crc": []}
+    for fields in checker.events(port, "RET_ERROR"):
+        sent[fields[2]].append(int(fields[3]))
+    repeats = checker.events(port, "RET_REPEAT")
+    asked = {"invalid": check["invalid"], "disparity": check["disparity"], "bad_crc": check["bad_credits"]}
+    for kind, count in asked.items():
+        if len(sent[kind]) != count:
+            checker.fail(f"port {port}: the MAC sent {len(sent[kind])} return-pair errors of kind {kind}, "
+                         f"the case asks for {count}")
+    if len(repeats) != check["bad_credits"]:
+        checker.fail(f"port {port}: the MAC repeated its running count {len(repeats)} times after "
+                     f"{check['bad_credits']} bad CREDITs")
+    times = sorted(time for kind in sent.values() for time in kind)
+    closest = min((later - earlier for earlier, later in zip(times, times[1:])), default=None)
+    if closest is not None and closest < BURST_SYMBOLS * RETURN_SYMBOL_PS:
+        checker.fail(f"port {port}: two injected errors {closest / 1e3:.0f} ns apart, inside the "
+                     f"{BURST_SYMBOLS}-symbol burst window")
+
+    # Each invalid symbol and each bad CRC is a code error. Whether a K28.5 of
+    # the wrong disparity is one as well depends on the decoder, so it may
+    # add one.
+    low = check["invalid"] + check["bad_credits"]
+    high = low + check["disparity"]
+    window = checker.read_value("code_errors_after")
+    first, last = checker.read_value("code_count_before"), checker.read_value("code_count_after")
+    counted = None if first is None or last is None else (last - first) & 0xFFFFFFFF
+    checker.notes.append(f"port {port}: CODE_ERRORS {window}, PORT{port}_CODE_ERRORS rose by {counted}, "
+                         f"{low} to {high} expected")
+    if window is not None and not low <= window <= high:
+        checker.fail(f"port {port}: CODE_ERRORS reads {window} after {check['invalid']} invalid symbols, "
+                     f"{check['disparity']} K28.5 of the wrong disparity and {check['bad_credits']} bad CRCs, "
+                     f"expected {low} to {high}")
+    if counted is not None and not low <= counted <= high:
+        checker.fail(f"port {port}: PORT{port}_CODE_ERRORS rose by {counted}, expected {low} to {high}")
+    if window is not None and counted is not None and window != counted:
+        checker.fail(f"port {port}: CODE_ERRORS reads {window} but PORT{port}_CODE_ERRORS rose by {counted}")
+
+    losses = [checker.read_value(label) for label in ("sync_losses_before", "sync_losses_after")]
+    if None not in losses and losses[1] != losses[0]:
+        checker.fail(f"port {port}: PORT{port}_SYNC_LOSSES rose by {losses[1] - losses[0]}, "
+                     f"the port must stay in sync")
+    start = times[0] if times else checker.traffic_start()
+    flushed = [int(fields[3]) for fields in checker.events(port, "FLUSH")
+               if start is not None and int(fields[3]) > start]
+    if flushed:
+        checker.fail(f"port {port} sent FLUSH at {flushed[0] / 1e6:.3f} us, after the first injected error")
+    credits = checker.read_value("credits_after")
+    if credits is not None and credits & 0x3FF != check["units"]:
+        checker.fail(f"port {port}: CREDITS reads {credits & 0x3FF} once every frame has ended, the MAC "
+                     f"returned all {check['units']} units")
+
+
+MISC_SCENARIOS = {"mailbox": sc_mailbox, "return_errors": sc_return_errors}
+MISC_CHECKS = {"mailbox": check_mailbox, "return_errors": check_return_errors}
+SCENARIOS.update(MISC_SCENARIOS)
 
 
 # ----------------------------------------------------------------------------
