@@ -568,7 +568,7 @@ module mac_model #(
             $fdisplay(log, "ACK_DROP %0d %0d %0d", PORT, body[0], $time);
         end else begin
             ack_queue.push_back(body[0]);
-            ack_due.push_back($time + param("flush_ack_delay_ps", 0));
+            ack_due.push_back($time + ack_delay());
         end
     endfunction
 
@@ -581,6 +581,18 @@ module mac_model #(
         if (acks_dropped >= param($sformatf("port%0d_drop_acks", PORT), 0)) return 0;
         acks_dropped++;
         return 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // FLUSH_ACK turnaround of one port
+    // ------------------------------------------------------------------------
+    // From the start of traffic a case can give one port a turnaround of its
+    // own, which keeps that port waiting for FLUSH_ACK long enough for the
+    // register script to act on the wait.
+    function automatic longint ack_delay();
+        string key = $sformatf("port%0d_ack_delay_ps", PORT);
+        if (params.exists("base_index") && params.exists(key)) return params[key];
+        return param("flush_ack_delay_ps", 0);
     endfunction
 
     // ------------------------------------------------------------------------

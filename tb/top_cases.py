@@ -2,6 +2,7 @@
 # ============================================================================
 # top_cases.py : review-row scenarios, their checks and the case runner
 # ============================================================================
+import functools
 import json
 import os
 import subprocess
@@ -300,6 +301,13 @@ class ReviewChecker(tb_check.Checker):
         super().load()
         self.mac = {port: self.lines(f"mac{port}.log") for port in range(4)}
         self.tb_lines = self.lines("tb.log")
+        # An ARM with S = 0 on a port with nothing booked applies from the
+        # frame after its command write.
+        for arm in self.case["arms"]:
+            if "after" in arm:
+                written = self.writes.get(arm["after"])
+                frame = self.arrival_frame(written[1]) if written else None
+                arm["rel"] = frame + 1 - self.first_frame - self.base if frame is not None and self.base is not None else 1 << 60
 
     def events(self, port, kind):
         return [fields for fields in self.mac[port] if fields[0] == kind]
@@ -623,6 +631,7 @@ class ReviewChecker(tb_check.Checker):
         handlers = {"lost_ack": self.check_lost_ack, "lock_drop": self.check_lock_drop,
                     "undisturbed": self.check_undisturbed, "last_member": self.check_last_member,
                     "edit_bound": self.check_edit_bound}
+        handlers.update({kind: functools.partial(check, self) for kind, check in RESYNC_ARM_CHECKS.items()})
         stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters"}
         for check in self.case["checks"]:
             if check["kind"] in handlers:
@@ -631,6 +640,191 @@ class ReviewChecker(tb_check.Checker):
                 self.check_flush_count()
             elif check["kind"] not in stock:
                 self.fail(f"the case names a check of kind {check['kind']}, which no checker runs")
+
+
+# ----------------------------------------------------------------------------
+# Resync restart and arm after a disable
+# ----------------------------------------------------------------------------
+# Steps 2 and 3 of a resynchronization, 123.4 us and 1.6 us (Specification,
+# section 11), bound the FLUSH that follows a RESYNC.
+RESYNC_FLUSH_PS = 125_000_000
+
+
+def link_control(case, port, label, enable=True, resync=False):
+    reg = case.reg
+    value = enable << reg["REG_LINK_CONTROL_ENABLE_LSB"] | resync << reg["REG_LINK_CONTROL_RESYNC_LSB"]
+    case.script.append(f"WL {reg[f'REG_LINK_CONTROL_{port}']:04x} {value:08x} {label}")
+
+
+def poll_logged(case, name, expect, mask, timeout_ns, label):
+    case.script.append(f"PL {case.reg[name]:04x} {expect:08x} {mask:08x} {int(timeout_ns)} {label}")
+
+
+def sc_resync_running(case, desc):
+    """RESYNC written again while the port waits for FLUSH_ACK, and once more while it acquires sync."""
+    reg = case.reg
+    port = desc.get("port", 2)
+    at_rel = desc.get("resync_frame", 3)
+    tb_gen.simple_groups(case, 1, [1, 1, 1, 1])
+    case.provision()
+    case.start_traffic()
+
+    # One packet of the group in every frame, well after the cutoff, so the
+    # port holds no message on its link when a RESYNC is written.
+    frame_ns = case.frame_us * 1000
+    for rel in range(desc.get("frames", 14)):
+        case.at(rel % 2, rel, desc.get("packet_offset_us", 10) * 1000)
+        case.packet(rel % 2, 128, 0)
+
+    # The MAC answers FLUSH late, and it skips a SYNC so that acquisition
+    # outlasts the second wait for FLUSH_ACK.
+    case.params[f"port{port}_ack_delay_ps"] = int(desc.get("ack_turnaround_us", 30) * 1e6)
+    case.params[f"port{port}_skip_sync"] = at_rel + 2
+    state = f"REG_SCHEDULER_SYNC_STATE_{port}"
+    states = [reg[f"REG_SCHEDULER_SYNC_STATE_STATE_{name}"] for name in desc.get("states", ["WAIT_FLUSH_ACK", "ACQUIRING"])]
+    case.idle_until(at_rel, desc.get("resync_offset_us", 2) * 1000)
+    link_control(case, port, "resync_0", resync=True)
+    for index, value in enumerate(states):
+        poll_logged(case, state, value, 7, 4 * frame_ns, f"state_{index + 1}")
+        link_control(case, port, f"resync_{index + 1}", resync=True)
+
+    case.checks.append({"kind": "resync_restart", "port": port, "resyncs": len(states) + 1})
+    case.checks.append({"kind": "undisturbed", "ports": [port]})
+    case.checks.append({"kind": "flush_count"})
+    case.exempt.append({"port": port, "from_rel": at_rel - 1, "to_rel": at_rel + RESUME_FRAMES + 1})
+    sessions = [1 + (len(states) + 1 if p == port else 0) for p in range(4)]
+    finish_with_reads(case, session_reads(case, sessions) + flush_reads(case))
+
+
+def sc_arm_after_disable(case, desc):
+    """ARM with S = 0 of an ONU on a port that was disabled once every copy had left, then the port enabled again."""
+    reg = case.reg
+    port = desc.get("port", 1)
+    onu = 0
+    disable_rel = desc.get("disable_frame", 5)
+    enable_rel = desc.get("enable_frame", 7)
+    traffic_rel = desc.get("traffic_frame", 12)
+    tb_gen.simple_groups(case, 1, [1, 1, 1, 1])
+    case.provision()
+    case.start_traffic()
+    for rel in list(range(3)) + list(range(traffic_rel, traffic_rel + 4)):
+        for uplink in range(2):
+            case.at(uplink, rel, 3000 + 6000 * uplink)
+            case.packet(uplink, 200 + 100 * uplink, 0)
+
+    # Disabled well after the last copy of the first packets has left
+    frame_ns = case.frame_us * 1000
+    case.idle_until(disable_rel, 2000)
+    link_control(case, port, "disable", enable=False)
+    acked = 1 << reg["REG_LINK_SESSION_ACKED_LSB"]
+    poll_logged(case, f"REG_LINK_SESSION_{port}", acked | 2, acked | 0xFF, 4 * frame_ns, "disable_flush")
+    case.read(f"REG_SCHEDULER_SYNC_STATE_{port}", "disabled_state", reg["REG_SCHEDULER_SYNC_STATE_STATE_DOWN"], 7)
+
+    # New key, armed at frame 0, which retires at once on a flushed port
+    key = bytes(case.rng.randrange(256) for _ in range(16))
+    case.keys[(port, onu)].append(key)
+    case.load_key(port, onu, key)
+    case.write("REG_KEYS_ARM_FRAME_LOW", 0)
+    case.write("REG_KEYS_ARM_FRAME_HIGH", 0)
+    value = reg["REG_KEYS_COMMAND_OP_ARM"] | port << 4 | onu << 8
+    case.script.append(f"WL {reg['REG_KEYS_COMMAND']:04x} {value:08x} arm")
+    case.poll("REG_KEYS_STATUS", 0, 1)
+    case.read("REG_KEYS_STATUS", "arm_result", 0, 0xF0)
+    case.arms.append({"port": port, "onu": onu, "frame": 0, "after": "arm", "key": len(case.keys[(port, onu)]) - 1})
+    case.wait_ns(desc.get("retire_wait_us", 20) * 1000)
+    case.write("REG_KEYS_COMMAND", reg["REG_KEYS_COMMAND_OP_QUERY"] | port << 4 | onu << 8)
+    case.poll("REG_KEYS_STATUS", 0, 1)
+    current = 1 << reg["REG_KEYS_STATUS_CURRENT_LSB"]
+    armed = 1 << reg["REG_KEYS_STATUS_ARMED_LSB"]
+    case.read("REG_KEYS_STATUS", "retired", current, current | armed | 0xF0)
+
+    case.idle_until(enable_rel, 0)
+    link_control(case, port, "enable")
+    poll_logged(case, f"REG_SCHEDULER_SYNC_STATE_{port}", reg["REG_SCHEDULER_SYNC_STATE_STATE_IN_SYNC"], 7,
+                (traffic_rel - enable_rel) * frame_ns, "enabled_sync")
+
+    case.checks.append({"kind": "arm_resume", "port": port, "onu": onu})
+    case.checks.append({"kind": "undisturbed", "ports": [port]})
+    case.checks.append({"kind": "flush_count"})
+    case.exempt.append({"port": port, "from_rel": disable_rel - 1, "to_rel": traffic_rel - 1})
+    finish_with_reads(case, flush_reads(case) + [counter_read(case, f"PORT{port}_ARM_REFUSALS", "arm_refusals")])
+
+
+RESYNC_ARM_SCENARIOS = {
+    "resync_running": sc_resync_running,
+    "arm_after_disable": sc_arm_after_disable,
+}
+
+
+def check_resync_restart(checker, check):
+    """Each RESYNC sends the next session, and the port books again only after the last FLUSH_ACK."""
+    port = check["port"]
+    labels = [f"resync_{index}" for index in range(check["resyncs"])]
+    missing = [label for label in labels if label not in checker.writes]
+    if missing:
+        checker.fail(f"port {port}: RESYNC writes {missing} never ran")
+        return
+    start = checker.writes[labels[0]][0]
+    before = [session for session, time in checker.sessions(port) if time <= start]
+    after = checker.sessions(port, start)
+    previous = before[-1] if before else 0
+    expected = [(previous + 1 + index) & 0xFF for index in range(len(labels))]
+    got = [session for session, _ in after]
+    if got != expected:
+        checker.fail(f"port {port}: FLUSH sessions {got} after the first RESYNC, expected {expected}, "
+                     f"one for each of {len(labels)} RESYNC writes")
+    for label, session in zip(labels, expected):
+        written = checker.writes[label][1]
+        sent = [time for value, time in after if value == session]
+        if not sent:
+            checker.fail(f"port {port}: no FLUSH {session} after {label} at {written / 1e6:.3f} us")
+        elif not written < sent[0] <= written + RESYNC_FLUSH_PS:
+            checker.fail(f"port {port}: FLUSH {session} at {sent[0] / 1e6:.3f} us, not within "
+                         f"{RESYNC_FLUSH_PS / 1e6:.0f} us after {label} at {written / 1e6:.3f} us")
+        else:
+            checker.notes.append(f"port {port}: {label} at {written / 1e6:.3f} us, FLUSH {session} "
+                                 f"{(sent[0] - written) / 1e6:.2f} us later")
+    if not after:
+        return
+
+    # No map from the first RESYNC until the FLUSH_ACK of the last FLUSH
+    last_session, last_time = after[-1]
+    acks = [int(fields[4]) for fields in checker.events(port, "ACK")
+            if int(fields[2]) == last_session and int(fields[4]) > last_time]
+    if not acks:
+        checker.fail(f"port {port}: the MAC never acknowledged FLUSH {last_session}")
+        return
+    early = sorted(info["time"] for (p, _), info in checker.maps.items() if p == port and start < info["time"] < acks[0])
+    if early:
+        checker.fail(f"port {port}: map at {early[0] / 1e6:.3f} us, after the first RESYNC and before FLUSH_ACK "
+                     f"{last_session} at {acks[0] / 1e6:.3f} us ({len(early)} such maps)")
+    checker.check_rejoin(port, checker.writes[labels[-1]][1], acks[0], "last RESYNC")
+
+
+def check_arm_resume(checker, check):
+    """Copies of the re-enabled port carry the key armed while it was down."""
+    port = check["port"]
+    enabled = checker.writes.get("enable")
+    if enabled is None:
+        checker.fail(f"port {port} was never enabled again")
+        return
+    copies = [copy for copy in checker.copies if copy["port"] == port and copy["time"] > enabled[1]]
+    if not copies:
+        checker.fail(f"port {port} sent no copy after it was enabled again at {enabled[1] / 1e6:.3f} us")
+        return
+    indexes = sorted({copy["key_index"] for copy in copies})
+    checker.notes.append(f"port {port}: {len(copies)} copies after the enable, key index {indexes}")
+    refusals = checker.read_value("arm_refusals")
+    if refusals:
+        checker.fail(f"PORT{port}_ARM_REFUSALS reads {refusals} after the ARM of a flushed port")
+
+
+RESYNC_ARM_CHECKS = {
+    "resync_restart": check_resync_restart,
+    "arm_resume": check_arm_resume,
+}
+
+SCENARIOS.update(RESYNC_ARM_SCENARIOS)
 
 
 # ----------------------------------------------------------------------------
