@@ -710,13 +710,14 @@ module mac_model #(
     // Messages other than SYNC go out only if they end before the next
     // boundary, so a sync is never delayed by more than one symbol.
     function automatic void next_symbol();
-        longint due = boundary(PORT, next_index);
+        longint due = boundary(PORT, next_index) - early_advance(next_index);
         longint symbol_ps = 10 * period_ps;
         byte unsigned data [$];
 
+        early_frame_start(symbol_ps);
         while (boundary(PORT, next_index + 1) <= $time) begin
             next_index++;
-            due = boundary(PORT, next_index);
+            due = boundary(PORT, next_index) - early_advance(next_index);
         end
 
         if ($time + symbol_ps / 2 >= due) begin
@@ -726,7 +727,13 @@ module mac_model #(
             end else begin
                 for (int i = 5; i >= 0; i--) data.push_back(frame[8*i +: 8]);
                 queue_crc8_message(K28_1, data);
-                frame_start(frame);
+                if (early_advance(next_index) > 0) begin
+                    early_frame = frame;
+                    early_due   = boundary(PORT, next_index);
+                    $fdisplay(log, "EARLY_SYNC %0d %0d %0d %0d", PORT, frame, $time, early_due);
+                end else begin
+                    frame_start(frame);
+                end
             end
             next_index++;
 
@@ -752,6 +759,8 @@ module mac_model #(
             return;
         end
 
+        // nothing across the start of an early-synced frame
+        if (early_frame >= 0 && early_due < due) due = early_due;
         if ($time + 6 * symbol_ps < due) begin
             if (ack_queue.size() > 0 && $time >= ack_due[0]) begin
                 data.push_back(ack_queue[0]);
@@ -788,6 +797,26 @@ module mac_model #(
             end
         end
         queue_symbol(K28_5, 1);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Early sync
+    // ------------------------------------------------------------------------
+    // The SYNC of traffic frame early_sync_frame leaves early_sync_ps ahead
+    // of its boundary. The MAC itself still starts that frame at its
+    // boundary, so its own map and copy checks keep their timing.
+    longint early_frame = -1;
+    longint early_due   = 0;
+
+    function automatic longint early_advance(input longint index);
+        if (!injected_at("early_sync_frame", index)) return 0;
+        return param($sformatf("port%0d_early_sync_ps", PORT), 0);
+    endfunction
+
+    function automatic void early_frame_start(input longint symbol_ps);
+        if (early_frame < 0 || $time + symbol_ps / 2 < early_due) return;
+        frame_start(early_frame);
+        early_frame = -1;
     endfunction
 
     function automatic bit credit_held();

@@ -526,6 +526,41 @@ module tb_top;
 `endif
 
     // ------------------------------------------------------------------------
+    // Cutoff timer and booking's closed frame
+    // ------------------------------------------------------------------------
+    // The resync cases must show that a cutoff fired just before the timer
+    // stopped, which no pin shows, so the timer, the markers that close a
+    // frame at booking and the joins are logged. On a cutoff pulse cut_frame
+    // has already moved on to the next frame, and the sync flags that fired
+    // it are those of the cycle before.
+    int       sched_fd = 0;
+    bit       sched_running = 0;
+    bit [3:0] sched_sync = 0;
+
+    initial begin
+        #2;
+        sched_fd = $fopen({case_dir, "/sched.log"}, "w");
+    end
+
+    always @(posedge dut.clk_core) begin
+        if (dut.u_core.u_sched.u_cutoff.running && !sched_running)
+            $fdisplay(sched_fd, "START %0d %0d %b", $time, dut.u_core.u_sched.u_cutoff.cut_frame,
+                      dut.u_core.u_sched.u_cutoff.port_sync);
+        if (!dut.u_core.u_sched.u_cutoff.running && sched_running)
+            $fdisplay(sched_fd, "STOP %0d %0d %b", $time, dut.u_core.u_sched.u_cutoff.cut_frame,
+                      dut.u_core.u_sched.u_cutoff.port_sync);
+        sched_running <= dut.u_core.u_sched.u_cutoff.running;
+        sched_sync    <= dut.u_core.u_sched.u_cutoff.port_sync;
+        if (dut.u_core.u_sched.u_cutoff.cutoff)
+            $fdisplay(sched_fd, "CUT %0d %0d %b", $time, dut.u_core.u_sched.u_cutoff.cut_frame - 48'd1, sched_sync);
+        if (dut.u_core.u_sched.u_booking.close_event)
+            $fdisplay(sched_fd, "CLOSE %0d %0d", $time, dut.u_core.u_sched.u_booking.closed_frame);
+        if (|dut.u_core.u_sched.u_booking.join_ack)
+            $fdisplay(sched_fd, "JOIN %0d %b %0d", $time, dut.u_core.u_sched.u_booking.join_ack,
+                      dut.u_core.u_sched.u_booking.open_frame);
+    end
+
+    // ------------------------------------------------------------------------
     // Command take and result of the copy-list store
     // ------------------------------------------------------------------------
     // The bound on an edit counts from the cycle in which the store takes
