@@ -290,6 +290,123 @@ SCENARIOS = {
 
 
 # ----------------------------------------------------------------------------
+# Cutoff scenarios
+# ----------------------------------------------------------------------------
+
+# A map can end at the MAC no earlier than its cutoff. The slack covers the
+# SYNC message and the tracker, which put the image's boundary after the
+# MAC's own.
+MAP_SLACK_PS = 500_000
+
+
+def timed_traffic(case, events):
+    """Packets at given times from the start of traffic, in time order on each uplink."""
+    frame_ns = case.frame_us * 1000
+    for uplink in range(2):
+        for at_ns, _, size, group_index in sorted(event for event in events if event[1] == uplink):
+            rel, offset = divmod(at_ns, frame_ns)
+            case.at(uplink, int(rel), offset)
+            if group_index is None:
+                case.packet(uplink, min(size, 1518))
+            else:
+                case.packet(uplink, tb_gen.legal_size(case, size, group_index), group_index)
+
+
+def sc_early_sync(case, desc):
+    """The MAC of one port sends the SYNC of a frame early, outside MISS_WINDOW, under traffic on every port."""
+    trials = desc.get("trials", [[3, 1, 3.0], [1, 10, 6.0]])
+    frames = desc.get("frames", max(rel for _, rel, _ in trials) + RESUME_FRAMES + 1)
+    ports = sorted({port for port, _, _ in trials})
+    if len(ports) != len(trials):
+        raise SystemExit("top_cases: each early SYNC needs a port of its own")
+
+    # Group 1 reaches every port, group 2 only the ports whose SYNCs stay on time.
+    case.add_group(1, 10, random_address(case.rng), [[0]] * 4)
+    case.add_group(2, None, random_address(case.rng), [[] if port in ports else [1] for port in range(4)])
+    case.provision()
+    case.start_traffic()
+
+    # Small packets every 2 us in turn on the two uplinks, so that some
+    # arrive between an early cutoff and the one that is due.
+    frame_ns = case.frame_us * 1000
+    spacing = desc.get("spacing_us", 2.0) * 1000
+    events = []
+    for index in range(int(frames * frame_ns / spacing)):
+        size = case.rng.randrange(64, desc.get("largest", 200) + 1)
+        events.append((500 + index * spacing, index % 2, size, (index // 2) % 2))
+    timed_traffic(case, events)
+
+    for port, rel, advance_us in trials:
+        case.params[f"port{port}_early_sync_frame"] = rel
+        case.params[f"port{port}_early_sync_ps"] = int(advance_us * 1e6)
+        case.exempt.append({"port": port, "from_rel": rel - 1, "to_rel": rel + RESUME_FRAMES})
+    case.checks.append({"kind": "early_sync", "trials": trials})
+    case.checks.append({"kind": "map_cutoff"})
+    case.checks.append({"kind": "undisturbed", "ports": ports})
+    case.checks.append({"kind": "flush_count"})
+    sessions = [2 if port in ports else 1 for port in range(4)]
+    finish_with_reads(case, session_reads(case, sessions) + flush_reads(case))
+
+
+def sc_resync_all(case, desc):
+    """RESYNC written to every port back to back, so the last port leaves sync just after a cutoff."""
+    reg = case.reg
+    offsets = desc.get("start_offsets_us", [2.75, 2.85, 2.95])
+    every = desc.get("trial_frames", RESUME_FRAMES)
+    order = desc.get("write_order", [3, 2, 1, 0])
+    settle = desc.get("exempt_frames", 5)
+    first = 1
+    frames = first + every * len(offsets) + 1
+    resync = 1 << reg["REG_LINK_CONTROL_ENABLE_LSB"] | 1 << reg["REG_LINK_CONTROL_RESYNC_LSB"]
+
+    case.add_group(1, 10, random_address(case.rng), [[0]] * 4)
+    case.add_group(2, None, random_address(case.rng), [[1], [1], [], []])
+    case.add_group(3, 30, random_address(case.rng), [[], [], [2], [2]])
+    case.provision()
+    case.start_traffic()
+
+    # Three packets of the groups in every frame. In each trial frame both
+    # uplinks also end a 1,518 B frame of no group just ahead of the next
+    # cutoff, which holds the marker of that cutoff behind the receive
+    # stores for about 4 us.
+    frame_ns = case.frame_us * 1000
+    lead_ns = case.lead * tb_gen.CORE_NS
+    events = []
+    for rel in range(frames):
+        events.append((rel * frame_ns + 1500, 0, 256, 0))
+        events.append((rel * frame_ns + 7000, 1, 512, 1 + rel % 2))
+        events.append((rel * frame_ns + 15000, 0, 128, 0))
+    trials = []
+    for index, offset in enumerate(offsets):
+        rel = first + every * index
+        cutoff_ns = (rel + 1) * frame_ns - lead_ns
+        for uplink in range(2):
+            events.append((cutoff_ns - desc.get("end_before_ns", 300) - (1518 + 8) * 8 - 400 * uplink,
+                           uplink, 1518, None))
+        trials.append({"rel": rel, "offset_us": offset, "labels": []})
+    timed_traffic(case, events)
+
+    for trial in trials:
+        case.idle_until(trial["rel"], trial["offset_us"] * 1000)
+        for port in order:
+            label = f"resync_{trial['rel']}_{port}"
+            case.script.append(f"WL {reg[f'REG_LINK_CONTROL_{port}']:04x} {resync:08x} {label}")
+            trial["labels"].append([port, label])
+        case.exempt.append({"port": -1, "from_rel": trial["rel"] - 1, "to_rel": trial["rel"] + settle})
+
+    case.checks.append({"kind": "resync_all", "trials": trials})
+    case.checks.append({"kind": "flush_count"})
+    sessions = [1 + len(trials)] * 4
+    finish_with_reads(case, session_reads(case, sessions) + flush_reads(case))
+
+
+SCENARIOS.update({
+    "early_sync": sc_early_sync,
+    "resync_all": sc_resync_all,
+})
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -331,7 +448,7 @@ class ReviewChecker(tb_check.Checker):
         They are still checked bit-exactly, but a flush may cut a packet's
         copies short, so they are left out of the member and frame rules."""
         super().check_copies()
-        if not {check["kind"] for check in self.case["checks"]} & {"lost_ack", "lock_drop"}:
+        if not {check["kind"] for check in self.case["checks"]} & {"lost_ack", "lock_drop", "early_sync", "resync_all"}:
             return
         start = self.traffic_start()
         flushes = [(port, time, self.port_frame(port, time)) for port, time in self.flushes
@@ -587,6 +704,132 @@ class ReviewChecker(tb_check.Checker):
                           f"from take to result, {pins / 1e6:.2f} us from command write to status at the pins")
 
     # ------------------------------------------------------------------------
+    # Early SYNC and RESYNC of every port
+    # ------------------------------------------------------------------------
+    def early_syncs(self):
+        """Frame, send time and boundary of the SYNC that each port's MAC sent early."""
+        return {port: [int(fields[2]), int(fields[3]), int(fields[4])]
+                for port in range(4) for fields in self.events(port, "EARLY_SYNC")}
+
+    def sync_drops(self, check):
+        """Port and time of each sync loss that the case causes."""
+        if check["kind"] == "early_sync":
+            early = self.early_syncs()
+            return [(port, early[port][1]) for port, _, _ in check["trials"] if port in early]
+        return [(port, self.writes[label][1]) for trial in check["trials"] for port, label in trial["labels"]
+                if label in self.writes]
+
+    def check_early_sync(self, check):
+        early = self.early_syncs()
+        for port, rel, advance_us in check["trials"]:
+            if port not in early:
+                self.fail(f"port {port}: its MAC never sent an early SYNC")
+                continue
+            frame, sent, due = early[port]
+            if frame != self.first_frame + self.base + rel:
+                self.fail(f"port {port}: the early SYNC is of frame {frame}, the case names traffic frame {rel}")
+            self.notes.append(f"port {port}: SYNC of frame {frame} sent at {sent / 1e6:.3f} us, "
+                              f"{(due - sent) / 1e6:.2f} us before its boundary")
+            flushes = self.check_session_run(port, sent, 0)
+            if flushes:
+                self.check_rejoin(port, sent, flushes[-1][1], "early SYNC")
+
+    def out_of_sync(self):
+        """Spans in which a port is out of sync, from its early SYNC to its first map after the FLUSH."""
+        spans = {}
+        for check in self.case["checks"]:
+            if check["kind"] != "early_sync":
+                continue
+            for port, start in self.sync_drops(check):
+                flushes = self.sessions(port, start)
+                maps = [info["time"] for (p, _), info in self.maps.items()
+                        if p == port and flushes and info["time"] > flushes[0][1]]
+                spans.setdefault(port, []).append((start, min(maps, default=float("inf"))))
+        return spans
+
+    def check_map_cutoff(self, check):
+        """No map of a port in sync ends before its cutoff, CUTOFF_LEAD ahead of the earliest boundary in sync."""
+        spans = self.out_of_sync()
+
+        def away(port, time):
+            return any(start <= time <= end for start, end in spans.get(port, []))
+
+        first = self.first_frame + self.base
+        closest = None
+        checked = 0
+        for (port, frame), info in sorted(self.maps.items()):
+            if frame < first or away(port, info["time"]):
+                continue
+            boundaries = [time for p, time in self.syncs.get(frame, {}).items() if not away(p, time)]
+            if not boundaries:
+                continue
+            due = min(boundaries) - self.lead_ps
+            checked += 1
+            if closest is None or info["time"] - due < closest[0]:
+                closest = (info["time"] - due, port, frame)
+            if info["time"] < due - MAP_SLACK_PS:
+                self.fail(f"map {frame} of port {port} ended at {info['time'] / 1e6:.3f} us, "
+                          f"{(due - info['time']) / 1e6:.2f} us before its cutoff was due at {due / 1e6:.3f} us")
+        if closest is None:
+            self.fail("no map of a port in sync was sent in traffic")
+            return
+        self.notes.append(f"{checked} maps of ports in sync, the closest to its cutoff ended "
+                          f"{closest[0] / 1e6:+.2f} us from it (port {closest[1]}, frame {closest[2]})")
+
+    def check_resync_all(self, check):
+        """A cutoff fires with one port in sync just before the timer stops, and every port resumes."""
+        events = [(fields[0], int(fields[1]), fields[2:]) for fields in self.lines("sched.log")]
+        if not events:
+            self.fail("sched.log is empty, so the cutoffs and the timer stops cannot be placed")
+            return
+        trials = check["trials"]
+        hits = 0
+        for index, trial in enumerate(trials):
+            writes = [self.writes.get(label) for _, label in trial["labels"]]
+            if None in writes:
+                self.fail(f"trial at traffic frame {trial['rel']}: a RESYNC write never ran")
+                continue
+            begin = writes[0][0]
+            stop = next((time for kind, time, _ in events if kind == "STOP" and time > begin), None)
+            if stop is None:
+                self.fail(f"trial at traffic frame {trial['rel']}: the cutoff timer never stopped")
+                continue
+            cuts = [(time, int(fields[0]), fields[1]) for kind, time, fields in events
+                    if kind == "CUT" and begin < time < stop]
+            text = f"RESYNC {trial['offset_us']:.2f} us after the boundary of traffic frame {trial['rel']}"
+            if not cuts:
+                self.notes.append(f"{text}: no cutoff before the timer stopped at {stop / 1e6:.3f} us")
+            else:
+                time, frame, mask = cuts[-1]
+                close = next((when for kind, when, fields in events
+                              if kind == "CLOSE" and when > time and int(fields[0]) == frame), None)
+                in_flight = close is None or close > stop
+                if mask.count("1") == 1 and in_flight:
+                    hits += 1
+                closed = f"closed at {close / 1e6:.3f} us" if close is not None else "never closed"
+                self.notes.append(f"{text}: cutoff of {frame} at {time / 1e6:.3f} us with ports {mask} in sync, "
+                                  f"timer stopped {(stop - time) / 1e3:.0f} ns later, frame {closed}")
+
+            # Each port sends one FLUSH with the next session and books again within eight frames.
+            end = min(self.writes[label][0] for _, label in trials[index + 1]["labels"]) \
+                if index + 1 < len(trials) else float("inf")
+            for port, label in trial["labels"]:
+                written = self.writes[label][1]
+                flushes = [(session, when) for session, when in self.sessions(port, written) if when < end]
+                if [session for session, _ in flushes] != [(2 + index) & 0xFF]:
+                    self.fail(f"port {port}: FLUSH sessions {[session for session, _ in flushes]} after the RESYNC "
+                              f"at {written / 1e6:.3f} us, expected [{2 + index}]")
+                    continue
+                self.check_rejoin(port, written, flushes[0][1], "RESYNC")
+                frame = self.port_frame(port, written)
+                maps = [f for (p, f), info in self.maps.items() if p == port and flushes[0][1] < info["time"] < end]
+                if frame is None or not maps or min(maps) - frame > RESUME_FRAMES:
+                    self.fail(f"port {port} sent no map within eight frames of the RESYNC at {written / 1e6:.3f} us")
+        if hits == 0:
+            self.fail("no trial fired a cutoff with one port in sync and stopped the timer before the marker of "
+                      "that cutoff closed its frame, so the case tested nothing")
+
+    # ------------------------------------------------------------------------
     # Cut messages
     # ------------------------------------------------------------------------
     def cut_windows(self):
@@ -602,6 +845,11 @@ class ReviewChecker(tb_check.Checker):
                 for port in check["ports"]:
                     for fields in self.events(port, "CLOCK_STOP"):
                         windows.append((port, int(fields[2]), int(fields[3]) + FLUSH_GRACE_PS))
+            elif check["kind"] in ("early_sync", "resync_all"):
+                for port, start in self.sync_drops(check):
+                    flushes = self.sessions(port, start)
+                    if flushes:
+                        windows.append((port, start, flushes[0][1] + FLUSH_GRACE_PS))
         return windows
 
     def check_discards(self):
@@ -622,7 +870,8 @@ class ReviewChecker(tb_check.Checker):
             return
         handlers = {"lost_ack": self.check_lost_ack, "lock_drop": self.check_lock_drop,
                     "undisturbed": self.check_undisturbed, "last_member": self.check_last_member,
-                    "edit_bound": self.check_edit_bound}
+                    "edit_bound": self.check_edit_bound, "early_sync": self.check_early_sync,
+                    "map_cutoff": self.check_map_cutoff, "resync_all": self.check_resync_all}
         stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters"}
         for check in self.case["checks"]:
             if check["kind"] in handlers:
