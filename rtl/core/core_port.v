@@ -496,6 +496,7 @@ module core_port (
         .flush_taken    (flush_req_valid && flush_req_ready),
         .flush_session  (flush_session),
         .ack_valid      (ack_valid),
+        .ack_session    (fa_session),
         .map_taken      (map_valid && map_ready),
         .map_data       (map_data),
         .map_first      (map_first),

@@ -34,6 +34,7 @@ module core_port_status (
     input  wire         flush_taken,
     input  wire [7:0]   flush_session,
     input  wire         ack_valid,
+    input  wire [7:0]   ack_session,
 
     // map and copy handshakes toward the link
     input  wire         map_taken,
@@ -121,7 +122,8 @@ module core_port_status (
             if (flush_taken) begin
                 session <= flush_session;
                 acked   <= 1'b0;
-            end else if (ack_valid) begin
+            end else if (ack_valid && ack_session == session) begin
+                // an answer to an earlier FLUSH of a restarted resync is stale
                 acked <= 1'b1;
             end
             if (status_valid)

@@ -824,6 +824,17 @@ module replicator_core (
     wire                 drop_packet;
     wire [PORTS-1:0]     drop_copies;
 
+    // A link reset restarts a running resync as RESYNC does, so the MAC gets
+    // a FLUSH after every link reset, also when the reset finds its port
+    // waiting for FLUSH_ACK or for its SYNCs.
+    reg  [PORTS-1:0] link_down_q;
+    wire [PORTS-1:0] port_restart = link_resync | (link_down & ~link_down_q);
+
+    initial link_down_q = {PORTS{1'b1}};
+
+    always @(posedge clk_core)
+        link_down_q <= link_down;
+
     /* verilator lint_off PINCONNECTEMPTY */
     sched_top #(.PORTS(PORTS), .TIME_W(24)) u_sched (
         .clk_core            (clk_core),
@@ -861,7 +872,7 @@ module replicator_core (
         .sync_frame          (sync_frame),
         .sync_time           (sync_time),
         .link_fault          (link_fault),
-        .resync              (link_resync),
+        .resync              (port_restart),
         .cr_valid            (cr_valid),
         .cr_units            (cr_units),
         .fa_valid            (fa_valid),
