@@ -1875,7 +1875,9 @@ it moves by at most the port skew.
 A RESYNC written while the port recovers restarts the steps at step 1 once
 the link has taken the FLUSH of step 3, so the port sends FLUSH with the
 next session and waits for its FLUSH_ACK. A RESYNC written before that FLUSH
-is taken is served by it.
+is taken is served by it. A reset of the port's link side restarts the steps
+in the same way. SESSION.ACKED and SYNC_STATE take only the FLUSH_ACK of the
+last FLUSH sent.
 
 12 Assumed External Figures
 ---------------------------
