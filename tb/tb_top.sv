@@ -295,7 +295,7 @@ module tb_top;
         first_message[2 * side + 1] = 1;
         lane_edges[side] = 0;
 
-        // The sequencer restarts the side about 0.6 us after the lock returns.
+        // The sequencer restarts the side about 0.55 us after the lock returns.
         #(5000000);
         u_qspi.read32(REG_GLOBAL_STATUS, after);
         $fdisplay(log_fd, "LOCK %s %0d %0d %0d %0d %0d %08x %08x", side ? "r" : "l", start, released, still, other,
