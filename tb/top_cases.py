@@ -457,7 +457,8 @@ class ReviewChecker(tb_check.Checker):
         They are still checked bit-exactly, but a flush may cut a packet's
         copies short, so they are left out of the member and frame rules."""
         super().check_copies()
-        if not {check["kind"] for check in self.case["checks"]} & {"lost_ack", "lock_drop", "early_sync", "resync_all"}:
+        if not {check["kind"] for check in self.case["checks"]} & {"lost_ack", "lock_drop", "early_sync", "resync_all",
+                                                                 "link_restart"}:
             return
         start = self.traffic_start()
         flushes = [(port, time, self.port_frame(port, time)) for port, time in self.flushes
@@ -883,6 +884,7 @@ class ReviewChecker(tb_check.Checker):
                     "map_cutoff": self.check_map_cutoff, "resync_all": self.check_resync_all}
         handlers.update({kind: functools.partial(check, self) for kind, check in MISC_CHECKS.items()})
         handlers.update({kind: functools.partial(check, self) for kind, check in RESYNC_ARM_CHECKS.items()})
+        handlers.update({kind: functools.partial(check, self) for kind, check in LINK_RESTART_CHECKS.items()})
         stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters"}
         for check in self.case["checks"]:
             if check["kind"] in handlers:
@@ -911,25 +913,29 @@ def poll_logged(case, name, expect, mask, timeout_ns, label):
     case.script.append(f"PL {case.reg[name]:04x} {expect:08x} {mask:08x} {int(timeout_ns)} {label}")
 
 
-def sc_resync_running(case, desc):
-    """RESYNC written again while the port waits for FLUSH_ACK, and once more while it acquires sync."""
-    reg = case.reg
-    port = desc.get("port", 2)
-    at_rel = desc.get("resync_frame", 3)
+def slow_ack_traffic(case, desc, port):
+    """One group on every port with a packet per frame, and a MAC of the port that answers FLUSH late."""
     tb_gen.simple_groups(case, 1, [1, 1, 1, 1])
     case.provision()
     case.start_traffic()
 
     # One packet of the group in every frame, well after the cutoff, so the
     # port holds no message on its link when a RESYNC is written.
-    frame_ns = case.frame_us * 1000
     for rel in range(desc.get("frames", 14)):
         case.at(rel % 2, rel, desc.get("packet_offset_us", 10) * 1000)
         case.packet(rel % 2, 128, 0)
-
-    # The MAC answers FLUSH late, and it skips a SYNC so that acquisition
-    # outlasts the second wait for FLUSH_ACK.
     case.params[f"port{port}_ack_delay_ps"] = int(desc.get("ack_turnaround_us", 30) * 1e6)
+
+
+def sc_resync_running(case, desc):
+    """RESYNC written again while the port waits for FLUSH_ACK, and once more while it acquires sync."""
+    reg = case.reg
+    port = desc.get("port", 2)
+    at_rel = desc.get("resync_frame", 3)
+    slow_ack_traffic(case, desc, port)
+
+    # A skipped SYNC makes acquisition outlast the second wait for FLUSH_ACK.
+    frame_ns = case.frame_us * 1000
     case.params[f"port{port}_skip_sync"] = at_rel + 2
     state = f"REG_SCHEDULER_SYNC_STATE_{port}"
     states = [reg[f"REG_SCHEDULER_SYNC_STATE_STATE_{name}"] for name in desc.get("states", ["WAIT_FLUSH_ACK", "ACQUIRING"])]
@@ -1007,49 +1013,62 @@ RESYNC_ARM_SCENARIOS = {
 }
 
 
-def check_resync_restart(checker, check):
-    """Each RESYNC sends the next session, and the port books again only after the last FLUSH_ACK."""
-    port = check["port"]
-    labels = [f"resync_{index}" for index in range(check["resyncs"])]
-    missing = [label for label in labels if label not in checker.writes]
-    if missing:
-        checker.fail(f"port {port}: RESYNC writes {missing} never ran")
-        return
-    start = checker.writes[labels[0]][0]
+def check_restarts(checker, port, restarts, what="RESYNC"):
+    """Each restart (name, start, end) sends the next session, and the port books again only after the last FLUSH_ACK.
+
+    A FLUSH must follow the end of its restart, which is the end of a write
+    or the release of a link reset, within the bound of steps 2 and 3."""
+    start = restarts[0][1]
     before = [session for session, time in checker.sessions(port) if time <= start]
     after = checker.sessions(port, start)
     previous = before[-1] if before else 0
-    expected = [(previous + 1 + index) & 0xFF for index in range(len(labels))]
+    expected = [(previous + 1 + index) & 0xFF for index in range(len(restarts))]
     got = [session for session, _ in after]
     if got != expected:
-        checker.fail(f"port {port}: FLUSH sessions {got} after the first RESYNC, expected {expected}, "
-                     f"one for each of {len(labels)} RESYNC writes")
-    for label, session in zip(labels, expected):
-        written = checker.writes[label][1]
+        checker.fail(f"port {port}: FLUSH sessions {got} after the first {what}, expected {expected}, "
+                     f"one for each of {len(restarts)} {what} events")
+    for (name, _, ended), session in zip(restarts, expected):
         sent = [time for value, time in after if value == session]
         if not sent:
-            checker.fail(f"port {port}: no FLUSH {session} after {label} at {written / 1e6:.3f} us")
-        elif not written < sent[0] <= written + RESYNC_FLUSH_PS:
+            checker.fail(f"port {port}: no FLUSH {session} after {name} at {ended / 1e6:.3f} us")
+        elif not ended < sent[0] <= ended + RESYNC_FLUSH_PS:
             checker.fail(f"port {port}: FLUSH {session} at {sent[0] / 1e6:.3f} us, not within "
-                         f"{RESYNC_FLUSH_PS / 1e6:.0f} us after {label} at {written / 1e6:.3f} us")
+                         f"{RESYNC_FLUSH_PS / 1e6:.0f} us after {name} at {ended / 1e6:.3f} us")
         else:
-            checker.notes.append(f"port {port}: {label} at {written / 1e6:.3f} us, FLUSH {session} "
-                                 f"{(sent[0] - written) / 1e6:.2f} us later")
+            checker.notes.append(f"port {port}: {name} at {ended / 1e6:.3f} us, FLUSH {session} "
+                                 f"{(sent[0] - ended) / 1e6:.2f} us later")
     if not after:
-        return
+        return None
 
-    # No map from the first RESYNC until the FLUSH_ACK of the last FLUSH
+    # No map from the first restart until the FLUSH_ACK of the last FLUSH
     last_session, last_time = after[-1]
     acks = [int(fields[4]) for fields in checker.events(port, "ACK")
             if int(fields[2]) == last_session and int(fields[4]) > last_time]
     if not acks:
         checker.fail(f"port {port}: the MAC never acknowledged FLUSH {last_session}")
-        return
+        return None
     early = sorted(info["time"] for (p, _), info in checker.maps.items() if p == port and start < info["time"] < acks[0])
     if early:
-        checker.fail(f"port {port}: map at {early[0] / 1e6:.3f} us, after the first RESYNC and before FLUSH_ACK "
+        checker.fail(f"port {port}: map at {early[0] / 1e6:.3f} us, after the first {what} and before FLUSH_ACK "
                      f"{last_session} at {acks[0] / 1e6:.3f} us ({len(early)} such maps)")
-    checker.check_rejoin(port, checker.writes[labels[-1]][1], acks[0], "last RESYNC")
+    checker.check_rejoin(port, restarts[-1][2], acks[0], f"last {what}")
+    return after
+
+
+def resync_writes(checker, port, labels):
+    missing = [label for label in labels if label not in checker.writes]
+    if missing:
+        checker.fail(f"port {port}: RESYNC writes {missing} never ran")
+        return None
+    return [(label, *checker.writes[label]) for label in labels]
+
+
+def check_resync_restart(checker, check):
+    """Each RESYNC sends the next session, and the port books again only after the last FLUSH_ACK."""
+    port = check["port"]
+    restarts = resync_writes(checker, port, [f"resync_{index}" for index in range(check["resyncs"])])
+    if restarts:
+        check_restarts(checker, port, restarts)
 
 
 def check_arm_resume(checker, check):
@@ -1076,6 +1095,166 @@ RESYNC_ARM_CHECKS = {
 }
 
 SCENARIOS.update(RESYNC_ARM_SCENARIOS)
+
+
+# ----------------------------------------------------------------------------
+# Link reset during a recovery and a stale FLUSH_ACK
+# ----------------------------------------------------------------------------
+SIDE_PORTS = {"link_l": [0, 1], "link_r": [2, 3]}
+# An answer logged by the MAC has reached the port's status well within this.
+ANSWER_SETTLE_PS = 2_000_000
+
+
+def sc_link_restart(case, desc):
+    """A link reset of the side of a port that, after a RESYNC, waits for FLUSH_ACK or acquires sync."""
+    reg = case.reg
+    port = desc.get("port", 0)
+    side = "link_l" if port < 2 else "link_r"
+    at_rel = desc.get("resync_frame", 3)
+    state = desc.get("state", "WAIT_FLUSH_ACK")
+    slow_ack_traffic(case, desc, port)
+    if "skip_sync_frame" in desc:
+        case.params[f"port{port}_skip_sync"] = desc["skip_sync_frame"]
+
+    frame_ns = case.frame_us * 1000
+    case.idle_until(at_rel, desc.get("resync_offset_us", 2) * 1000)
+    link_control(case, port, "resync", resync=True)
+    poll_logged(case, f"REG_SCHEDULER_SYNC_STATE_{port}", reg[f"REG_SCHEDULER_SYNC_STATE_STATE_{state}"], 7,
+                4 * frame_ns, "state")
+    case.script.append(f"Z {side} {desc.get('reset_ns', 3000)}")
+
+    ports = SIDE_PORTS[side]
+    case.checks.append({"kind": "link_restart", "port": port, "side": side, "state": state})
+    case.checks.append({"kind": "undisturbed", "ports": ports})
+    case.checks.append({"kind": "flush_count"})
+    for each in ports:
+        case.exempt.append({"port": each, "from_rel": at_rel - 1, "to_rel": at_rel + RESUME_FRAMES + 1})
+    sessions = [3 if each == port else 2 if each in ports else 1 for each in range(4)]
+    finish_with_reads(case, session_reads(case, sessions) + flush_reads(case))
+
+
+def sc_stale_ack(case, desc):
+    """RESYNC again while the port waits for FLUSH_ACK, with SESSION and SYNC_STATE read past both answers."""
+    reg = case.reg
+    port = desc.get("port", 1)
+    at_rel = desc.get("resync_frame", 3)
+    slow_ack_traffic(case, desc, port)
+
+    frame_ns = case.frame_us * 1000
+    case.idle_until(at_rel, desc.get("resync_offset_us", 2) * 1000)
+    link_control(case, port, "resync_0", resync=True)
+    poll_logged(case, f"REG_SCHEDULER_SYNC_STATE_{port}", reg["REG_SCHEDULER_SYNC_STATE_STATE_WAIT_FLUSH_ACK"], 7,
+                4 * frame_ns, "state_1")
+    link_control(case, port, "resync_1", resync=True)
+
+    # Reads 0.6 us apart from the restart until after the answer to its FLUSH
+    for _ in range(desc.get("read_pairs", 70)):
+        case.read(f"REG_LINK_SESSION_{port}", "stale_session")
+        case.read(f"REG_SCHEDULER_SYNC_STATE_{port}", "stale_state")
+
+    case.checks.append({"kind": "stale_ack", "port": port, "acked_lsb": reg["REG_LINK_SESSION_ACKED_LSB"],
+                        "acquiring": reg["REG_SCHEDULER_SYNC_STATE_STATE_ACQUIRING"],
+                        "in_sync": reg["REG_SCHEDULER_SYNC_STATE_STATE_IN_SYNC"]})
+    case.checks.append({"kind": "resync_restart", "port": port, "resyncs": 2})
+    case.checks.append({"kind": "undisturbed", "ports": [port]})
+    case.checks.append({"kind": "flush_count"})
+    case.exempt.append({"port": port, "from_rel": at_rel - 1, "to_rel": at_rel + RESUME_FRAMES + 1})
+    sessions = [3 if each == port else 1 for each in range(4)]
+    finish_with_reads(case, session_reads(case, sessions) + flush_reads(case))
+
+
+def check_link_restart(checker, check):
+    """The reset restarts the recovery of the port and the flush of the other port of its side."""
+    port, side = check["port"], check["side"]
+    polled = checker.polls.get("state")
+    if not polled or not polled[2]:
+        checker.fail(f"port {port} never read {check['state']} after its RESYNC, so the link reset found it "
+                     f"in another state")
+        return
+    resets = [(start, end) for domain, start, end in checker.resets if domain == side]
+    if len(resets) != 1:
+        checker.fail(f"{len(resets)} resets of {side}, the case makes one")
+        return
+    start, released = resets[0]
+    checker.notes.append(f"port {port}: {check['state']} read at {polled[1] / 1e6:.3f} us, {side} in reset from "
+                         f"{start / 1e6:.3f} to {released / 1e6:.3f} us")
+    restarts = resync_writes(checker, port, ["resync"])
+    if not restarts:
+        return
+
+    # The answer to the FLUSH of the RESYNC must still be due at the reset.
+    if check["state"] == "WAIT_FLUSH_ACK":
+        flushes = checker.sessions(port, restarts[0][1])
+        answered = [int(fields[4]) for fields in checker.events(port, "ACK")
+                    if flushes and int(fields[2]) == flushes[0][0]]
+        if answered and answered[0] < start:
+            checker.fail(f"port {port}: FLUSH_ACK {flushes[0][0]} at {answered[0] / 1e6:.3f} us, before the "
+                         f"{side} reset, so the reset did not find the port waiting for it")
+
+    reset = (f"the {side} reset", start, released)
+    for each in SIDE_PORTS[side]:
+        check_restarts(checker, each, (restarts if each == port else []) + [reset], "restart")
+
+
+def check_stale_ack(checker, check):
+    """Between the answer to the old FLUSH and the answer to the new one, SESSION and SYNC_STATE show the new wait."""
+    port = check["port"]
+    first = checker.writes.get("resync_0")
+    if first is None:
+        checker.fail(f"port {port}: RESYNC write resync_0 never ran")
+        return
+    flushes = checker.sessions(port, first[0])
+    if len(flushes) < 2:
+        checker.fail(f"port {port} sent {len(flushes)} FLUSH after the first RESYNC, the restart needs two")
+        return
+    (old, _), (new, restarted) = flushes[:2]
+    answers = {}
+    for fields in checker.events(port, "ACK"):
+        if int(fields[4]) > first[0]:
+            answers.setdefault(int(fields[2]), int(fields[4]))
+    if old not in answers or new not in answers:
+        checker.fail(f"port {port}: the MAC answered sessions {sorted(answers)}, not both {old} and {new}")
+        return
+    if answers[old] <= restarted:
+        checker.fail(f"port {port}: FLUSH_ACK {old} at {answers[old] / 1e6:.3f} us came before FLUSH {new} at "
+                     f"{restarted / 1e6:.3f} us, so no stale answer was tried")
+        return
+
+    reads = [(fields[1], int(fields[3], 16), int(fields[4])) for fields in checker.lines("qspi.log")
+             if fields[0] == "READ" and fields[1] in ("stale_session", "stale_state")]
+    between = [(label, value, time) for label, value, time in reads
+               if answers[old] + ANSWER_SETTLE_PS < time < answers[new]]
+    sessions = [(value, time) for label, value, time in between if label == "stale_session"]
+    states = [(value & 7, time) for label, value, time in between if label == "stale_state"]
+    checker.notes.append(f"port {port}: FLUSH {new} at {restarted / 1e6:.3f} us, FLUSH_ACK {old} at "
+                         f"{answers[old] / 1e6:.3f} us and {new} at {answers[new] / 1e6:.3f} us, "
+                         f"{len(between)} reads between them, states {sorted({state for state, _ in states})}")
+    if not sessions or not states:
+        checker.fail(f"port {port}: no read of both SESSION and SYNC_STATE between the two answers")
+        return
+    acked = 1 << check["acked_lsb"]
+    wrong = [(value, time) for value, time in sessions if value & 0xFF != new or value & acked]
+    if wrong:
+        checker.fail(f"port {port}: SESSION read {wrong[0][0]:08x} at {wrong[0][1] / 1e6:.3f} us, after FLUSH_ACK "
+                     f"{old} and before FLUSH_ACK {new}, expected session {new} with ACKED clear "
+                     f"({len(wrong)} of {len(sessions)} reads)")
+    early = [(state, time) for state, time in states if state in (check["acquiring"], check["in_sync"])]
+    if early:
+        checker.fail(f"port {port}: SYNC_STATE read {early[0][0]} at {early[0][1] / 1e6:.3f} us, before FLUSH_ACK "
+                     f"{new} at {answers[new] / 1e6:.3f} us ({len(early)} of {len(states)} reads)")
+
+
+LINK_RESTART_SCENARIOS = {
+    "link_restart": sc_link_restart,
+    "stale_ack": sc_stale_ack,
+}
+
+LINK_RESTART_CHECKS = {
+    "link_restart": check_link_restart,
+    "stale_ack": check_stale_ack,
+}
+
+SCENARIOS.update(LINK_RESTART_SCENARIOS)
 
 
 # ----------------------------------------------------------------------------
