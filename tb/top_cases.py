@@ -1215,15 +1215,17 @@ def check_stale_ack(checker, check):
     if old not in answers or new not in answers:
         checker.fail(f"port {port}: the MAC answered sessions {sorted(answers)}, not both {old} and {new}")
         return
-    if answers[old] <= restarted:
-        checker.fail(f"port {port}: FLUSH_ACK {old} at {answers[old] / 1e6:.3f} us came before FLUSH {new} at "
-                     f"{restarted / 1e6:.3f} us, so no stale answer was tried")
+    second = checker.writes.get("resync_1")
+    if second is None or answers[old] <= second[1]:
+        checker.fail(f"port {port}: FLUSH_ACK {old} at {answers[old] / 1e6:.3f} us came before the RESYNC that "
+                     f"restarted its sequence, so no stale answer was tried")
         return
 
+    # From the later of the new FLUSH and the old answer until the new answer
     reads = [(fields[1], int(fields[3], 16), int(fields[4])) for fields in checker.lines("qspi.log")
              if fields[0] == "READ" and fields[1] in ("stale_session", "stale_state")]
-    between = [(label, value, time) for label, value, time in reads
-               if answers[old] + ANSWER_SETTLE_PS < time < answers[new]]
+    opened = max(restarted, answers[old]) + ANSWER_SETTLE_PS
+    between = [(label, value, time) for label, value, time in reads if opened < time < answers[new]]
     sessions = [(value, time) for label, value, time in between if label == "stale_session"]
     states = [(value & 7, time) for label, value, time in between if label == "stale_state"]
     checker.notes.append(f"port {port}: FLUSH {new} at {restarted / 1e6:.3f} us, FLUSH_ACK {old} at "
@@ -1235,8 +1237,8 @@ def check_stale_ack(checker, check):
     acked = 1 << check["acked_lsb"]
     wrong = [(value, time) for value, time in sessions if value & 0xFF != new or value & acked]
     if wrong:
-        checker.fail(f"port {port}: SESSION read {wrong[0][0]:08x} at {wrong[0][1] / 1e6:.3f} us, after FLUSH_ACK "
-                     f"{old} and before FLUSH_ACK {new}, expected session {new} with ACKED clear "
+        checker.fail(f"port {port}: SESSION read {wrong[0][0]:08x} at {wrong[0][1] / 1e6:.3f} us, after FLUSH {new} "
+                     f"and FLUSH_ACK {old} and before FLUSH_ACK {new}, expected session {new} with ACKED clear "
                      f"({len(wrong)} of {len(sessions)} reads)")
     early = [(state, time) for state, time in states if state in (check["acquiring"], check["in_sync"])]
     if early:
