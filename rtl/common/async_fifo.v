@@ -67,9 +67,11 @@ module async_fifo #(
     wire [PW-1:0] wr_gray_next = wr_push ? wr_gray_plus1 : wr_ptr_gray;
     wire [PW-1:0] rd_ptr_at_wr = gray2bin(rd_gray_wsync2);
 
-    // Full is compared in Gray code against a precomputed next pointer and
-    // registered, so the ready flag never waits on an adder or a decode.
-    wire          wr_full_next = (wr_gray_next == {~rd_gray_wsync2[PW-1:PW-2], rd_gray_wsync2[PW-3:0]});
+    // Full is compared in Gray code against both candidates of the next
+    // pointer and registered, so the ready flag never waits on an adder or a
+    // decode, and the compare does not wait for the push.
+    wire [PW-1:0] rd_gray_full = {~rd_gray_wsync2[PW-1:PW-2], rd_gray_wsync2[PW-3:0]};
+    wire          wr_full_next = wr_push ? (wr_gray_plus1 == rd_gray_full) : (wr_ptr_gray == rd_gray_full);
 
     // Full is held set through the reset, so ready needs no reset term.
     assign wr_ready = !wr_full;
@@ -113,6 +115,10 @@ module async_fifo #(
     wire [PW-1:0] rd_gray_next = rd_fetch ? rd_gray_plus1 : rd_ptr_gray;
     wire [PW-1:0] wr_ptr_at_rd = gray2bin(wr_gray_rsync2);
 
+    // Empty is compared against both candidates, so the fetch, which waits
+    // on the reader's ready, selects a finished compare.
+    wire          rd_empty_next = rd_fetch ? (rd_gray_plus1 == wr_gray_rsync2) : (rd_ptr_gray == wr_gray_rsync2);
+
     assign rd_level = (wr_ptr_at_rd - rd_ptr_bin) + {{DEPTH_LOG2{1'b0}}, rd_valid};
 
     always @(posedge rd_clk) begin
@@ -135,7 +141,7 @@ module async_fifo #(
             wr_gray_rsync2 <= wr_gray_rsync1;
             rd_ptr_bin     <= rd_bin_next;
             rd_ptr_gray    <= rd_gray_next;
-            rd_empty       <= (rd_gray_next == wr_gray_rsync2);
+            rd_empty       <= rd_empty_next;
             if (rd_fetch) begin
                 rd_bin_plus1  <= rd_bin_plus1 + 1'b1;
                 rd_gray_plus1 <= bin2gray(rd_bin_plus1 + 1'b1);
