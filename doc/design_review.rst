@@ -24,8 +24,10 @@ versioned lists, and were then judged against the model and the RTL. R33 to
 R40 were found the same way in the changes made for timing (register
 slices, cipher loop, link, SRAM path and the block RAM anchors). R41 to R43
 were found the same way in the later changes to the register port timing,
-the SRAM clock phase, the FLUSH retry and the merge output slices. Every fix
-is recorded in the Specification.
+the SRAM clock phase, the FLUSH retry and the merge output slices. R44 to
+R51 were found in the image of release 1.0 by cases worked at its pins and
+through its RTL and flow, and the link reset and status parts of R47 while
+fixing its RESYNC part. Every fix is recorded in the Specification.
 
 2 Faults
 --------
@@ -354,6 +356,68 @@ yet passed. The faults are listed below.
 |     | frame at the rejoin stays k + 4, with      |          |                                  |                                  |                     |
 |     | 11.09 us to spare.                         |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R44 | A mailbox frame started with a word that   | High     | The mailbox address is           | regs-test: mailbox case, both    | Passed (unit),      |
+|     | was never written. The write request to    |          | registered with the write        | uplinks. regs-mutants: the old   | passed (top level)  |
+|     | the mailbox RAM was registered a cycle     |          | request, from the count before   | address. Top: mailbox_words      |                     |
+|     | after TX_DATA, while its address was the   |          | the increment.                   |                                  |                     |
+|     | live word count, already incremented, so   |          |                                  |                                  |                     |
+|     | w0 landed at address 1 and the frame read  |          |                                  |                                  |                     |
+|     | from 0 carried an unwritten word and w0 to |          |                                  |                                  |                     |
+|     | w14.                                       |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R45 | A SYNC outside MISS_WINDOW on one port     | High     | The tracker keeps its sync flag  | sched-test: early SYNC on port   | Passed (unit),      |
+|     | fired the next cutoff at once on every     |          | as a register, and the flag,     | 1, wrong SYNC number on port 2.  | passed (top level)  |
+|     | port. The tracker loaded the next frame in |          | next frame and boundary pass the | sched-mutants: flag one cycle    |                     |
+|     | the cycle its sync flag fell, and the flag |          | same single register to the      | late. Top: early_sync_cutoff     |                     |
+|     | reached the cutoff timer one register      |          | timer.                           |                                  |                     |
+|     | later than the frame and boundary, so for  |          |                                  |                                  |                     |
+|     | one cycle the timer saw frame N + 1 due at |          |                                  |                                  |                     |
+|     | the boundary of N. A SYNC with a wrong     |          |                                  |                                  |                     |
+|     | frame number took the same path.           |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R46 | With all four ports resynchronized         | Medium   | The timer forgets its epochs     | sched-test: stop with a marker   | Passed (unit),      |
+|     | together across a cutoff, a marker in      |          | when it stops as well as when it | in flight. sched-mutants: epochs | passed (top level)  |
+|     | flight when the timer stopped closed its   |          | starts.                          | kept. Top: resync_all_cutoff     |                     |
+|     | frame again after the stop had cleared     |          |                                  |                                  |                     |
+|     | booking's closed frame. Ports that         |          |                                  |                                  |                     |
+|     | rejoined before the restart joined that    |          |                                  |                                  |                     |
+|     | stale frame and sent every map a frame     |          |                                  |                                  |                     |
+|     | late.                                      |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R47 | A RESYNC written while the port waited for | Medium   | RESYNC and the rising edge of    | sched-test: RESYNC during a      | Passed (unit),      |
+|     | FLUSH_ACK or for its SYNCs reached only    |          | the side's link reset restart    | resync. Top: resync_running,     | passed (top level)  |
+|     | the frame tracker, so no FLUSH with the    |          | the sequence once its FLUSH is   | link_reset_wait_ack,             |                     |
+|     | next session followed. A link reset in the |          | taken. ACKED takes only the      | link_reset_acquiring,            |                     |
+|     | same states did the same, and the port     |          | answer to the last FLUSH.        | stale_flush_ack                  |                     |
+|     | rejoined without the FLUSH that the MAC    |          |                                  |                                  |                     |
+|     | awaits after a link reset. SESSION.ACKED   |          |                                  |                                  |                     |
+|     | and SYNC_STATE took a FLUSH_ACK of any     |          |                                  |                                  |                     |
+|     | session.                                   |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R48 | After a port flushed, for example with     | Low      | Booking clears the newest frame  | sched-test: newest frame after a | Passed (unit),      |
+|     | LINK CONTROL.ENABLE at 0, an ARM with S =  |          | of a port while the port shows   | flush. Top: arm_after_disable    | passed (top level)  |
+|     | 0 was refused with ARM_LATE, because       |          | its flush done, which also       |                                  |                     |
+|     | booking kept the port's newest booked      |          | covers a request held in booking |                                  |                     |
+|     | frame valid until the port rejoined.       |          | when the port left.              |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R49 | Invalid symbols, disparity errors and bad  | Medium   | The receiver pulses once per bad | link-test: code errors by kind.  | Passed (unit),      |
+|     | CRCs on the return pair were not counted.  |          | symbol or bad CRC, and the       | Top: return_code_errors          | passed (top level)  |
+|     | Only a burst fault raised CODE_ERRORS,     |          | pulses cross to the core as a    |                                  |                     |
+|     | once.                                      |          | 4-bit Gray count.                |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R50 | The X2 gearing cells of a side left reset  | Medium   | The sequencer releases the       | gear-start and gear-start-       | Passed (unit). No   |
+|     | 16 oscillator cycles after the edge clock  |          | divider and the gearing cells    | negative (reset order against    | model shows the     |
+|     | started, asynchronously to it, so a cell   |          | while ECLKSYNCB holds the edge   | STOP). top-smoke: step times     | gearing phase       |
+|     | could start its 4:1 gearing on another     |          | clock, starts it one step later  |                                  |                     |
+|     | eclk edge than the rest and move a lane 2  |          | and releases the link domain     |                                  |                     |
+|     | UI against its port.                       |          | last.                            |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R51 | The fallback image was routed and checked  | Low      | The fallback flow uses the same  | golden-image, golden-image-      | Passed (CI)         |
+|     | without the 6.0 ns bound of R42 on its     |          | pair limits, and io_budget.py    | negative (bound and pin budget   |                     |
+|     | QSPI crossings, and its QSPI and flash     |          | runs on its routed SDF.          | removed)                         |                     |
+|     | pins had no routed budget.                 |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+
 
 The unit results of R1 to R21 were taken from make sched-test, link-test,
 cipher-test, cipher-formal, ingress-test, regs-test, buffer-test,
