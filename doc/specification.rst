@@ -1931,7 +1931,8 @@ The link model (make model-link) has one port and one MAC buffer, with the
 forward channel (copy, map, FLUSH) and the return channel (SYNC, CREDIT,
 FLUSH_ACK, STATUS) as bounded queues. Any single message can be lost in
 either direction, and return-pair faults and a link reset can occur in every
-state. Time advances only at the MAC's frame boundaries, and a boundary waits
+state. Once its FLUSH has gone, the port can restart a running resync under
+the next session, as a RESYNC or a link reset makes it do. Time advances only at the MAC's frame boundaries, and a boundary waits
 until the return channel has drained, the port has acted on it and no
 forward message is older than one boundary. The model runs at the smallest
 size at which copies, maps, flushes and credit returns collide, listed below.
@@ -1949,12 +1950,13 @@ Channel depth              3 messages each way
 Frames allowed to resume   8
 =========================  =====
 
-The properties checked are listed below. The run explored 2,262,417 states
-and fired 10,205,916 rules in 18 s with no error, and the liveness property
+The properties checked are listed below. The run explored 3,595,575 states
+and fired 17,325,969 rules in 29 s with no error, and the liveness property
 (the port can always run again with its whole buffer accounted for) was
-proved. Cover points show that the MAC buffer was full at a sync loss, that
-a FLUSH_ACK met a copy on the PON, and that copies of two frames were filed
-together.
+proved (runs/murphi-link-12.md). Cover points show that the MAC buffer was
+full at a sync loss, that a FLUSH_ACK met a copy on the PON, that copies of
+two frames were filed together, and that a stale FLUSH_ACK reached a
+restarted port.
 
 ==========================================  ==========
 Property                                    Kind
@@ -1971,15 +1973,17 @@ Port resumes within 8 frames of a fault     Assertion
 Deadlock                                    Verifier
 ==========================================  ==========
 
-make model-link also runs two variants that must fail. With CREDIT carrying
-increments, credits are no longer conserved (611 states). With the resync of
-the original plan, which had no FLUSH, the port never resumes (605 states).
+make model-link also runs three variants that must fail. With CREDIT
+carrying increments, credits are not conserved. With the resync of the
+original plan, which had no FLUSH, the port never resumes. With a port that
+takes a FLUSH_ACK of any session, the answer to a FLUSH sent before a
+restart is taken and the awaited answer then arrives outside a flush.
 
 The writer of the model had to decide the points below, which the link
 follows.
 
 * The FLUSH_ACK timeout (125 us) is longer than the MAC's turnaround (10 us,
-  assumed), so at most one FLUSH is outstanding. With timeouts allowed at any
+  assumed), so without a restart at most one FLUSH is outstanding. With timeouts allowed at any
   time, sessions ran ahead of the answers and a stale FLUSH_ACK carried the
   awaited session, whatever the session width (265 states modulo 3, 9,080
   modulo 8).
@@ -2004,10 +2008,10 @@ Idle port clears its credits, MAC returns none       FLUSH and FLUSH_ACK with ab
 ===================================================  ========================================  ============
 
 The model leaves out a reset of the core domain alone and the scheduler's
-FLUSH retry of section 11. Because only one FLUSH is ever outstanding,
-the session comparison never decides anything in the main configuration: a
-port that takes any FLUSH_ACK passes too. The session check is therefore
-covered only by the timeout variant above and by the link testbench.
+FLUSH retry of section 11. A restart waits until no message of an older
+session is in flight, because the sessions of the model wrap at 3 while the
+8-bit session of the image cannot wrap within the flight of one message, a
+restart taking at least a FLUSH round of the link.
 
 13.2 Copy-List Bank Pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

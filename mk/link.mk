@@ -17,15 +17,19 @@ LINK_COMMON:= rtl/common/cdc_sync.v rtl/common/reset_sync.v
 LINK_MODEL := model/murphi/link.m
 LINK_MODEL_BUILD := $(LINK_BUILD)/model
 
-# The main model must pass. The two variants restore the planned credit and
-# resync rules and must fail on the property that each one breaks.
+# The main model must pass. Two variants restore the planned credit and
+# resync rules, and a third takes a FLUSH_ACK of any session, and each must
+# fail on the property that it breaks.
 model-link:
 	@mkdir -p $(LINK_MODEL_BUILD)
 	cp $(LINK_MODEL) $(LINK_MODEL_BUILD)/main.m
 	sed 's/^  CREDIT_MODE : 1;/  CREDIT_MODE : 0;/' $(LINK_MODEL) > $(LINK_MODEL_BUILD)/increment.m
 	sed 's/^  CREDIT_MODE : 1;/  CREDIT_MODE : 0;/; s/^  FLUSH_MODE  : 1;/  FLUSH_MODE  : 0;/' \
 	    $(LINK_MODEL) > $(LINK_MODEL_BUILD)/plan.m
-	@cd $(LINK_MODEL_BUILD) && for m in main increment plan; do \
+	sed 's/^      if m.session = psession then/      if true then/' $(LINK_MODEL) > $(LINK_MODEL_BUILD)/anyack.m
+	@grep -q '^      if true then' $(LINK_MODEL_BUILD)/anyack.m \
+	    || { echo "model-link: the session compare of FLUSH_ACK was not found"; exit 1; }
+	@cd $(LINK_MODEL_BUILD) && for m in main increment plan anyack; do \
 	    rumur $$m.m -o $$m.c && cc -O2 -mcx16 -o $$m $$m.c -lpthread || exit 1; \
 	done
 	cd $(LINK_MODEL_BUILD) && timeout 300 ./main > main.log 2>&1; \
@@ -34,7 +38,9 @@ model-link:
 	    grep -q 'invariant "credits conserved" failed' increment.log
 	cd $(LINK_MODEL_BUILD) && timeout 300 ./plan > plan.log 2>&1; \
 	    grep -q "port has not resumed within QMAX frames" plan.log
-	@echo "model-link: main passes, increment and plan variants fail as expected"
+	cd $(LINK_MODEL_BUILD) && timeout 300 ./anyack > anyack.log 2>&1; \
+	    grep -q "FLUSH_ACK outside a flush" anyack.log
+	@echo "model-link: main passes, increment, plan and anyack variants fail as expected"
 
 MODEL_TARGETS += model-link
 

@@ -392,6 +392,25 @@ begin
   pst := P_LOST;
 end;
 
+-- RESYNC against a running resync, once its FLUSH has gone. The sequence
+-- starts again under the next session, so the answer to the old FLUSH can
+-- arrive at any later step and must never match. A restart waits until no
+-- message of an older session is in flight, because the image's 8-bit
+-- session cannot wrap within the life of a message, while NS here can.
+rule "port restarts a running resync"
+  (pst = P_FLUSH | pst = P_SYNC0 | pst = P_SYNC1)
+  & forall i: 0..FCAP-1 do
+      (i < fcount & fwd[i].kind = F_FLUSH) -> fwd[i].session = psession
+    end
+  & forall i: 0..RCAP-1 do
+      (i < rcount & ret[i].kind = R_ACK) -> ret[i].session = psession
+    end
+==>
+begin
+  pst := P_LOST;
+  quiet := 0;
+end;
+
 rule "port sends map at cutoff"
   pst = P_RUN & mapped != fnext(pf) & fcount < FCAP
 ==>
@@ -730,3 +749,6 @@ cover "copies of two frames filed"
 
 cover "port running after a second flush"
   pst = P_RUN & psession = 2;
+
+cover "stale FLUSH_ACK before a restarted port"
+  pst = P_FLUSH & rcount > 0 & ret[0].kind = R_ACK & ret[0].session != psession;
