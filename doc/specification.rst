@@ -1930,8 +1930,8 @@ minutes, and what the models leave out is stated below.
 The link model (make model-link) has one port and one MAC buffer, with the
 forward channel (copy, map, FLUSH) and the return channel (SYNC, CREDIT,
 FLUSH_ACK, STATUS) as bounded queues. Any single message can be lost in
-either direction, and return-pair faults and a link reset can occur in every
-state. Once its FLUSH has gone, the port can restart a running resync under
+either direction, return-pair faults can occur in every state, and the run
+starts from a link reset. Once its FLUSH has gone, the port can restart a running resync under
 the next session, as a RESYNC or a link reset makes it do. Time advances only at the MAC's frame boundaries, and a boundary waits
 until the return channel has drained, the port has acted on it and no
 forward message is older than one boundary. The model runs at the smallest
