@@ -15,15 +15,14 @@ and resync_all_cutoff.
 
 ## Top-level cases
 
-The results are listed below. "main before 417e0ab" is main as it stood
-before the merge of the resync and newest-frame mends.
+The results are listed below.
 
 | Case | Failing RTL | Time | Result before the mend | Passing RTL | Result after the mend | On 9f7278c |
 |------|-------------|------|------------------------|-------------|-----------------------|------------|
 | mailbox_words | 37c5b7b | 6 s | Each frame opens with 00000000 and lacks the last word | 9f7278c | 64 bytes as written on both uplinks | Passes, 5 s |
 | return_code_errors | 37c5b7b | 24 s | CODE_ERRORS reads 0, PORT2_CODE_ERRORS rose by 0 | 9f7278c | CODE_ERRORS 6, PORT2_CODE_ERRORS rose by 6 | Passes, 28 s |
-| resync_running | main before 417e0ab | n/r | FLUSH sessions [2], expected [2, 3, 4] | dfb1655 | Passes in 29 s | Passes, 32 s |
-| arm_after_disable | main before 417e0ab | n/r | ARM refused (arm_result 00000030), key index 1 where 2 is due | dfb1655 | Passes in 33 s | Passes, 37 s |
+| resync_running | 37c5b7b | n/r | FLUSH sessions [2], expected [2, 3, 4] | dfb1655 | Passes in 29 s | Passes, 32 s |
+| arm_after_disable | 37c5b7b | n/r | ARM refused (arm_result 00000030), key index 1 where 2 is due | dfb1655 | Passes in 33 s | Passes, 37 s |
 | early_sync_cutoff | 37c5b7b | 40 s | Maps of the next frame end 3.1 and 8.0 us before their cutoff, 5 packets a frame late, 21 errors | db2e9c0 | Closest map 0.65 us after its cutoff | Passes, 36 s |
 | resync_all_cutoff | 37c5b7b | 47 s | Port 0 joins at a frame whose boundary has passed, every later map about 5 us late, 66 errors | db2e9c0 | Timer stop 11 to 244 ns after the cutoff in every trial, maps on time | Passes, 46 s |
 | link_reset_wait_ack | 7d16e3f | 29 s | Port 0 sends FLUSH 3 only at its retry, 136.3 us after the release, first books at k + 11 | b286eb5 | Books again at k + 4 or k + 5 | Passes, 32 s |
