@@ -761,17 +761,16 @@ pins alone. It fails on the conditions of section 6, and ``make
 golden-image-negative`` removes the input arc of qspi_io[0] from the same
 SDF and requires the script to stop on it. Both steps run in CI, and ``make
 golden-io-budget`` runs the budget alone. The routed figures of the
-fallback built from the register port of commit 37c5b7b are listed below,
-in ns.
+fallback built from the release commit 8dcaa3d are listed below, in ns.
 
 ========================================  =============  ==================================
 Figure                                    Value          Source
 ========================================  =============  ==================================
-Register to qspi_io ball, data            4.285 - 4.846  Clock to Q + routed 2.220 - 2.685 + buffer
-Register to qspi_io ball, enable          4.782 - 6.056  Clock to Q + routed 2.706 - 3.721 + PADDT
-flash_clk register to USRMCLK             3.630 - 4.120  Routed SDF
-flash_io[0] registers to output buffer    4.036 - 6.953  Routed SDF, across the bit select LUT
-flash_io[1] input buffer to register      3.779 - 4.222  Routed SDF
+Register to qspi_io ball, data            4.144 - 5.048  Clock to Q + routed 2.079 - 2.887 + buffer
+Register to qspi_io ball, enable          4.614 - 5.477  Clock to Q + routed 2.538 - 3.142 + PADDT
+flash_clk register to USRMCLK             4.004 - 4.527  Routed SDF
+flash_io[0] registers to output buffer    3.834 - 5.945  Routed SDF, across the bit select LUT
+flash_io[1] input buffer to register      3.427 - 3.809  Routed SDF
 ========================================  =============  ==================================
 
 The slacks of the fallback are listed below, in ns, and every one is met.
@@ -781,8 +780,9 @@ Interface            Setup      Hold       Note
 ===================  =========  =========  =========================================
 QSPI input           5.47       6.57       I/O registers, as in the primary
 QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
-QSPI output          4.99       9.10       Routes of the fallback's rising-edge registers
-Flash                17.07      21.44      Room for flash and USRMCLK figures
+QSPI output          5.57       8.96       Routes of the fallback's rising-edge registers
+Flash write          18.45      23.20      Room for flash and USRMCLK figures
+Flash read           21.73      21.47      Bound on tV, and tHO, with USRMCLK
 ===================  =========  =========  =========================================
 
 6.9 Summary
