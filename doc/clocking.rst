@@ -346,10 +346,10 @@ bounds of the release flow (FLOW_PAIR_LIMITS, one definition used by both
 flows) and then requires its crossing table to list every one of those
 pairs with its own bound, so a check run without the bounds fails.
 ``make golden-image-negative`` runs the check on the same routed image
-without the bounds and requires that failure. Built from the register port
-of commit 37c5b7b, the fallback has 2,628 hold endpoints on clk_core and
+without the bounds and requires that failure. Built from the release
+commit 8dcaa3d, the fallback has 2,628 hold endpoints on clk_core and
 qspi_sck with a worst slack of 0.359 ns, and 85 crossing endpoints, the
-longest 2.083 of 6.0 ns from clk_core to qspi_sck and 1.200 of 6.0 ns from
+longest 2.264 of 6.0 ns from clk_core to qspi_sck and 1.325 of 6.0 ns from
 qspi_sck to clk_core.
 
 6 Interface Timing
