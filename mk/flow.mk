@@ -149,6 +149,21 @@ pnr-seeds:
 FORCE:
 
 # ----------------------------------------------------------------------------
+# Floorplan figures
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-report
+
+FLOORPLAN_SEED := $(FLOW_BUILD)/seed$(SEED)
+
+# Figures of the Floorplan document, from one routed seed. It needs make pnr
+# for that seed first, so it is no CI step.
+floorplan-report:
+	set -o pipefail; $(PYTHON) flow/floorplan_report.py --netlist $(FLOORPLAN_SEED)/routed.json \
+	    --log $(FLOORPLAN_SEED)/pnr.log | tee $(FLOORPLAN_SEED)/floorplan.txt.new
+	@mv $(FLOORPLAN_SEED)/floorplan.txt.new $(FLOORPLAN_SEED)/floorplan.txt
+
+# ----------------------------------------------------------------------------
 # Pin budgets
 # ----------------------------------------------------------------------------
 
