@@ -15,6 +15,7 @@ DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
 LAST_COLUMN = 126
 EDGE_COLUMNS = 20
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF")
+CLOCK_CELLS = ("EHXPLLL", "ECLKSYNCB", "CLKDIVF")
 
 
 class CannotRun(Exception):
@@ -247,6 +248,14 @@ def main():
         print("  %-32s %10s s" % ("HeAP", heap))
         print("  %-32s %10s s" % ("annealing refinement", refine))
         print("  %-32s %10s s" % ("router1", route))
+
+        print()
+        print("Clock cells")
+        clocks = [(name, bel) for name, kind, bel, _, _ in placed if kind in CLOCK_CELLS]
+        if not clocks:
+            raise CannotRun("netlist has no placed PLL or edge clock cell")
+        for name, bel in sorted(clocks):
+            print("  %-32s %s" % (name, bel))
 
         # ====================================================================
         # Block RAM anchors
