@@ -18,14 +18,18 @@ placer pulls each unit's logic toward its RAMs. Every logic cell is then
 free, so the floorplan below is the one found on seed 1 and not a rule
 that holds on other seeds.
 
-The figures are those of commit 311c277, synthesized, placed and routed
-from a fresh clone. Seed 1 met every clock with clk_core at 99.96 MHz
-against 90 MHz and a worst hold slack of +0.317 ns. The placement picture
-below colours each tile by the unit with most cells in it.
+The figures are those of seed 1 of commit 8dcaa3d, synthesized, placed and
+routed from a fresh clone in the release run (runs/release-2.md). Seed 1
+met every clock with clk_core at 94.89 MHz against 90 MHz and a worst hold
+slack of +0.317 ns. The clock cell sites of section 2 and the figures of
+sections 3 to 7 are printed by ``make floorplan-report SEED=1``
+(flow/floorplan_report.py) from the routed netlist and nextpnr log of the
+seed. The placement picture below colours
+each tile by the unit with most cells in it.
 
-.. figure:: ../runs/release-1-seed1.png
+.. figure:: ../runs/release-2-seed1.png
 
-   Seed 1 of commit 311c277, one square per tile, X to the right, Y down
+   Seed 1 of commit 8dcaa3d, one square per tile, X to the right, Y down
 
 2 Die and Edges
 ---------------
@@ -74,8 +78,8 @@ Seeds                  1 to 4, committed seed 1
 =====================  ==============================================================
 
 On seed 1 the placer locked 491 cells from constraints and placed the
-remaining 62,601 movable cells. HeAP took 373.7 s, the refinement 532.9 s
-and the router 805.4 s.
+remaining 62,982 movable cells. HeAP took 160.3 s, the refinement 344.0 s
+and the router 501.6 s.
 
 The static placer is not used, because its strict legaliser stalls for over
 an hour on this netlist with or without anchors. Region constraints were
@@ -122,9 +126,10 @@ Buffer manager and FIFOs   Y82    mid, right  6      X62..75
 Every block RAM of the image is anchored. Row Y22 holds 2 x 21 port RAMs
 and 6 uplink RAMs, 48 of its 52 sites, and row Y46 holds 44. The list banks
 take 44 sites of row Y70 and the classifier and buffer 26 of row Y82.
-nextpnr does not log the anchor report, so the sites were checked by
-replaying the script on the device's site list. All 162 block RAMs of the
-routed seed 1 sit on the replayed sites.
+nextpnr does not log the anchor report, so flow/floorplan_report.py runs
+the anchor script again inside nextpnr on the routed block RAMs and the
+device's site list and compares each RAM's site with the one it gives. All
+162 block RAMs of the routed seed 1 sit on the replayed sites.
 
 5 Units as Placed
 -----------------
@@ -133,29 +138,31 @@ routed seed 1 sit on the replayed sites.
 ~~~~~~~~~
 
 Each box below holds 90% of a unit's logic cells (the 5th to 95th
-percentile of its columns and of its rows). A few cells of every unit lie
-outside it, up to the far side of the die for the larger units. Each port
-lane (link, framer, cipher lane, ONU table and status) holds 14,419 to
-14,447 logic cells.
+percentile of the columns and of the rows of its COMB and flip-flop cells).
+A few cells of every unit lie outside it, up to the far side of the die for
+the larger units. Each port lane (link, framer, cipher lane, ONU table and
+status) holds 14,353 to 14,422 logic cells.
 
 ==============  ================  ================  =================  =================
 Unit            Port 0            Port 1            Port 2             Port 3
 ==============  ================  ================  =================  =================
-Link            X2..48, Y3..29    X2..53, Y23..78   X79..123, Y3..41   X69..124, Y50..72
-Framer          X3..35, Y3..45    X4..46, Y49..92   X89..123, Y9..45   X85..123, Y49..92
-Cipher lane     X6..31, Y5..43    X13..32, Y49..90  X94..120, Y4..39   X95..113, Y48..91
-ONU table       X25..56, Y21..28  X24..51, Y28..50  X60..98, Y18..29   X62..100, Y30..50
-Scheduler port  X19..56, Y12..47  X27..58, Y28..67  X69..105, Y23..45  X66..100, Y38..69
-Read client     X39..72, Y8..49   X40..71, Y45..69  X75..90, Y4..49    X75..85, Y45..65
-List bank       X8..49, Y54..85   X39..54, Y62..81  X78..116, Y54..91  X75..90, Y71..91
+Link            X2..47, Y2..32    X2..43, Y25..78   X80..124, Y2..38   X68..123, Y45..72
+Framer          X3..33, Y6..45    X3..45, Y49..92   X91..123, Y4..44   X84..123, Y48..92
+Cipher lane     X5..31, Y5..44    X12..32, Y49..91  X94..119, Y4..43   X95..114, Y48..90
+ONU table       X25..40, Y20..32  X23..42, Y28..54  X87..98, Y16..30   X85..99, Y33..49
+Scheduler port  X19..51, Y7..44   X26..55, Y30..63  X80..101, Y18..44  X66..101, Y51..69
+Read client     X35..75, Y13..25  X41..82, Y45..62  X76..91, Y7..27    X75..86, Y45..60
+List bank       X7..46, Y54..91   X36..60, Y66..81  X82..119, Y52..93  X76..90, Y69..91
 ==============  ================  ================  =================  =================
 
 Ports 0 and 2 fill the upper corners beside their links (rows Y11..20).
 Ports 1 and 3 take the lower corners, so their framers and cipher lanes lie
 between Y48 and Y92, below their links (rows Y35..44) and beside the SRAM
-data pins. Their link units stretch up to the pins. The list banks sit in
-row Y70 on the side of their ports, but bank 1 lies between X39 and X54,
-inward of bank 0.
+data pins. The link unit of port 1 stretches up to its pins, but that of
+port 3 lies almost wholly below them (Y45..72). The read clients of ports 0
+and 2 sit about row Y22 beside their RAMs, and those of ports 1 and 3 just
+below row Y46 (Y45..62). The list banks sit in row Y70 on the side
+of their ports, but bank 1 lies between X36 and X60, inward of bank 0.
 
 5.2 Shared Units
 ~~~~~~~~~~~~~~~~
@@ -166,23 +173,24 @@ mass.
 ============================  ===========  ====  ==============  ==============  ========
 Unit                          Logic cells  RAMs  Columns         Rows            Centre
 ============================  ===========  ====  ==============  ==============  ========
-Uplink 0                      2,510        3     X48..69         Y2..20          X60, Y9
-Uplink 1                      2,517        3     X64..86         Y2..21          X76, Y10
-Merge                         623          0     X68..76         Y13..24         X72, Y19
-Classifier                    5,049        20    X33..73         Y74..93         X54, Y84
-Buffer manager                901          3     X62..80         Y49..93         X68, Y75
-Buffer write FIFO             191          3     X72..78         Y90..93         X74, Y92
-SRAM controller               2,750        0     X38..95         Y23..88         X70, Y57
-Cutoff and epoch              2,364        0     X43..65         Y25..39         X55, Y31
-Booking                       1,502        0     X21..103        Y41..79         X65, Y65
-Copy-list store, shared part  229          0     X42..86         Y65..85         X67, Y75
-Register port                 6,008        2     X24..98         Y20..74         X63, Y43
+Uplink 0                      2,462        3     X50..66         Y3..23          X57, Y12
+Uplink 1                      2,481        3     X62..78         Y2..23          X70, Y11
+Merge                         622          0     X58..76         Y15..25         X69, Y19
+Classifier                    4,998        20    X32..71         Y75..93         X52, Y84
+Buffer manager                895          3     X59..81         Y43..93         X68, Y77
+Buffer write FIFO             211          3     X74..77         Y89..93         X76, Y91
+SRAM controller               2,742        0     X36..92         Y19..84         X72, Y52
+Cutoff and epoch              2,340        0     X56..85         Y30..48         X69, Y39
+Booking                       1,489        0     X19..102        Y42..87         X65, Y70
+Copy-list store, shared part  227          0     X40..87         Y74..90         X65, Y80
+Register port                 5,996        2     X26..97         Y20..65         X60, Y41
 ============================  ===========  ====  ==============  ==============  ========
 
-The uplinks and the merge sit in the top middle under their pins. The
-classifier and the buffer manager take the bottom middle beside their RAMs
-in row Y82. The register port, the booking step and the SRAM controller
-are spread over the middle of the die, between the four port corners.
+The uplinks and the merge sit in the top middle under their pins, and the
+cutoff and epoch logic below them. The classifier and the buffer
+manager take the bottom middle beside their RAMs in row Y82. The register
+port, the booking step and the SRAM controller are spread over the middle
+of the die, between the four port corners.
 
 6 Long Paths
 ------------
@@ -196,7 +204,7 @@ them in three ways, and the placement of seed 1 shows each as follows.
 edge of their link (Specification, section 1). The anchors put every RAM of
 a port in the half row of its link's bank, so the link crossings and the
 cipher lane's key store stay on one side of the die. On seed 1 the worst
-crossing from clk_core into clk_link_l or clk_link_r takes 3.52 ns against
+crossing from clk_core into clk_link_l or clk_link_r takes 4.74 ns against
 6.67 ns.
 
 **Shared units in the middle.** The shared units sit in the middle of the
@@ -212,31 +220,61 @@ R39).
 3.2 to 3.6) and the Clock and Reset Plan (sections 4.1 and 6.2) put a
 register slice or a register copy on every path between the ports and the
 shared units. The slices landed as listed below, each at the median tile
-of its flip-flops or, for the SRAM registers, by how many lie in the
-columns named. An edge means within 20 columns of X0 or X126.
+of its flip-flops.
 
-=========================  ==================================  ================  ==========
-Slice                      Path                                Placed at         Flip-flops
-=========================  ==================================  ================  ==========
-Merge near and far slices  Merge to classifier                 X72, Y18 and Y20  338
-Request slice              Requests and markers into booking   X71, Y75          141
-List slice                 Booking handles to the four banks   X70, Y73          260
-Map slice, per port        List entries into the port          Beside the port   69 each
-Copy slice, per port       Copy requests to the framer         Beside the port   129 each
-Release slice, per port    Slot releases into the manager      Medians X60..81   24 each
-SRAM write, middle         Arbiter to the edge registers       32 in X40..90     72
-SRAM write, edge           Last register before the I/O cells  70 at an edge     72
-SRAM read capture          I/O cells to the parity check       72 in X29..95     72
-=========================  ==================================  ================  ==========
+=========================  ==================================  ======================  ==========
+Slice                      Path                                Placed at               Flip-flops
+=========================  ==================================  ======================  ==========
+Merge near slice           Merge to classifier                 X70, Y18                171
+Merge far slice            Merge to classifier                 X71, Y19                167
+Request slice              Requests and markers into booking   X69, Y79                141
+List slice                 Booking handles to the four banks   X67, Y73                260
+Map slice, per port        List entries into the port          Beside the port         69 each
+Copy slice, per port       Copy requests to the framer         Beside the port         129 each
+Release slice, per port    Slot releases into the manager      Medians X58..80         24 each
+=========================  ==================================  ======================  ==========
 
-Two of these depart from the intent of the design documents. Both merge
+The per-port slices are placed as follows.
+
+======  ==============  ==============  ==============
+Port    Map slice       Copy slice      Release slice
+======  ==============  ==============  ==============
+0       X29, Y38        X28, Y28        X58, Y59
+1       X38, Y56        X29, Y57        X62, Y65
+2       X95, Y37        X99, Y28        X80, Y64
+3       X94, Y57        X97, Y60        X78, Y67
+======  ==============  ==============  ==============
+
+The SRAM data registers are listed below by register, with the number of
+their flip-flops within 20 columns of X0 or X126 (at an edge). The write
+data passes three stages (wr_data_0 to wr_data_2) before the edge register
+(sram_dq_out), and the read data the capture register (cap_data) and the
+hop register (hop_data) before the parity check.
+
+=========================  ==========  ==========  ==========  ==========
+Register                   Flip-flops  Median      Columns     At an edge
+=========================  ==========  ==========  ==========  ==========
+Write data, stage 0        72          X64, Y80    X42..91     0
+Write data, stage 1        72          X47, Y80    X3..123     43
+Write data, stage 2        72          X42, Y79    X3..124     57
+Write data, edge           72          X29, Y79    X2..124     71
+Read capture               72          X46, Y72    X35..98     0
+Read hop                   72          X46, Y63    X35..98     0
+=========================  ==========  ==========  ==========  ==========
+
+Three of these depart from the intent of the design documents. Both merge
 slices sit beside the merge at the top, so the path from the far slice to
-the classifier at the bottom spans about 60 rows in one cycle. The read
+the classifier at the bottom spans about 65 rows in one cycle. The read
 capture registers, which the Clock and Reset Plan, section 6.2, places at
-each edge, all sit between X29 and X95, so the path from the I/O cells to
-them spans up to 95 columns. Both paths met their clocks on seed 1, but no
-constraint holds them there, so another seed or netlist can place them
-worse.
+each edge, all lie between X35 and X98 with none at an edge, so the path
+from the I/O cells to them spans up to 98 columns. Stages 1 and 2 of the
+write data were pulled toward the edges with the edge register (43 and 57
+of their 72 flip-flops at an edge), so of the registers that the
+Specification, section 3.3, keeps in the middle of the die only stage 0
+(X42..91) stays there, and the hop across the half die falls between stage
+0 and stage 1. These paths met their clocks on seed 1 (clk_core at 94.89 MHz,
+clk_sram at 161.32 MHz against 150.01 MHz), but no constraint holds them
+there, so another seed or netlist can place them worse.
 
 7 Utilization
 -------------
@@ -247,13 +285,13 @@ nextpnr log.
 ========================  ==========  =========  =====
 Resource                  Used        Available  Share
 ========================  ==========  =========  =====
-LUT4, logic               47,093      83,640     56%
+LUT4, logic               47,282      83,640     56%
 LUT4, carry               10,276      83,640     12%
 LUT4, distributed RAM     3,468       10,455     33%
 LUT4, RAM write ports     1,734       20,910     8%
-LUT4, total               62,571      83,640     74%
-Flip-flops                43,539      83,640     52%
-Logic cells (COMB)        65,715      83,640     78%
+LUT4, total               62,760      83,640     75%
+Flip-flops                43,667      83,640     52%
+Logic cells (COMB)        65,904      83,640     78%
 Distributed RAM cells     867         10,455     8%
 DP16KD block RAMs         162         208        77%
 I/O pads                  168         365        46%
@@ -262,7 +300,7 @@ PLLs                      4           4          100%
 Global clock buffers      11          56         19%
 ========================  ==========  =========  =====
 
-The LUT4 rows are nextpnr's count before packing, which also gives 43,790
+The LUT4 rows are nextpnr's count before packing, which also gives 43,918
 flip-flops, 251 more than were placed in the fabric. The logic cells
 include 3,132 carry cells that nextpnr creates and names itself, which
 belong to no unit of section 5.
@@ -272,6 +310,7 @@ belong to no unit of section 5.
 
 Seeds 2 to 4 of the same run place the same anchors but find their own
 placement of every logic cell, so their units lie elsewhere than in
-section 5. They also met every clock, with clk_core at 100.12, 102.39 and
-95.08 MHz. Their floorplans were not measured. A floorplan of another
-seed or commit must be taken again from its own routed netlist.
+section 5. They also met every clock, with clk_core at 90.50, 94.66 and
+95.55 MHz and a worst hold slack of +0.317 ns. Their floorplans are not
+given here. A floorplan of another seed or commit must be taken again from
+its own routed netlist with ``make floorplan-report SEED=N``.
