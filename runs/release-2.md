@@ -38,8 +38,8 @@ from the seed table of `flow/check_hold.py`.
 
 ```
 check_hold: 9 clocks, 104725 hold endpoints, 725 crossing endpoints, 0 failures   (each seed)
-rgmii1_rxc  -> clk_core      13 endpoints   5.241 ns   limit 8.000   (seed 1, closest to its bound)
-clk_core    -> clk_link_r    70 endpoints   4.738 ns   limit 6.667   (seed 1)
+clk_core    -> clk_link_r    70 endpoints   4.738 ns   limit 6.667   (seed 1, closest to its bound)
+rgmii1_rxc  -> clk_core      13 endpoints   5.241 ns   limit 8.000   (seed 1)
 clk_core    -> qspi_sck      35 endpoints   2.340 ns   limit 6.000   (seed 1)
 qspi_sck    -> clk_core      50 endpoints   1.384 ns   limit 6.000   (seed 1)
 ```
