@@ -431,3 +431,11 @@ the top-level cases was run. For R30 and R32, make lists-test and make
 lists-mutants were run on the current tree and passed, and the top-level
 cases r1_back_to_back_cutoff, r5_epoch_tag, live_edit_ci and
 line_rate_mixed_ci were run on commit c7180cd for the count read times.
+For R44 to R51, the unit steps regs-test, sched-test, link-test,
+gear-start, golden-image and their bad-input steps passed in the CI trial
+of commit 6476b30, whose RTL is that of release 1.1, and each new top-level
+case failed on the RTL before its mend and passed after it
+(runs/defects-1.md). In the release run of commit 8dcaa3d all 49 top-level
+cases, the nine new ones among them, passed under coverage
+(runs/release-2.md), and the link model with the restart of a running
+resync passed (runs/murphi-link-12.md).

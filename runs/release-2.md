@@ -14,7 +14,10 @@ The commits after 8dcaa3d change documents, run records, the link model,
 the testbench README and the floorplan report script, and none of the RTL,
 constraints or flow settings.
 
-Result: COVERAGE_RESULT
+Result: every run passes. All four seeds meet every clock, hold and the
+crossing bounds, the bitstream of seed 1 packs, 19 of 19 pin budgets are
+met, and coverage reaches 93.2% of RTL lines over 49 passing cases. The
+release is commit 8dcaa3d.
 
 ## Place and route
 
@@ -90,9 +93,28 @@ io_budget: all 19 checks met
 | rate       | rate_small_125 24 of 24 figures, rate_mixed_125 16 of 16      | 3.3 min   |
 | tb-long    | 27 of 27 long cases pass                                      | 14.3 min  |
 | gate-smoke | 45 of 45 checks, 93 nets watched, 71 absent from netlist      | 26.9 min  |
-COVERAGE_ROW
+| coverage   | 49 of 49 cases pass, 93.2% of RTL lines (91.0% raw)           | 36.9 min  |
 
-COVERAGE_TABLE
+The coverage per unit is listed below. The raw figure counts the 110 lines
+of functions that only the compiler evaluates.
+
+```
+Unit           Lines  Covered  Percent
+buffer           424      409    96.5%
+cipher           222      221    99.5%
+classify         305      263    86.2%
+common           136      136   100.0%
+core             130      130   100.0%
+framer           256      248    96.9%
+link             822      801    97.4%
+lists            413      359    86.9%
+regs             756      602    79.6%
+sched            750      738    98.4%
+top               80       80   100.0%
+uplink           337      328    97.3%
+all             4631     4315    93.2%
+raw             4741     4315    91.0%
+```
 
 ## Not checked
 
