@@ -659,6 +659,11 @@ module sched_port #(
                 disp_frame <= disp_frame + 48'd1;
                 disp_index <= 9'd0;
             end
+            // The scan ends with every region empty, and the dispatch index
+            // goes back to the start of its empty region with them. A scan
+            // restarted before the rejoin then finds nothing to release.
+            if (scan_done)
+                disp_index <= 9'd0;
 
             close_pending <= close_pending + {2'd0, close_event_q && running} - {2'd0, map_done};
             maps_ahead    <= maps_ahead + {2'd0, map_done} - {2'd0, disp_advance};
