@@ -452,7 +452,8 @@ Flush against copies in flight         Each booked handle releases its slot refe
                                        flush until FLUSH_ACK of the new session.
 RESYNC against a running resync        Once the link has taken the FLUSH of the running sequence, the sequence restarts at its
                                        first step with the next session number, and only the FLUSH_ACK of that session is
-                                       taken. A RESYNC written before that FLUSH is taken is served by it.
+                                       taken. A RESYNC written before that FLUSH is taken is served by it. The restarted scan
+                                       finds the lists empty and releases no slot.
 Release of one slot by several ports   Decrements are taken one per cycle and the slot is freed exactly once, at zero.
 in one cycle
 Release against the set of its slot    A release that arrives before booking has set the count is held and never frees the

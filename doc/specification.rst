@@ -1877,7 +1877,9 @@ the link has taken the FLUSH of step 3, so the port sends FLUSH with the
 next session and waits for its FLUSH_ACK. A RESYNC written before that FLUSH
 is taken is served by it. A reset of the port's link side restarts the steps
 in the same way. SESSION.ACKED and SYNC_STATE take only the FLUSH_ACK of the
-last FLUSH sent.
+last FLUSH sent. The scan of step 2 ends with every list region empty and
+the dispatch position at the start of its region, so a restarted scan
+releases nothing that the first scan or the dispatch has released.
 
 12 Assumed External Figures
 ---------------------------

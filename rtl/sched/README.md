@@ -99,7 +99,7 @@ The dispatcher sends the copies of its frame D in list order, which is map order
 
 ### 3.6 Sync loss and flush
 
-When a running port loses sync, it stops booking at once, lets the copy in hand and any map in progress finish, waits for the copy slice to hand its copy to the framer, and pulses `flush_event`. It then waits for the booking step to go idle and for its walk queues to drain, scans its lists from D onward, and releases every handle whose first copy never reached the lane. Credits are cleared and ignored until the FLUSH_ACK that carries the new session, whose absolute count is loaded. The port joins again when its tracker is back in sync, starting at the booking step's current open frame with empty lists and zero booked bytes. The other ports are not touched.
+When a running port loses sync, it stops booking at once, lets the copy in hand and any map in progress finish, waits for the copy slice to hand its copy to the framer, and pulses `flush_event`. It then waits for the booking step to go idle and for its walk queues to drain, scans its lists from D onward, and releases every handle whose first copy never reached the lane. The scan ends with every region's fill count and the dispatch index at zero, so a scan that a restart runs again finds nothing to release. Credits are cleared and ignored until the FLUSH_ACK that carries the new session, whose absolute count is loaded. The port joins again when its tracker is back in sync, starting at the booking step's current open frame with empty lists and zero booked bytes. The other ports are not touched.
 
 Booking clears `newest_valid` of a port while the port shows `flushed`, from the end of its flush scan until it runs again. The scan starts only after booking has gone idle since the port left, so a request that booked the port after it left has set `newest_frame` by then and is cleared with the rest. An ARM with S = 0 is therefore accepted on a port that has flushed.
 
