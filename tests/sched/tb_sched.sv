@@ -496,7 +496,11 @@ module tb_sched;
     integer    pkt_copies  [0:MAXP-1][0:3];
     integer    pkt_flushed [0:MAXP-1][0:3];
     reg [3:0]  pkt_member  [0:MAXP-1];
+    reg [3:0]  pkt_returned [0:MAXP-1];
     integer    npkt = 0;
+
+    // port scanning its lists again before it has run
+    reg [3:0]  rescan = 4'h0;
 
     // slot pool
     integer slot_owner [0:2047];
@@ -592,6 +596,7 @@ module tb_sched;
             pkt_refs[id]    = 0;
             pkt_decs[id]    = 0;
             pkt_member[id]  = 0;
+            pkt_returned[id] = 4'h0;
             for (s = 0; s < 4; s = s + 1) begin
                 pkt_copies[id][s]  = 0;
                 pkt_flushed[id][s] = 0;
@@ -806,8 +811,22 @@ module tb_sched;
         end
     endfunction
 
+    // Each port holds one reference per packet, which its lane or its flush
+    // scan returns, never both.
+    task note_return(input integer id, input integer p);
+        begin
+            if (pkt_returned[id][p])
+                fail("slot released twice by one port", id, p);
+            pkt_returned[id][p] = 1'b1;
+        end
+    endtask
+
     task release_ref(input integer id, input integer p);
         begin
+            if (rescan[p] && pkt_returned[id][p])
+                fail("restarted scan released a handle already released", id, p);
+            else
+                note_return(id, p);
             pkt_decs[id] = pkt_decs[id] + 1;
             pkt_flushed[id][p] = 1;
             if (pkt_decs[id] > pkt_refs[id])
@@ -951,6 +970,7 @@ module tb_sched;
     integer    flush_take [0:3];
     integer    stale_time [0:3];
     reg [7:0]  stale_session [0:3];
+    integer    ack_delay [0:3];
 
     initial begin : link_init
         integer p;
@@ -970,6 +990,7 @@ module tb_sched;
             flush_take[p] = -1;
             stale_time[p] = -1;
             stale_session[p] = 0;
+            ack_delay[p] = ACK_DELAY;
         end
     end
 
@@ -1040,7 +1061,7 @@ module tb_sched;
                 last_session[p_l] = flush_session[p_l*8 +: 8];
                 flush_takes[p_l] = flush_takes[p_l] + 1;
                 flush_take[p_l] = cycle;
-                fa_time[p_l] = ack_lose[p_l] ? -1 : cycle + ACK_DELAY;
+                fa_time[p_l] = ack_lose[p_l] ? -1 : cycle + ack_delay[p_l];
                 ack_lose[p_l] = 1'b0;
                 cr_rd[p_l] = cr_wr[p_l];
             end
@@ -1143,6 +1164,7 @@ module tb_sched;
                 if (cp_first[p_c]) begin
                     lane_id[p_c] = slot_owner[cp_slot[p_c*11 +: 11]];
                     id_c = lane_id[p_c];
+                    note_return(id_c, p_c);
                     pkt_decs[id_c] = pkt_decs[id_c] + 1;
                     if (pkt_decs[id_c] > pkt_refs[id_c])
                         fail("slot read more often than referenced", id_c, pkt_decs[id_c]);
@@ -1975,6 +1997,10 @@ module tb_sched;
         nf_sweep;
         report("newest frame after a flush on port 3");
 
+        // RESYNC while waiting for FLUSH_ACK, part way through a frame
+        rs_case_dispatch(2, 1, "rescan, frame part dispatched");
+        rs_case_dispatch(2, 0, "rescan, frame all dispatched");
+
         // drain
         wait_cycles(8 * PERIOD);
         report("drain");
@@ -2000,6 +2026,80 @@ module tb_sched;
     assign port_tracker_state[1] = dut.g_port[1].u_port.u_tracker.state;
     assign port_tracker_state[2] = dut.g_port[2].u_port.u_tracker.state;
     assign port_tracker_state[3] = dut.g_port[3].u_port.u_tracker.state;
+
+    // ========================================================================
+    // Flush scans and their restarts
+    // ========================================================================
+    localparam [2:0] FL_RUN_STATE     = 3'd0;
+    localparam [2:0] FL_QUIESCE_STATE = 3'd1;
+    localparam [2:0] FL_SCAN_STATE    = 3'd4;
+
+    wire [8:0] port_disp_index [0:3];
+    assign port_disp_index[0] = dut.g_port[0].u_port.disp_index;
+    assign port_disp_index[1] = dut.g_port[1].u_port.disp_index;
+    assign port_disp_index[2] = dut.g_port[2].u_port.disp_index;
+    assign port_disp_index[3] = dut.g_port[3].u_port.disp_index;
+
+    wire [8:0] port_disp_fill [0:3];
+    assign port_disp_fill[0] = dut.g_port[0].u_port.fill[dut.g_port[0].u_port.disp_tag];
+    assign port_disp_fill[1] = dut.g_port[1].u_port.fill[dut.g_port[1].u_port.disp_tag];
+    assign port_disp_fill[2] = dut.g_port[2].u_port.fill[dut.g_port[2].u_port.disp_tag];
+    assign port_disp_fill[3] = dut.g_port[3].u_port.fill[dut.g_port[3].u_port.disp_tag];
+
+    wire [1:0] port_ds_state [0:3];
+    assign port_ds_state[0] = dut.g_port[0].u_port.ds_state;
+    assign port_ds_state[1] = dut.g_port[1].u_port.ds_state;
+    assign port_ds_state[2] = dut.g_port[2].u_port.ds_state;
+    assign port_ds_state[3] = dut.g_port[3].u_port.ds_state;
+
+    wire [3:0] port_credit_ok = {dut.g_port[3].u_port.credit_ok, dut.g_port[2].u_port.credit_ok,
+                                 dut.g_port[1].u_port.credit_ok, dut.g_port[0].u_port.credit_ok};
+
+    // A port sent back to FL_QUIESCE from FL_ACK or FL_JOIN scans again
+    // before it runs, and release_ref checks every release of that scan.
+    // Each scan keeps the dispatch index and fill it started from.
+    integer   scan_starts   [0:3];
+    integer   scan_index    [0:3];
+    integer   scan_fill     [0:3];
+    integer   scan_releases [0:3];
+    integer   ack_restarts  [0:3];
+    reg [2:0] fl_last       [0:3];
+    integer   p_n;
+
+    initial for (p_n = 0; p_n < 4; p_n = p_n + 1) begin
+        scan_starts[p_n]   = 0;
+        scan_index[p_n]    = 0;
+        scan_fill[p_n]     = 0;
+        scan_releases[p_n] = 0;
+        ack_restarts[p_n]  = 0;
+        fl_last[p_n]       = FL_RUN_STATE;
+    end
+
+    always @(posedge clk_core) begin
+        for (p_n = 0; p_n < 4; p_n = p_n + 1) begin
+            if (rst_core) begin
+                rescan[p_n] = 1'b0;
+            end else begin
+                if (port_fl_state[p_n] == FL_QUIESCE_STATE &&
+                    (fl_last[p_n] == FL_ACK_STATE || fl_last[p_n] == FL_JOIN_STATE)) begin
+                    rescan[p_n] = 1'b1;
+                    if (fl_last[p_n] == FL_ACK_STATE)
+                        ack_restarts[p_n] = ack_restarts[p_n] + 1;
+                end
+                if (port_fl_state[p_n] == FL_RUN_STATE)
+                    rescan[p_n] = 1'b0;
+                if (port_fl_state[p_n] == FL_SCAN_STATE && fl_last[p_n] != FL_SCAN_STATE) begin
+                    scan_starts[p_n]   = scan_starts[p_n] + 1;
+                    scan_index[p_n]    = port_disp_index[p_n];
+                    scan_fill[p_n]     = port_disp_fill[p_n];
+                    scan_releases[p_n] = 0;
+                end
+                if (rel_valid[p_n] && rel_ready[p_n])
+                    scan_releases[p_n] = scan_releases[p_n] + 1;
+            end
+            fl_last[p_n] = port_fl_state[p_n];
+        end
+    end
 
     // The register pulse reaches the port directly and, a cycle later, as a
     // link fault, as the core's port status passes it on.
@@ -2121,6 +2221,134 @@ module tb_sched;
             rs_wait_run(p, 2 * RETRY);
             if (!port_run[p] || run_rise[p] - t1 > 8 * PERIOD)
                 fail("port did not resume within eight frames of the second RESYNC", p, run_rise[p] - t1);
+        end
+    endtask
+
+    // Port p is part way through its dispatch frame when RESYNC is written.
+    // The MAC answers FLUSH only after ACK_SLOW cycles (30 us), and a second
+    // RESYNC lands in that wait, so the port scans its lists again before it
+    // rejoins. With held set, credits run out after five of seven copies.
+    // Otherwise all four copies have left and the frame's map is still due.
+    localparam ACK_SLOW = 2700;
+
+    task rs_case_dispatch(input integer p, input integer held, input [8*32-1:0] name);
+        integer count;
+        integer n0;
+        integer s0;
+        integer t;
+        integer t1;
+        integer t_take;
+        integer t_take2;
+        integer t_stale;
+        integer starts0;
+        integer restarts0;
+        integer first_index;
+        integer first_fill;
+        integer first_releases;
+        integer id0;
+        integer i;
+        begin
+            set_group(11, p == 0, p == 1, p == 2, p == 3);
+            count = held ? 7 : 4;
+            wait_cycles(2 * PERIOD);
+            if (held) begin
+                t = cycle;
+                while (port_credits[p*16 +: 16] != CREDITS && cycle - t < PERIOD)
+                    @(negedge clk_core);
+                cr_hold[p] = 1'b1;
+            end
+
+            // one frame of copies, booked just after a cutoff
+            wait_before_cutoff(0);
+            wait_cycles(20);
+            for (i = 0; i < count; i = i + 1)
+                arrive(11, held ? 1518 : 200, 1);
+            t = cycle;
+            while (!(port_disp_fill[p] == count && port_disp_index[p] != 0 && !cp_valid[p] &&
+                     (held ? (port_ds_state[p] == 2'd2 && !port_credit_ok[p])
+                           : (port_ds_state[p] == 2'd0 && port_disp_index[p] == count))) &&
+                   cycle - t < PERIOD)
+                @(negedge clk_core);
+
+            // first RESYNC, and the FLUSH that it gives
+            n0        = flush_takes[p];
+            starts0   = scan_starts[p];
+            restarts0 = ack_restarts[p];
+            ack_delay[p] = ACK_SLOW;
+            rs_write(p);
+            rs_wait_takes(p, n0 + 1, 4 * PERIOD);
+            t_take         = flush_take[p];
+            s0             = last_session[p];
+            first_index    = scan_index[p];
+            first_fill     = scan_fill[p];
+            first_releases = scan_releases[p];
+            cr_hold[p] = 1'b0;
+
+            // The answer to that FLUSH comes after the restart, so the link
+            // model sends it as a stale answer of the old session.
+            t_stale = fa_time[p];
+            if (t_stale >= 0) begin
+                stale_session[p] = s0;
+                stale_time[p]    = t_stale;
+                fa_time[p]       = -1;
+            end
+
+            // second RESYNC while the port waits for FLUSH_ACK
+            wait_cycles(200);
+            if (port_fl_state[p] != FL_ACK_STATE)
+                fail("rescan case: port not waiting for FLUSH_ACK", p, port_fl_state[p]);
+            rs_write(p);
+            t1 = cycle;
+            rs_wait_takes(p, n0 + 2, 4 * PERIOD);
+            t_take2 = flush_take[p];
+            $display("[%0d] port %0d first scan from dispatch index %0d of %0d, %0d release(s), FLUSH session %0d, second RESYNC %0d cycles after it, %0d restart(s) from FL_ACK, second scan from index %0d, %0d release(s), FLUSH session %0d %0d cycles after the second RESYNC",
+                     cycle, p, first_index, first_fill, first_releases, s0, t1 - t_take, ack_restarts[p] - restarts0,
+                     scan_index[p], scan_releases[p], last_session[p], t_take2 - t1);
+
+            // the scenario must reach its window
+            if (flush_takes[p] < n0 + 1 || first_index == 0 ||
+                (held ? first_index >= first_fill : first_index != first_fill))
+                fail("rescan case: first scan not started part way through the frame", first_index, first_fill);
+            if (first_releases != first_fill - first_index)
+                fail("rescan case: first scan released other than the undispatched handles", first_releases,
+                     first_fill - first_index);
+            if (ack_restarts[p] != restarts0 + 1 || scan_starts[p] != starts0 + 2)
+                fail("rescan case: no second scan after a restart from FL_ACK", ack_restarts[p] - restarts0,
+                     scan_starts[p] - starts0);
+            if (flush_takes[p] != n0 + 2 || last_session[p] != s0 + 8'd1)
+                fail("rescan case: no FLUSH with the next session after the restart", flush_takes[p] - n0,
+                     last_session[p]);
+
+            // stale answer ignored, rejoin on the answer to the last FLUSH
+            while (t_stale >= 0 && cycle < t_stale + 2)
+                @(negedge clk_core);
+            if (port_fl_state[p] == FL_JOIN_STATE || port_fl_state[p] == FL_RUN_STATE ||
+                port_credits[p*16 +: 16] != 16'd0)
+                fail("rescan case: answer to the FLUSH before the restart taken", port_fl_state[p],
+                     port_credits[p*16 +: 16]);
+            rs_wait_run(p, 8 * PERIOD);
+            ack_delay[p] = ACK_DELAY;
+            if (!port_run[p] || run_rise[p] - t1 > 8 * PERIOD)
+                fail("rescan case: port did not resume within eight frames of the second RESYNC", p,
+                     run_rise[p] - t1);
+            else if (run_rise[p] <= t_take2 + ACK_SLOW || flush_takes[p] != n0 + 2)
+                fail("rescan case: port rejoined other than on the answer to its last FLUSH", run_rise[p] - t_take2,
+                     flush_takes[p] - n0);
+
+            // the port sends again
+            id0 = npkt;
+            for (i = 0; i < 4; i = i + 1) begin
+                arrive(11, 300, 0);
+                wait_cycles(300);
+            end
+            wait_cycles(2 * PERIOD);
+            for (i = id0; i < npkt; i = i + 1)
+                if (pkt_state[i] != 1 || pkt_copies[i][p] != 1)
+                    fail("rescan case: no copy after the rejoin", i, p);
+            $display("[%0d] port %0d rejoined %0d cycles after the second RESYNC, session %0d, %0d of %0d packets sent since",
+                     cycle, p, run_rise[p] - t1, last_session[p], pkt_copies[id0][p] + pkt_copies[id0 + 1][p] +
+                     pkt_copies[id0 + 2][p] + pkt_copies[id0 + 3][p], npkt - id0);
+            report(name);
         end
     endtask
 
