@@ -45,6 +45,10 @@ MUTANTS = [
      "                restart     <= 1'b1;\n                epoch_valid <= 4'b0000;\n",
      "                restart     <= 1'b1;\n",
      "stop with a marker in flight"),
+    ("index_kept_at_scan_end", PORT,
+     "            if (scan_done)\n                disp_index <= 9'd0;\n",
+     "",
+     "rescan, frame part dispatched"),
 ]
 
 # A change that alters nothing, which the script must report as not caught.
