@@ -183,10 +183,11 @@ The testbench (`tests/sched/tb_sched.sv`, run by `make sched-test` under Verilat
 | RESYNC on port 1 with the answer lost, a second RESYNC 200 cycles after the FLUSH is taken, and the answer of the first session 20 cycles after the second FLUSH | FLUSH with the next session within 2,700 cycles (30 us), old answer ignored, rejoin after the new answer and within eight frames |
 | A second RESYNC on port 1 while it acquires sync, and 0 to 8 cycles after the SYNC that brings it back in sync | FLUSH with the next session within 2,700 cycles and a rejoin within eight frames, whether the port restarts from `FL_JOIN` (up to 1 cycle) or joins first (2 cycles and later) |
 | Port 3 held down, as with ENABLE low, 6 to 12 cycles after the start of a booking that has it as member (handles after the leave at 8 to 11), and once three frames after its copies left | `newest_valid` low at booking and in the lane's view once the port has flushed, and while it stays down |
+| RESYNC on port 2 part way through its dispatch frame, once with credits held after five of seven 1,530 B copies and once with all four 212 B copies sent and the map still due. The MAC answers FLUSH after 2,700 cycles (30 us), a second RESYNC comes 200 cycles after the FLUSH is taken, and the answer to the first FLUSH arrives after the restart | First scan from dispatch index 5 of 7 and 4 of 4, releasing only the undispatched handles, then a restart from `FL_ACK` and a second scan that releases nothing, FLUSH with the next session, old answer ignored, rejoin on the new answer within eight frames, copies sent again |
 
 The worst map margin of the run is 1,155 cycles on port 0, three cycles less than without the slices.
 
-Throughout, the testbench checks the cutoff time against the lead, one frame number per packet on all ports, copy sequence, GEM port and length against the map, the copy's GEM port, VLAN ID and priority against the ONU table at the time of its walk, the ONU read address against the walk entry, no gap in a map once its first word is taken while `map_ready` is high, strict frame order, map completion at least 1 us before the boundary, credit bounds, and that every slot reference is returned once. For the registers between units it checks that no list entry lands in a frame whose map has started, no handle reaches a port after its flush scan has started, `join_ack` goes only to a joining port, every copy leaving the scheduler is covered by `newest_frame` one cycle old (as the lane sees it), a copy held in the copy slice or read for dispatch is covered one cycle later by `pend_valid` and `dispatch_frame`, and the common closed frame never falls while valid. A port that the cutoff timer sees in sync must show it the boundary of its own next frame, booking must hold no closed frame while the timer is stopped, and no port may join before a marker has passed since the timer last started. With the fast walker model a copy can leave the scheduler 15 cycles after its frame became the newest.
+Throughout, the testbench checks the cutoff time against the lead, one frame number per packet on all ports, copy sequence, GEM port and length against the map, the copy's GEM port, VLAN ID and priority against the ONU table at the time of its walk, the ONU read address against the walk entry, no gap in a map once its first word is taken while `map_ready` is high, strict frame order, map completion at least 1 us before the boundary, credit bounds, and that every slot reference is returned once. Each port returns its reference to a packet at most once, from its lane or from its flush scan, and a scan that follows a restart from `FL_ACK` or `FL_JOIN` must release no handle that was already returned. For the registers between units it checks that no list entry lands in a frame whose map has started, no handle reaches a port after its flush scan has started, `join_ack` goes only to a joining port, every copy leaving the scheduler is covered by `newest_frame` one cycle old (as the lane sees it), a copy held in the copy slice or read for dispatch is covered one cycle later by `pend_valid` and `dispatch_frame`, and the common closed frame never falls while valid. A port that the cutoff timer sees in sync must show it the boundary of its own next frame, booking must hold no closed frame while the timer is stopped, and no port may join before a marker has passed since the timer last started. With the fast walker model a copy can leave the scheduler 15 cycles after its frame became the newest.
 
 Each new check was seen to fail on a broken copy of the design, as the table shows.
 
@@ -207,8 +208,12 @@ Each new check was seen to fail on a broken copy of the design, as the table sho
 | Epoch table kept when the timer stops | Booking holds a closed frame while the timer is stopped, port joined with no marker since the timer started, map not ahead of its boundary (port 0, every frame) |
 | RESYNC not acted on in `FL_ACK` and `FL_JOIN` | No FLUSH after a RESYNC while waiting for FLUSH_ACK, and while acquiring sync |
 | `newest_valid` cleared on the cycle booking sees the port leave instead of while it shows `flushed` | Newest frame still valid after the port flushed (leave 8 cycles after the booking start) |
+| Flush scan starts the dispatch region at index 0 | Slot released twice by one port |
+| Dispatch index kept at the end of the flush scan | Restarted scan released a handle already released (15 and 12 handles in the two RESYNC scenarios on port 2) |
 
-The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against seven more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken), the former retry of 65,535 cycles (2, retry time and rejoin), the next frame of each port reaching the cutoff timer one cycle ahead of its sync flag (30, early SYNC on port 1) and the epoch table kept when the timer stops (6, stop with a marker in flight). It takes about two and a half minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
+The first of these runs as `make sched-test-negative`. `make sched-mutants` runs `tests/sched/mutants.py`, which builds the bench against eight more broken copies and requires errors in the named scenario: the dispatch frame advancing past a copy in the slice (20 errors), the slice left out of `pend_valid` (362), the flush not waiting for booking (13, slots held after the leaves at 8 to 11 cycles), a FLUSH_ACK of any session accepted (1, the stale answer taken), the former retry of 65,535 cycles (2, retry time and rejoin), the next frame of each port reaching the cutoff timer one cycle ahead of its sync flag (30, early SYNC on port 1) the epoch table kept when the timer stops (6, stop with a marker in flight) and the dispatch index kept at the end of the flush scan (30, RESYNC with the frame part dispatched). It takes about three minutes on two cores and is not part of CI. `make sched-mutants-selftest` plants a change to a comment only and requires the script to report it as not caught.
+
+The RESYNC scenarios on port 2 read the dispatch index and the fill of its region from the port when each scan starts. They fail if the first scan starts at index 0, if it releases other than the handles not yet dispatched, or if no second scan follows a restart from `FL_ACK`. A copy of the bench in which the MAC answers within 40 cycles, and one in which RESYNC comes before any copy has left, each failed on these checks, so a change of timing cannot let the scenarios pass without reaching the restart.
 
 `make sched-copies-check` reads the netlist of `make synth` and checks that every unit and port has its own flop for the core reset, fed by `rst_core`, and that the per-port copies of `open_frame`, the common closed frame and `core_time` are four separate sets of flops. It fails on a netlist synthesized with the copies not kept, in which all 16 reset copies merge into one flop of 7,696 loads.
 
