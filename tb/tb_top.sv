@@ -582,6 +582,102 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Slot ledger of the buffer manager
+    // ------------------------------------------------------------------------
+    // Within a cycle the lines follow the order in which the manager handles
+    // them. A return to the pool comes from an operation granted cycles
+    // earlier, and a set goes ahead of every release taken with it.
+    int slots_fd = 0;
+    bit slots_in_reset = 0;
+
+    initial begin
+        #2;
+        slots_fd = $fopen({case_dir, "/slots.log"}, "w");
+    end
+
+    always @(posedge dut.clk_core) begin
+        if (dut.u_core.u_buffer.u_manager.rst_core && !slots_in_reset)
+            $fdisplay(slots_fd, "RESET %0d", $time);
+        slots_in_reset <= dut.u_core.u_buffer.u_manager.rst_core;
+
+        if (dut.u_core.u_buffer.u_manager.free_push)
+            $fdisplay(slots_fd, "FREE %0d %0d", $time, dut.u_core.u_buffer.u_manager.free_slot);
+        if (dut.u_core.u_buffer.u_manager.take)
+            $fdisplay(slots_fd, "TAKE %0d %0d", $time, dut.u_core.u_buffer.u_manager.head_slot);
+        if (dut.u_core.u_buffer.u_manager.abort_req && dut.u_core.u_buffer.u_manager.abort_done)
+            $fdisplay(slots_fd, "ABORT %0d %0d", $time, dut.u_core.u_buffer.u_manager.abort_slot);
+        if (dut.u_core.u_buffer.u_manager.ref_valid && dut.u_core.u_buffer.u_manager.ref_ready)
+            $fdisplay(slots_fd, "SET %0d %0d %0d", $time, dut.u_core.u_buffer.u_manager.ref_slot,
+                      dut.u_core.u_buffer.u_manager.ref_count);
+        for (int port = 0; port < 4; port++)
+            if (dut.u_core.u_buffer.u_manager.rel_valid[port] && dut.u_core.u_buffer.u_manager.rel_ready[port])
+                $fdisplay(slots_fd, "REL %0d %0d %0d", $time, port,
+                          dut.u_core.u_buffer.u_manager.rel_slot[port * 11 +: 11]);
+        if (dut.u_core.u_buffer.u_manager.ev_ref_error)
+            $fdisplay(slots_fd, "REF_ERROR %0d", $time);
+    end
+
+    task automatic slots_end();
+        if (slots_fd == 0) return;
+        $fdisplay(slots_fd, "END %0d %0d %0d", $time, dut.u_core.u_buffer.u_manager.pool_ready,
+                  dut.u_core.u_buffer.u_manager.free_slots);
+        $fclose(slots_fd);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Flush states and scans of the ports
+    // ------------------------------------------------------------------------
+    // A restarted scan begins at the dispatch index that its port holds,
+    // which no pin shows. Each change of a port's flush state is logged with
+    // the dispatch region, its index and fill count in the first cycle of
+    // the new state, and each scan end with the index that stood in its last
+    // cycle.
+    int flush_fd = 0;
+
+    initial begin
+        #2;
+        flush_fd = $fopen({case_dir, "/flush.log"}, "w");
+    end
+
+    function automatic string flush_state_name(input logic [2:0] state);
+        case (state)
+            3'd0:    return "RUN";
+            3'd1:    return "QUIESCE";
+            3'd2:    return "BOOKWAIT";
+            3'd3:    return "DRAIN";
+            3'd4:    return "SCAN";
+            3'd5:    return "REQ";
+            3'd6:    return "ACK";
+            default: return "JOIN";
+        endcase
+    endfunction
+
+    for (genvar port = 0; port < 4; port++) begin : g_flush_probe
+        logic [2:0] last_state = 3'd0;
+
+        always @(posedge dut.clk_core) begin
+            if (dut.u_core.u_sched.g_port[port].u_port.fl_state != last_state)
+                $fdisplay(flush_fd, "STATE %0d %0d %s %0d %0d %0d %0d", port, $time,
+                          flush_state_name(dut.u_core.u_sched.g_port[port].u_port.fl_state),
+                          dut.u_core.u_sched.g_port[port].u_port.disp_tag,
+                          dut.u_core.u_sched.g_port[port].u_port.disp_index,
+                          dut.u_core.u_sched.g_port[port].u_port.fill[dut.u_core.u_sched.g_port[port].u_port.disp_tag],
+                          dut.u_core.u_sched.g_port[port].u_port.flush_session);
+            last_state <= dut.u_core.u_sched.g_port[port].u_port.fl_state;
+
+            if (dut.u_core.u_sched.g_port[port].u_port.scan_done)
+                $fdisplay(flush_fd, "SCAN_END %0d %0d %0d %0d", port, $time,
+                          dut.u_core.u_sched.g_port[port].u_port.disp_tag,
+                          dut.u_core.u_sched.g_port[port].u_port.disp_index);
+            if (dut.u_core.u_sched.g_port[port].u_port.rel_valid && dut.u_core.u_sched.g_port[port].u_port.rel_ready)
+                $fdisplay(flush_fd, "SCAN_REL %0d %0d %0d %0d %0d", port, $time,
+                          dut.u_core.u_sched.g_port[port].u_port.sc_tag,
+                          dut.u_core.u_sched.g_port[port].u_port.sc_index,
+                          dut.u_core.u_sched.g_port[port].u_port.rel_slot);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Register script
     // ------------------------------------------------------------------------
     longint base_index = 0;
@@ -751,6 +847,7 @@ module tb_top;
         u_mac2.summary();
         u_mac3.summary();
         if (!u_phy0.done || !u_phy1.done) error("uplink scripts did not finish");
+        slots_end();
         $fdisplay(log_fd, "RESULT %0d", error_count);
         $fclose(log_fd);
         $display("%s with %0d errors", error_count == 0 ? "TB PASS" : "TB FAIL", error_count);
