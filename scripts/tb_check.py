@@ -27,6 +27,174 @@ EDIT_LIMIT_PS = 125_000_000
 STARVE_GRACE_PS = 2_000_000
 MARK = b"TBPK"
 ID_OFFSET = 46
+SLOTS = 2048
+LEDGER_REPORTS = 12
+# Operations named beside an ev_ref_error pulse, which trails its operation
+# through the manager's pipeline by five cycles or more
+REF_ERROR_LOOKBACK_PS = 400_000
+
+
+def us(time):
+    return f"{time / 1e6:.3f} us"
+
+
+# ----------------------------------------------------------------------------
+# Slot ledger
+# ----------------------------------------------------------------------------
+
+class SlotLedger:
+    """Reference count of every buffer slot, kept from the handshakes of the buffer manager.
+
+    A slot leaves the pool when the write path takes it, gets the number of
+    its member ports from booking, loses one reference at each port's release
+    and goes back to the pool once the count is zero. A release between the
+    take and the set is held, as the Interface, section 9, allows, and the
+    set then counts it. An abort sends a taken slot back unset. A core reset
+    clears the manager, so it clears the ledger."""
+
+    def __init__(self):
+        self.errors = []
+        self.uses = {}
+        self.last_free = {}
+        self.recent = []
+        self.totals = {"TAKE": 0, "SET": 0, "REL": 0, "FREE": 0, "ABORT": 0, "RESET": 0, "held": 0}
+        self.peak = 0
+        self.end = None
+
+    def fail(self, text):
+        self.errors.append(text)
+
+    @staticmethod
+    def story(use):
+        parts = [f"taken at {us(use['taken'])}"]
+        if use["set"] is not None:
+            parts.append(f"set at {us(use['set'][0])} with count {use['set'][1]}")
+        if use["releases"]:
+            parts.append("released by " + ", ".join(f"port {port} at {us(time)}" for port, time in use["releases"]))
+        return ", ".join(parts)
+
+    def pool_story(self, slot):
+        if slot not in self.last_free:
+            return "had been in the pool since the start or the last core reset"
+        time, use = self.last_free[slot]
+        return f"had gone back to the pool at {us(time)} ({self.story(use)}) and was not taken again"
+
+    def take(self, time, slot):
+        if slot in self.uses:
+            self.fail(f"slot {slot} taken from the pool at {us(time)} while still in use "
+                      f"({self.story(self.uses[slot])})")
+        self.uses[slot] = {"taken": time, "set": None, "count": 0, "releases": [], "zero": None}
+        self.peak = max(self.peak, len(self.uses))
+
+    def set(self, time, slot, count):
+        use = self.uses.get(slot)
+        if use is None:
+            self.fail(f"slot {slot} set with count {count} at {us(time)}, but it {self.pool_story(slot)}")
+            return
+        if use["set"] is not None:
+            self.fail(f"slot {slot} set a second time at {us(time)} with count {count} ({self.story(use)})")
+            return
+        held = len(use["releases"])
+        use["set"] = (time, count)
+        use["count"] += count
+        if use["count"] < 0:
+            self.fail(f"slot {slot} set with count {count} at {us(time)} after {held} held releases "
+                      f"({self.story(use)})")
+        if use["count"] <= 0:
+            use["zero"] = time
+
+    def release(self, time, port, slot):
+        use = self.uses.get(slot)
+        if use is None:
+            self.fail(f"port {port} released slot {slot} at {us(time)} with no reference outstanding: the slot "
+                      f"{self.pool_story(slot)}")
+            return
+        earlier = [when for each, when in use["releases"] if each == port]
+        if use["zero"] is not None:
+            self.fail(f"port {port} released slot {slot} at {us(time)} after its count reached zero at "
+                      f"{us(use['zero'])} ({self.story(use)})")
+        elif earlier:
+            self.fail(f"port {port} released slot {slot} a second time at {us(time)}, first at {us(earlier[0])} "
+                      f"({self.story(use)})")
+        use["releases"].append((port, time))
+        if use["set"] is None:
+            self.totals["held"] += 1
+            use["count"] -= 1
+        elif use["zero"] is None:
+            use["count"] -= 1
+            if use["count"] == 0:
+                use["zero"] = time
+
+    def abort(self, time, slot):
+        use = self.uses.get(slot)
+        if use is None or use["set"] is not None or use["releases"]:
+            what = self.pool_story(slot) if use is None else f"was in use ({self.story(use)})"
+            self.fail(f"slot {slot} aborted at {us(time)}, but it {what}")
+            if use is None:
+                return
+        use["zero"] = time
+
+    def free(self, time, slot):
+        use = self.uses.pop(slot, None)
+        if use is None:
+            self.fail(f"slot {slot} returned to the pool at {us(time)}, but it {self.pool_story(slot)}")
+            return
+        if use["set"] is None and use["zero"] is None:
+            self.fail(f"slot {slot} returned to the pool at {us(time)} before its set ({self.story(use)})")
+        elif use["zero"] is None:
+            self.fail(f"slot {slot} returned to the pool at {us(time)} while {use['count']} references remain "
+                      f"({self.story(use)})")
+        self.last_free[slot] = (time, use)
+
+    def ref_error(self, time):
+        near = [text for when, text in self.recent if time - REF_ERROR_LOOKBACK_PS <= when < time]
+        self.fail(f"ev_ref_error at {us(time)}" + (f", after {'; '.join(near[-4:])}" if near else ""))
+
+    def reset(self, time):
+        self.uses = {}
+        self.last_free = {}
+
+    def finish(self, time, pool_ready, free_slots):
+        self.end = time
+        for slot, use in sorted(self.uses.items()):
+            self.fail(f"slot {slot} never went back to the pool by the end of the run at {us(time)} "
+                      f"({self.story(use)}, {use['count']} references left)")
+        if pool_ready and free_slots != SLOTS - len(self.uses):
+            self.fail(f"the manager counts {free_slots} free slots at the end, the ledger "
+                      f"{SLOTS - len(self.uses)}")
+
+    def apply(self, fields):
+        """One line of slots.log. Returns False for a line that does not parse."""
+        arity = {"TAKE": 2, "SET": 3, "REL": 3, "FREE": 2, "ABORT": 2, "REF_ERROR": 1, "RESET": 1, "END": 3}
+        if fields[0] not in arity or len(fields) != arity[fields[0]] + 1:
+            return False
+        try:
+            values = [int(field) for field in fields[1:]]
+        except ValueError:
+            return False
+        kind, time = fields[0], values[0]
+        if kind in self.totals:
+            self.totals[kind] += 1
+        if kind == "TAKE":
+            self.take(time, values[1])
+        elif kind == "SET":
+            self.set(time, values[1], values[2])
+            self.recent.append((time, f"set of slot {values[1]} at {us(time)}"))
+        elif kind == "REL":
+            self.release(time, values[1], values[2])
+            self.recent.append((time, f"release of slot {values[2]} by port {values[1]} at {us(time)}"))
+        elif kind == "FREE":
+            self.free(time, values[1])
+        elif kind == "ABORT":
+            self.abort(time, values[1])
+        elif kind == "REF_ERROR":
+            self.ref_error(time)
+        elif kind == "RESET":
+            self.reset(time)
+        else:
+            self.finish(time, values[1], values[2])
+        del self.recent[:-8]
+        return True
 
 
 class Checker:
@@ -650,6 +818,44 @@ class Checker:
                     if got is None or got != value & 0xFFFFFFFF:
                         self.fail(f"{label} read {got}, the SRAM models give {value}")
 
+    def check_slot_ledger(self):
+        """Every release finds a reference, and every slot goes back to the pool once, at zero, by the end."""
+        lines = self.lines("slots.log")
+        if not lines:
+            if os.path.exists(os.path.join(self.dir, "slots.log")):
+                self.fail("slots.log is empty, so the slot ledger cannot run")
+            return
+        ledger = SlotLedger()
+        for number, fields in enumerate(lines, 1):
+            if ledger.end is not None:
+                self.fail(f"slots.log line {number} follows its END line")
+                break
+            if not ledger.apply(fields):
+                self.fail(f"slots.log line {number} does not parse: {' '.join(fields)}")
+        if ledger.end is None:
+            self.fail("slots.log has no END line, so the run did not reach its end")
+        for text in ledger.errors[:LEDGER_REPORTS]:
+            self.fail(f"slot ledger: {text}")
+        if len(ledger.errors) > LEDGER_REPORTS:
+            self.fail(f"slot ledger: {len(ledger.errors) - LEDGER_REPORTS} more errors")
+        totals = ledger.totals
+        self.notes.append(f"slot ledger: {totals['TAKE']} taken, {totals['SET']} set, {totals['REL']} released "
+                          f"({totals['held']} held before their set), {totals['ABORT']} aborted, {totals['FREE']} "
+                          f"back in the pool, {totals['RESET']} manager resets with power-up, at most {ledger.peak} in use")
+
+    def check_faults_clear(self, check):
+        value = self.reads.get(check["read"], [None])[0]
+        if value is None:
+            self.fail(f"FAULT_STATUS read {check['read']} is missing")
+            return
+        raised = [f"{name} {(value >> lsb) & ((1 << width) - 1):#x}"
+                  for name, (lsb, width) in sorted(check["fields"].items(), key=lambda item: -item[1][0])
+                  if (value >> lsb) & ((1 << width) - 1)]
+        if raised:
+            self.fail(f"FAULT_STATUS reads {value:08x} at the end: {', '.join(raised)}")
+        else:
+            self.notes.append(f"FAULT_STATUS reads {value:08x} at the end")
+
     def run(self):
         try:
             self.load()
@@ -668,6 +874,11 @@ class Checker:
         self.check_discards()
         self.check_starve()
         self.check_reads()
+        for check in self.case["checks"]:
+            if check["kind"] == "slot_ledger":
+                self.check_slot_ledger()
+            elif check["kind"] == "faults_clear":
+                self.check_faults_clear(check)
         if self.edit_times:
             ended = [time for time in self.edit_times if time is not None]
             self.notes.append(f"{len(self.edit_times)} edits, command to status "

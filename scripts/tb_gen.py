@@ -295,6 +295,23 @@ class Case:
                 self.read(f"REG_SCHEDULER_SYNC_STATE_{port}", f"sync_state_{port}", SYNC_IN, 7)
         self.script.append("E")
 
+    # buffer checks of the case description
+    def buffer_checks(self, desc):
+        """The slot ledger, and FAULT_STATUS read last with every bit required clear, where the case asks."""
+        if desc.get("slot_ledger"):
+            self.checks.append({"kind": "slot_ledger"})
+        if desc.get("faults_clear"):
+            if not self.script or self.script[-1] != "E":
+                raise SystemExit(f"tb_gen: {self.name}: the register script does not end with E, so FAULT_STATUS "
+                                 f"cannot be read last")
+            prefix = "REG_GLOBAL_FAULT_STATUS_"
+            fields = {name[len(prefix):-4]: [value, self.reg[name[:-4] + "_WIDTH"]]
+                      for name, value in self.reg.values.items() if name.startswith(prefix) and name.endswith("_LSB")}
+            self.script.pop()
+            self.read("REG_GLOBAL_FAULT_STATUS", "faults_end")
+            self.script.append("E")
+            self.checks.append({"kind": "faults_clear", "read": "faults_end", "fields": fields})
+
     # timing of the scripts
     def common_boundary_ns(self, index):
         period = self.frame_us * 1000.0 * (1.0 + self.params["mac_ppb"] * 1e-9)
@@ -1041,6 +1058,7 @@ def main():
         return 1
     case = Case(name, desc, regmap)
     scenario(case, desc)
+    case.buffer_checks(desc)
     case.write_files(args.out, run_frames=desc.get("run_frames"))
     return 0
 
