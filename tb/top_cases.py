@@ -885,7 +885,7 @@ class ReviewChecker(tb_check.Checker):
         handlers.update({kind: functools.partial(check, self) for kind, check in MISC_CHECKS.items()})
         handlers.update({kind: functools.partial(check, self) for kind, check in RESYNC_ARM_CHECKS.items()})
         handlers.update({kind: functools.partial(check, self) for kind, check in LINK_RESTART_CHECKS.items()})
-        stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters"}
+        stock = {"resume", "starve", "one_effect", "range", "note", "sram_counters", "slot_ledger", "faults_clear"}
         for check in self.case["checks"]:
             if check["kind"] in handlers:
                 handlers[check["kind"]](check)
@@ -914,16 +914,25 @@ def poll_logged(case, name, expect, mask, timeout_ns, label):
 
 
 def slow_ack_traffic(case, desc, port):
-    """One group on every port with a packet per frame, and a MAC of the port that answers FLUSH late."""
+    """One group on every port and a MAC of the port that answers FLUSH late."""
     tb_gen.simple_groups(case, 1, [1, 1, 1, 1])
     case.provision()
     case.start_traffic()
 
     # One packet of the group in every frame, well after the cutoff, so the
-    # port holds no message on its link when a RESYNC is written.
-    for rel in range(desc.get("frames", 14)):
-        case.at(rel % 2, rel, desc.get("packet_offset_us", 10) * 1000)
-        case.packet(rel % 2, 128, 0)
+    # port holds no message on its link when a RESYNC is written. With
+    # packet_every_us the packets alternate between the uplinks instead, so
+    # every frame of the port holds several entries.
+    frames = desc.get("frames", 14)
+    every_ns = desc.get("packet_every_us", 0) * 1000
+    if every_ns:
+        first_ns = desc.get("packet_offset_us", 1) * 1000
+        count = int((frames * case.frame_us * 1000 - first_ns) / every_ns)
+        timed_traffic(case, [(first_ns + index * every_ns, index % 2, 128, 0) for index in range(count)])
+    else:
+        for rel in range(frames):
+            case.at(rel % 2, rel, desc.get("packet_offset_us", 10) * 1000)
+            case.packet(rel % 2, 128, 0)
     case.params[f"port{port}_ack_delay_ps"] = int(desc.get("ack_turnaround_us", 30) * 1e6)
 
 
@@ -936,7 +945,8 @@ def sc_resync_running(case, desc):
 
     # A skipped SYNC makes acquisition outlast the second wait for FLUSH_ACK.
     frame_ns = case.frame_us * 1000
-    case.params[f"port{port}_skip_sync"] = at_rel + 2
+    if desc.get("skip_sync", True):
+        case.params[f"port{port}_skip_sync"] = at_rel + 2
     state = f"REG_SCHEDULER_SYNC_STATE_{port}"
     states = [reg[f"REG_SCHEDULER_SYNC_STATE_STATE_{name}"] for name in desc.get("states", ["WAIT_FLUSH_ACK", "ACQUIRING"])]
     case.idle_until(at_rel, desc.get("resync_offset_us", 2) * 1000)
@@ -946,6 +956,8 @@ def sc_resync_running(case, desc):
         link_control(case, port, f"resync_{index + 1}", resync=True)
 
     case.checks.append({"kind": "resync_restart", "port": port, "resyncs": len(states) + 1})
+    if desc.get("rescan_window"):
+        case.checks.append({"kind": "rescan_window", "port": port, "after": "resync_0"})
     case.checks.append({"kind": "undisturbed", "ports": [port]})
     case.checks.append({"kind": "flush_count"})
     case.exempt.append({"port": port, "from_rel": at_rel - 1, "to_rel": at_rel + RESUME_FRAMES + 1})
@@ -1125,6 +1137,8 @@ def sc_link_restart(case, desc):
 
     ports = SIDE_PORTS[side]
     case.checks.append({"kind": "link_restart", "port": port, "side": side, "state": state})
+    if desc.get("rescan_window"):
+        case.checks.append({"kind": "rescan_window", "port": port, "after": "resync"})
     case.checks.append({"kind": "undisturbed", "ports": ports})
     case.checks.append({"kind": "flush_count"})
     for each in ports:
@@ -1246,6 +1260,69 @@ def check_stale_ack(checker, check):
                      f"{new} at {answers[new] / 1e6:.3f} us ({len(early)} of {len(states)} reads)")
 
 
+def check_rescan_window(checker, check):
+    """The restart scans a dispatch region that the first scan emptied while its dispatch index stood past 0.
+
+    On the flush log of the port, the first scan after the RESYNC must end
+    with a nonzero dispatch index, the port must go from FLUSH_ACK wait back
+    to a second scan without a rejoin, and that scan must find the same
+    region with a fill count of 0. Only then does a stale index meet an empty
+    region. The restarted scan must then release nothing."""
+    port = check["port"]
+    written = checker.writes.get(check["after"])
+    if written is None:
+        checker.fail(f"port {port}: RESYNC write {check['after']} never ran")
+        return
+    events = []
+    arity = {"STATE": 8, "SCAN_END": 5, "SCAN_REL": 6}
+    for number, fields in enumerate(checker.lines("flush.log"), 1):
+        try:
+            if len(fields) != arity[fields[0]]:
+                raise ValueError
+            values = [fields[3]] + [int(value) for value in fields[4:]] if fields[0] == "STATE" else \
+                [int(value) for value in fields[3:]]
+            if int(fields[1]) == port and int(fields[2]) >= written[0]:
+                events.append((fields[0], int(fields[2]), values))
+        except (KeyError, ValueError):
+            checker.fail(f"flush.log line {number} does not parse: {' '.join(fields)}")
+            return
+    starts = [index for index, (kind, _, fields) in enumerate(events) if kind == "STATE" and fields[0] == "SCAN"]
+    ends = [index for index, (kind, _, _) in enumerate(events) if kind == "SCAN_END"]
+    if len(starts) < 2 or not ends or ends[0] > starts[1]:
+        checker.fail(f"port {port}: {len(starts)} flush scans after {check['after']} at {written[0] / 1e6:.3f} us, "
+                     f"the restart needs a second one after the first ends")
+        return
+    first, end, second = events[starts[0]], events[ends[0]], events[starts[1]]
+    between = [fields[0] for kind, _, fields in events[ends[0] + 1:starts[1]] if kind == "STATE"]
+    tag, index = end[2]
+    second_tag, second_index, second_fill = second[2][1:4]
+    checker.notes.append(f"port {port}: first scan from {first[1] / 1e6:.3f} us at region {first[2][1]} index "
+                         f"{first[2][2]} with fill {first[2][3]}, ended at {end[1] / 1e6:.3f} us with index {index}; "
+                         f"states {' '.join(between)}; second scan from {second[1] / 1e6:.3f} us at region "
+                         f"{second_tag} index {second_index} with fill {second_fill}")
+    if index == 0:
+        checker.fail(f"port {port}: the first scan ended at {end[1] / 1e6:.3f} us with dispatch index 0 in region "
+                     f"{tag}, so no stale index could reach the restarted scan and the case missed its window")
+    if between != ["REQ", "ACK", "QUIESCE", "BOOKWAIT", "DRAIN"]:
+        checker.fail(f"port {port}: states {' '.join(between)} between the two scans, not a restart from the wait "
+                     f"for FLUSH_ACK")
+    if (second_tag, second_fill) != (tag, 0):
+        checker.fail(f"port {port}: the restarted scan found dispatch region {second_tag} with fill {second_fill}, "
+                     f"expected region {tag} emptied by the first scan")
+
+    # Nothing is booked for the port between the scans, so the second has nothing to release.
+    done = next((time for kind, time, _ in events[starts[1]:] if kind == "SCAN_END"), None)
+    if done is None:
+        checker.fail(f"port {port}: the restarted scan from {second[1] / 1e6:.3f} us never ended")
+        return
+    again = [(time, fields) for kind, time, fields in events[starts[1]:] if kind == "SCAN_REL" and time <= done]
+    if again:
+        time, fields = again[0]
+        checker.fail(f"port {port}: the restarted scan released {len(again)} slots, the first slot {fields[2]} at "
+                     f"{time / 1e6:.3f} us from region {fields[0]} scan index {fields[1]}, after the first scan "
+                     f"had emptied every region")
+
+
 LINK_RESTART_SCENARIOS = {
     "link_restart": sc_link_restart,
     "stale_ack": sc_stale_ack,
@@ -1254,6 +1331,7 @@ LINK_RESTART_SCENARIOS = {
 LINK_RESTART_CHECKS = {
     "link_restart": check_link_restart,
     "stale_ack": check_stale_ack,
+    "rescan_window": check_rescan_window,
 }
 
 SCENARIOS.update(LINK_RESTART_SCENARIOS)
