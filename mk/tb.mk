@@ -27,8 +27,8 @@ TB_RUN     := $(PYTHON) tb/top_cases.py run
 # the long ones
 TB_CI_CASES   := reset_core live_edit_ci resync_all_cutoff early_sync_cutoff rc2_resync_idle_port reset_link_l \
                  last_member_window line_rate_mixed_ci resync_running link_reset_wait_ack link_reset_acquiring \
-                 stale_flush_ack return_code_errors arm_after_disable stall_credit errors pll_lock_drop \
-                 r1_sparse_maps reset_rx0 smoke r6_qspi_access mailbox_words
+                 resync_rescan link_reset_rescan stale_flush_ack return_code_errors arm_after_disable stall_credit \
+                 errors pll_lock_drop r1_sparse_maps reset_rx0 smoke r6_qspi_access mailbox_words
 TB_LONG_CASES := $(filter-out $(TB_CI_CASES),$(basename $(notdir $(wildcard $(TB_CASES)/*.toml))))
 
 .PHONY: tb-build tb-selftest tb-smoke tb-ci tb-long tb-case tb-credit-selftest tb-rows-negative
