@@ -841,7 +841,8 @@ class Checker:
         totals = ledger.totals
         self.notes.append(f"slot ledger: {totals['TAKE']} taken, {totals['SET']} set, {totals['REL']} released "
                           f"({totals['held']} held before their set), {totals['ABORT']} aborted, {totals['FREE']} "
-                          f"back in the pool, {totals['RESET']} manager resets with power-up, at most {ledger.peak} in use")
+                          f"back in the pool, {totals['RESET']} manager resets with power-up, "
+                          f"at most {ledger.peak} in use")
 
     def check_faults_clear(self, check):
         value = self.reads.get(check["read"], [None])[0]
