@@ -631,7 +631,9 @@ module tb_top;
     // which no pin shows. Each change of a port's flush state is logged with
     // the dispatch region, its index and fill count in the first cycle of
     // the new state, and each scan end with the index that stood in its last
-    // cycle.
+    // cycle. The link side of the port adds the cycle in which it takes a
+    // FLUSH and each FLUSH_ACK it reads, with the result of its session
+    // compare.
     int flush_fd = 0;
 
     initial begin
@@ -664,6 +666,14 @@ module tb_top;
                           dut.u_core.u_sched.g_port[port].u_port.fill[dut.u_core.u_sched.g_port[port].u_port.disp_tag],
                           dut.u_core.u_sched.g_port[port].u_port.flush_session);
             last_state <= dut.u_core.u_sched.g_port[port].u_port.fl_state;
+
+            if (dut.u_core.g_port[port].u_port.u_link.flush_valid && dut.u_core.g_port[port].u_port.u_link.flush_ready)
+                $fdisplay(flush_fd, "TAKE %0d %0d %0d", port, $time,
+                          dut.u_core.g_port[port].u_port.u_link.flush_session);
+            if (dut.u_core.g_port[port].u_port.u_link.ev_ack)
+                $fdisplay(flush_fd, "ANSWER %0d %0d %0d %0d", port, $time,
+                          dut.u_core.g_port[port].u_port.u_link.ev_rd_data[23:16],
+                          dut.u_core.g_port[port].u_port.u_link.ack_match);
 
             if (dut.u_core.u_sched.g_port[port].u_port.scan_done)
                 $fdisplay(flush_fd, "SCAN_END %0d %0d %0d %0d", port, $time,

@@ -1159,6 +1159,7 @@ def sc_stale_ack(case, desc):
     link_control(case, port, "resync_0", resync=True)
     poll_logged(case, f"REG_SCHEDULER_SYNC_STATE_{port}", reg["REG_SCHEDULER_SYNC_STATE_STATE_WAIT_FLUSH_ACK"], 7,
                 4 * frame_ns, "state_1")
+    case.wait_ns(desc.get("restart_wait_us", 0) * 1000)
     link_control(case, port, "resync_1", resync=True)
 
     # Reads 0.6 us apart from the restart until after the answer to its FLUSH
@@ -1167,6 +1168,7 @@ def sc_stale_ack(case, desc):
         case.read(f"REG_SCHEDULER_SYNC_STATE_{port}", "stale_state")
 
     case.checks.append({"kind": "stale_ack", "port": port, "acked_lsb": reg["REG_LINK_SESSION_ACKED_LSB"],
+                        "same_cycle": desc.get("same_cycle", True),
                         "acquiring": reg["REG_SCHEDULER_SYNC_STATE_STATE_ACQUIRING"],
                         "in_sync": reg["REG_SCHEDULER_SYNC_STATE_STATE_IN_SYNC"]})
     case.checks.append({"kind": "resync_restart", "port": port, "resyncs": 2})
@@ -1229,11 +1231,31 @@ def check_stale_ack(checker, check):
     if old not in answers or new not in answers:
         checker.fail(f"port {port}: the MAC answered sessions {sorted(answers)}, not both {old} and {new}")
         return
-    second = checker.writes.get("resync_1")
-    if second is None or answers[old] <= second[1]:
-        checker.fail(f"port {port}: FLUSH_ACK {old} at {answers[old] / 1e6:.3f} us came before the RESYNC that "
-                     f"restarted its sequence, so no stale answer was tried")
+    # The old answer must reach the link after the RESYNC that restarts the
+    # sequence, and in the cycle in which the link takes the new FLUSH, while
+    # its session compare still holds the old session.
+    link_events = link_flush_events(checker, port, first[0])
+    if link_events is None:
         return
+    takes = [time for kind, time, session, _ in link_events if kind == "TAKE" and session == new]
+    stale = [(time, match) for kind, time, session, match in link_events if kind == "ANSWER" and session == old]
+    if not takes or not stale:
+        checker.fail(f"port {port}: the link log shows {len(takes)} takes of FLUSH {new} and {len(stale)} reads of "
+                     f"FLUSH_ACK {old}")
+        return
+    second = checker.writes.get("resync_1")
+    if second is None or stale[0][0] <= second[1]:
+        checker.fail(f"port {port}: FLUSH_ACK {old} reached the link at {stale[0][0] / 1e6:.3f} us, before the RESYNC "
+                     f"that restarted its sequence, so no stale answer was tried")
+        return
+    if check.get("same_cycle"):
+        offset = round((stale[0][0] - takes[0]) / CORE_PS)
+        checker.notes.append(f"port {port}: FLUSH_ACK {old} read by the link {offset} cycles after it took FLUSH {new} "
+                             f"at {takes[0] / 1e6:.3f} us, session compare {'matched' if stale[0][1] else 'failed'}")
+        if offset != 0:
+            checker.fail(f"port {port}: FLUSH_ACK {old} reached the link at {stale[0][0] / 1e6:.3f} us, {offset} core "
+                         f"cycles from the take of FLUSH {new} at {takes[0] / 1e6:.3f} us, so the case missed the "
+                         f"cycle in which the stale answer meets the new FLUSH")
 
     # From the later of the new FLUSH and the old answer until the new answer
     reads = [(fields[1], int(fields[3], 16), int(fields[4])) for fields in checker.lines("qspi.log")
@@ -1260,6 +1282,24 @@ def check_stale_ack(checker, check):
                      f"{new} at {answers[new] / 1e6:.3f} us ({len(early)} of {len(states)} reads)")
 
 
+def link_flush_events(checker, port, after):
+    """TAKE and ANSWER lines of the flush log for one port from a time on, as (kind, time, session, match)."""
+    events = []
+    for number, fields in enumerate(checker.lines("flush.log"), 1):
+        if fields[0] not in ("TAKE", "ANSWER"):
+            continue
+        try:
+            if len(fields) != (4 if fields[0] == "TAKE" else 5):
+                raise ValueError
+            values = [int(value) for value in fields[1:]]
+        except ValueError:
+            checker.fail(f"flush.log line {number} does not parse: {' '.join(fields)}")
+            return None
+        if values[0] == port and values[1] >= after:
+            events.append((fields[0], values[1], values[2], values[3] if len(values) > 3 else None))
+    return events
+
+
 def check_rescan_window(checker, check):
     """The restart scans a dispatch region that the first scan emptied while its dispatch index stood past 0.
 
@@ -1274,11 +1314,13 @@ def check_rescan_window(checker, check):
         checker.fail(f"port {port}: RESYNC write {check['after']} never ran")
         return
     events = []
-    arity = {"STATE": 8, "SCAN_END": 5, "SCAN_REL": 6}
+    arity = {"STATE": 8, "SCAN_END": 5, "SCAN_REL": 6, "TAKE": 4, "ANSWER": 5}
     for number, fields in enumerate(checker.lines("flush.log"), 1):
         try:
             if len(fields) != arity[fields[0]]:
                 raise ValueError
+            if fields[0] in ("TAKE", "ANSWER"):
+                continue
             values = [fields[3]] + [int(value) for value in fields[4:]] if fields[0] == "STATE" else \
                 [int(value) for value in fields[3:]]
             if int(fields[1]) == port and int(fields[2]) >= written[0]:
