@@ -27,7 +27,9 @@ were found the same way in the later changes to the register port timing,
 the SRAM clock phase, the FLUSH retry and the merge output slices. R44 to
 R51 were found in the image of release 1.0 by cases worked at its pins and
 through its RTL and flow, and the link reset and status parts of R47 while
-fixing its RESYNC part. Every fix is recorded in the Specification.
+fixing its RESYNC part. R52 was found in the image of release 1.1 by
+simulated sequences of RESYNC writes and ENABLE toggles in each recovery
+state. Every fix is recorded in the Specification.
 
 2 Faults
 --------
@@ -417,6 +419,16 @@ yet passed. The faults are listed below.
 |     | QSPI crossings, and its QSPI and flash     |          | runs on its routed SDF.          | removed)                         |                     |
 |     | pins had no routed budget.                 |          |                                  |                                  |                     |
 +-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
+| R52 | A RESYNC or a link reset that restarted a  | Medium   | The dispatch index returns to    | sched-test: RESYNC while waiting | Passed (unit),      |
+|     | port waiting for FLUSH_ACK ran the flush   |          | zero with the fill counts when   | for FLUSH_ACK with the dispatch  | passed (top level)  |
+|     | scan again from the dispatch index of the  |          | the scan ends, so a restarted    | frame part sent, mutant          |                     |
+|     | first scan, against regions that the first |          | scan finds nothing to release.   | index_kept_at_scan_end. Top:     |                     |
+|     | scan had emptied. The scan wrapped its     |          |                                  | resync_rescan,                   |                     |
+|     | 9-bit index, released slots a second time  |          |                                  | link_reset_rescan, with the slot |                     |
+|     | and raised REF_ERROR, and each such slot   |          |                                  | ledger                           |                     |
+|     | was then freed one release early at its    |          |                                  |                                  |                     |
+|     | next use.                                  |          |                                  |                                  |                     |
++-----+--------------------------------------------+----------+----------------------------------+----------------------------------+---------------------+
 
 
 The unit results of R1 to R21 were taken from make sched-test, link-test,
@@ -438,4 +450,8 @@ case failed on the RTL before its mend and passed after it
 (runs/defects-1.md). In the release run of commit 8dcaa3d all 49 top-level
 cases, the nine new ones among them, passed under coverage
 (runs/release-2.md), and the link model with the restart of a running
-resync passed (runs/murphi-link-12.md).
+resync passed (runs/murphi-link-12.md). For R52, sched-test and both
+top-level cases failed on the RTL before the mend and pass after it, and
+sched-mutants catches the mutant that undoes it. With the slot ledger,
+resync_running, stale_flush_ack and link_reset_wait_ack failed on that RTL
+as well (runs/defects-2.md).

@@ -297,10 +297,10 @@ class Case:
 
     # buffer checks of the case description
     def buffer_checks(self, desc):
-        """The slot ledger, and FAULT_STATUS read last with every bit required clear, where the case asks."""
-        if desc.get("slot_ledger"):
+        """The slot ledger, and FAULT_STATUS read last with every bit required clear, unless the case turns them off."""
+        if desc.get("slot_ledger", True):
             self.checks.append({"kind": "slot_ledger"})
-        if desc.get("faults_clear"):
+        if desc.get("faults_clear", True):
             if not self.script or self.script[-1] != "E":
                 raise SystemExit(f"tb_gen: {self.name}: the register script does not end with E, so FAULT_STATUS "
                                  f"cannot be read last")
