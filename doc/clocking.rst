@@ -322,20 +322,20 @@ The check does not see the effects below, which must be covered elsewhere.
 * The write-to-read path of a distributed RAM is not a timing arc.
 * Only one corner is checked.
 
-The release run (runs/release-2.md, seed 1 of commit 8dcaa3d) placed and
+The release run (runs/release-3.md, commit 33847eb) placed and
 routed four seeds, and every seed passed nextpnr and both checks. Each seed
 has 104,725 hold endpoints on nine clocks and 725 crossing endpoints, with
 no failure. The worst figures of each seed are listed below, in ns, with
 each crossing delay given against its bound.
 
-====  =================  ==========================================  ========================
-Seed  Worst hold slack   Crossing nearest its bound                  qspi_sck and clk_core
-====  =================  ==========================================  ========================
-1     0.317 on clk_core  4.738 of 6.667, clk_core to clk_link_r      2.340 of 6.0
-2     0.317 on clk_core  4.975 of 6.667, clk_core to clk_link_r      2.737 of 6.0
-3     0.317 on clk_core  5.065 of 6.667, clk_core to clk_link_r      2.423 of 6.0
-4     0.317 on clk_core  4.093 of 6.667, clk_sram to clk_core        2.463 of 6.0
-====  =================  ==========================================  ========================
+====  =================  =====================================================  ========================
+Seed  Worst hold slack   Crossing nearest its bound                             qspi_sck and clk_core
+====  =================  =====================================================  ========================
+1     0.317 on clk_core  5.677 of 6.667, clk_sram to clk_core                   2.411 of 6.0
+2     0.317 on clk_core  4.196 of 6.667, clk_core to clk_link_l and clk_link_r  2.587 of 6.0
+3     0.359 on 6 clocks  6.503 of 6.667, clk_sram to clk_core                   2.603 of 6.0
+4     0.317 on clk_core  5.108 of 6.667, clk_core to clk_link_r                 3.188 of 6.0
+====  =================  =====================================================  ========================
 
 The longest crossing between qspi_sck and clk_core runs from clk_core to
 qspi_sck on every seed.
@@ -346,8 +346,8 @@ bounds of the release flow (FLOW_PAIR_LIMITS, one definition used by both
 flows) and then requires its crossing table to list every one of those
 pairs with its own bound, so a check run without the bounds fails.
 ``make golden-image-negative`` runs the check on the same routed image
-without the bounds and requires that failure. Built from the release
-commit 8dcaa3d, the fallback has 2,628 hold endpoints on clk_core and
+without the bounds and requires that failure. Built by CI at the release
+commit 33847eb, the fallback has 2,628 hold endpoints on clk_core and
 qspi_sck with a worst slack of 0.359 ns, and 85 crossing endpoints, the
 longest 2.264 of 6.0 ns from clk_core to qspi_sck and 1.325 of 6.0 ns from
 qspi_sck to clk_core.
@@ -358,8 +358,8 @@ qspi_sck to clk_core.
 nextpnr does not time the pins, so the budgets below are the only check of
 them. The device figures are taken from the speed grade 8 timing database of
 Project Trellis (ECP5/timing/speed_8/cells.json, cited by its key) and from
-the routed SDF of the release run (runs/release-2.md, seed 1 of commit
-8dcaa3d). ``make io-budget SEED=n`` runs scripts/io_budget.py on
+the routed SDF of the release run (runs/release-3.md, seed 1 of commit
+33847eb). ``make io-budget SEED=n`` runs scripts/io_budget.py on
 the routed SDF of that seed (build/flow/seed<n>/replicator.sdf, or the file
 named by IO_SDF) and takes the SRAM clock phase from the PLL C instance of
 the RTL. It prints every figure and slack of this section and fails when
@@ -531,8 +531,8 @@ in one cycle, and none of these data registers has a reset.
 
 The placer is not constrained to put these registers at the edges, and the
 enables only pull them towards their pins. On seed 1 of the release run the
-72 capture registers lie between columns 35 and 98, none of them at an edge
-(Floorplan, section 6), and clk_sram still reaches 161.32 MHz.
+72 capture registers lie between columns 29 and 98, none of them at an edge
+(Floorplan, section 6), and clk_sram still reaches 168.18 MHz.
 
 A read decided in cycle c therefore reaches sram_addr in cycle c + 2,
 sram_dq_in in cycle c + 2 + 4 = c + 6 and the write port of its data FIFO in
@@ -649,7 +649,7 @@ in their I/O cells (IREG), and the rest of the QSPI logic runs in slice
 registers on qspi_sck. The decode takes each nibble from the input registers
 at the following falling edge. This half-period path lies inside the image,
 so nextpnr times it against the 50 MHz clock, and in the release run the
-longest such path takes 6.41 ns of its 10 ns. Each read nibble is launched
+longest such path takes 6.40 ns of its 10 ns. Each read nibble is launched
 by the rising edge before the one at which the CPU samples it, and the
 drivers turn on with the first nibble at the rising edge of clock 18, the
 last dummy clock. The register-to-pad delays of the read path are traced
@@ -668,8 +668,8 @@ Board trace, each way (A)                 1.0            Assumed as for the SRAM
 Board trace mismatch (A)                  0.1            Assumed
 qspi_sck ball to registers                2.817 - 3.953  0.826 - 0.876 + 0.667 - 0.803 + tree (A)
 qspi_io ball to input register            0.876 - 0.926  0.826 - 0.876 + 0.050 to IOLOGIC
-Register to qspi_io ball, data            4.029 - 4.950  Clock to Q + routed 1.964 - 2.789 + buffer
-Register to qspi_io ball, enable          4.657 - 6.233  Clock to Q + routed 2.581 - 3.898 + PADDT
+Register to qspi_io ball, data            4.996 - 6.749  Clock to Q + routed 2.931 - 4.588 + buffer
+Register to qspi_io ball, enable          5.305 - 6.558  Clock to Q + routed 3.229 - 4.223 + PADDT
 ========================================  =============  ============================================
 
 For writes and the command, the input setup slack is
@@ -689,16 +689,20 @@ buffer on the clear path, qspi_cs_n must therefore rise at least
 3.953 + 0.231 + 0.1 - 0.826 = 3.46 ns after the last falling edge at the
 balls, which leaves 0.54 ns of the CPU's 4.0 ns.
 
-For reads, the first nibble takes the enable path and reaches the CPU
-1.0 + 3.953 + 0.395 + 3.898 + 1.940 + 1.0 = 12.19 ns after the rising edge
-that launches it, at the CPU. The CPU samples it one period later, so the
-output setup slack is 20.0 - 3.0 - 12.19 = 4.81 ns. Later nibbles take the
-data path and have 6.10 ns. The next nibble leaves on the sampling edge and
-reaches the CPU no earlier than 1.0 + 2.817 + 0.329 + 1.964 + 1.736 + 1.0 =
-8.85 ns after it, which is the hold slack against the CPU's hold of zero.
-Neither slack depends on the duty cycle of qspi_sck. The CPU must release
-qspi_io within 8.85 ns of the rising edge of clock 18, and it stops driving
-after clock 6, eleven clocks earlier.
+For reads, the data path is the longer of the two on this placement. A
+nibble reaches the CPU no later than
+1.0 + 3.953 + 0.395 + 4.588 + 1.766 + 1.0 = 12.70 ns after the rising edge
+that launches it, at the CPU, while the enable path that turns the drivers
+on for the first nibble takes at most
+1.0 + 3.953 + 0.395 + 4.223 + 1.940 + 1.0 = 12.51 ns. The CPU samples the
+nibble one period later, so the output setup slack is
+20.0 - 3.0 - 12.70 = 4.30 ns. The next nibble leaves on the sampling edge
+and reaches the CPU no earlier than
+1.0 + 2.817 + 0.329 + 2.931 + 1.736 + 1.0 = 9.81 ns after it, which is the
+hold slack against the CPU's hold of zero. Neither slack depends on the
+duty cycle of qspi_sck. The CPU must release qspi_io within 9.81 ns of the
+rising edge of clock 18, and it stops driving after clock 6, eleven clocks
+earlier.
 
 The register-to-ball figures are those of the rising-edge registers that
 have launched read data since commit 968c173, as placed in the release run.
@@ -713,18 +717,18 @@ core cycles after the falling edge that makes the flash drive it. The
 Specification, section 12, gives no flash timing, and the USRMCLK path from
 its input to the CCLK ball is in neither source. The budget is therefore
 given as the room left for those figures, with 1.0 ns (A) of board trace
-each way. The routed figures are 3.745 - 4.208 ns from the flash_clk
-register to USRMCLK, 3.929 - 6.664 ns from the flash_io[0] registers to its
+each way. The routed figures are 3.213 - 3.562 ns from the flash_clk
+register to USRMCLK, 3.749 - 6.255 ns from the flash_io[0] registers to its
 output buffer, across the LUT that selects the instruction or payload bit,
-and 1.943 - 2.177 ns from the flash_io[1] input buffer to its register.
+and 2.903 - 3.224 ns from the flash_io[1] input buffer to its register.
 
 ========================================  =========  ==============================================
 Check                                     Slack      Left for
 ========================================  =========  ==============================================
-Flash input setup                         17.47 ns   Flash tSU, less the USRMCLK delay
-Flash input hold                          23.61 ns   Flash tH and the USRMCLK delay
-Read setup at the register                23.68 ns   Flash tV and the USRMCLK delay
-Read hold at the register                 19.72 ns   Plus the flash tHO and the USRMCLK delay
+Flash input setup                         17.35 ns   Flash tSU, less the USRMCLK delay
+Flash input hold                          24.08 ns   Flash tH and the USRMCLK delay
+Read setup at the register                23.28 ns   Flash tV and the USRMCLK delay
+Read hold at the register                 20.15 ns   Plus the flash tHO and the USRMCLK delay
 ========================================  =========  ==============================================
 
 Any SPI NOR flash fits these bounds.
@@ -761,7 +765,7 @@ pins alone. It fails on the conditions of section 6, and ``make
 golden-image-negative`` removes the input arc of qspi_io[0] from the same
 SDF and requires the script to stop on it. Both steps run in CI, and ``make
 golden-io-budget`` runs the budget alone. The routed figures of the
-fallback built from the release commit 8dcaa3d are listed below, in ns.
+fallback built by CI at the release commit 33847eb are listed below, in ns.
 
 ========================================  =============  ==================================
 Figure                                    Value          Source
@@ -801,8 +805,8 @@ RGMII receive        0.57       0.68       Needs RXC insertion from 1.83 to 4.08
 RGMII transmit       0.37       0.37
 QSPI input           5.47       6.57       I/O registers, any placement
 QSPI chip select     n/a        0.54       Of the CPU's 4.0 ns after the last falling edge
-QSPI output          4.81       8.85       Routes of the rising-edge registers
-Flash                17.47      19.72      Room for flash and USRMCLK figures
+QSPI output          4.30       9.81       Routes of the rising-edge registers
+Flash                17.35      20.15      Room for flash and USRMCLK figures
 MAC link lanes       n/a        n/a        1.56 ns window, before MAC figures
 MAC link return      n/a        n/a        4.62 ns of eye margin, before MAC figures
 ===================  =========  =========  =========================================

@@ -18,18 +18,20 @@ placer pulls each unit's logic toward its RAMs. Every logic cell is then
 free, so the floorplan below is the one found on seed 1 and not a rule
 that holds on other seeds.
 
-The figures are those of seed 1 of commit 8dcaa3d, synthesized, placed and
-routed from a fresh clone in the release run (runs/release-2.md). Seed 1
-met every clock with clk_core at 94.89 MHz against 90 MHz and a worst hold
+The figures are those of seed 1 of commit 33847eb, synthesized, placed and
+routed from a fresh clone in the release run (runs/release-3.md). Seed 1
+met every clock with clk_core at 97.27 MHz against 90 MHz and a worst hold
 slack of +0.317 ns. The clock cell sites of section 2 and the figures of
 sections 3 to 7 are printed by ``make floorplan-report SEED=1``
 (flow/floorplan_report.py) from the routed netlist and nextpnr log of the
-seed. The placement picture below colours
-each tile by the unit with most cells in it.
+seed. The one exception is the distance of the SRAM read capture registers
+from their I/O cells in section 6, which was traced in the same routed
+netlist. The placement picture below colours each tile by the unit with
+most cells in it.
 
-.. figure:: ../runs/release-2-seed1.png
+.. figure:: ../runs/release-3-seed1.png
 
-   Seed 1 of commit 8dcaa3d, one square per tile, X to the right, Y down
+   Seed 1 of commit 33847eb, one square per tile, X to the right, Y down
 
 2 Die and Edges
 ---------------
@@ -78,15 +80,15 @@ Seeds                  1 to 4, committed seed 1
 =====================  ==============================================================
 
 On seed 1 the placer locked 491 cells from constraints and placed the
-remaining 62,982 movable cells. HeAP took 160.3 s, the refinement 344.0 s
-and the router 501.6 s.
+remaining 62,964 movable cells. HeAP took 158.4 s, the refinement 350.7 s
+and the router 491.7 s.
 
 The static placer is not used, because its strict legaliser stalls for over
 an hour on this netlist with or without anchors. Region constraints were
 tried as well. flow/floorplan.py confines cells to rectangles by the prefix
 of their names, but neither the tight regions of the architecture nor a
 loose split of the die into port halves legalised with this nextpnr, as the
-run record pnr-2 shows (README, section 4, item 2). The anchors are the only
+run record pnr-2 shows (README, section 4, item 3). The anchors are the only
 placement control that has reached routing.
 
 4 Block RAM Anchors
@@ -137,32 +139,34 @@ device's site list and compares each RAM's site with the one it gives. All
 5.1 Ports
 ~~~~~~~~~
 
-Each box below holds 90% of a unit's logic cells (the 5th to 95th
-percentile of the columns and of the rows of its COMB and flip-flop cells).
-A few cells of every unit lie outside it, up to the far side of the die for
-the larger units. Each port lane (link, framer, cipher lane, ONU table and
-status) holds 14,353 to 14,422 logic cells.
+Each box below spans the 5th to 95th percentile of the columns and of the
+rows of a unit's logic cells (its COMB and flip-flop cells). Some cells of
+every unit lie outside it, up to the far side of the die for the larger
+units. Each port lane (link, framer, cipher lane, ONU table and status)
+holds 14,317 to 14,357 logic cells.
 
 ==============  ================  ================  =================  =================
 Unit            Port 0            Port 1            Port 2             Port 3
 ==============  ================  ================  =================  =================
-Link            X2..47, Y2..32    X2..43, Y25..78   X80..124, Y2..38   X68..123, Y45..72
-Framer          X3..33, Y6..45    X3..45, Y49..92   X91..123, Y4..44   X84..123, Y48..92
-Cipher lane     X5..31, Y5..44    X12..32, Y49..91  X94..119, Y4..43   X95..114, Y48..90
-ONU table       X25..40, Y20..32  X23..42, Y28..54  X87..98, Y16..30   X85..99, Y33..49
-Scheduler port  X19..51, Y7..44   X26..55, Y30..63  X80..101, Y18..44  X66..101, Y51..69
-Read client     X35..75, Y13..25  X41..82, Y45..62  X76..91, Y7..27    X75..86, Y45..60
-List bank       X7..46, Y54..91   X36..60, Y66..81  X82..119, Y52..93  X76..90, Y69..91
+Link            X2..47, Y2..31    X2..49, Y21..75   X79..124, Y3..35   X66..124, Y50..72
+Framer          X3..37, Y6..42    X3..45, Y48..92   X91..122, Y3..45   X85..123, Y50..92
+Cipher lane     X7..29, Y5..42    X12..32, Y49..91  X94..119, Y5..43   X95..114, Y49..90
+ONU table       X26..55, Y21..29  X23..48, Y29..54  X66..97, Y19..28   X66..99, Y27..52
+Scheduler port  X22..56, Y5..47   X25..56, Y31..66  X73..102, Y23..44  X65..100, Y37..69
+Read client     X39..64, Y9..49   X42..70, Y45..68  X76..92, Y4..49    X75..84, Y45..64
+List bank       X7..51, Y53..87   X34..51, Y65..84  X81..119, Y54..92  X76..90, Y71..91
 ==============  ================  ================  =================  =================
 
 Ports 0 and 2 fill the upper corners beside their links (rows Y11..20).
 Ports 1 and 3 take the lower corners, so their framers and cipher lanes lie
 between Y48 and Y92, below their links (rows Y35..44) and beside the SRAM
-data pins. The link unit of port 1 stretches up to its pins, but that of
-port 3 lies almost wholly below them (Y45..72). The read clients of ports 0
-and 2 sit about row Y22 beside their RAMs, and those of ports 1 and 3 just
-below row Y46 (Y45..62). The list banks sit in row Y70 on the side
-of their ports, but bank 1 lies between X36 and X60, inward of bank 0.
+data pins. The link unit of port 1 spans its pins (Y21..75), but that of
+port 3 lies almost wholly below them (Y50..72). The read clients of ports 0
+and 2 reach from near the top of the die, across their RAMs in row Y22, to
+just below row Y46 (Y9..49 and Y4..49), and those of ports 1 and 3 lie just
+below row Y46 (Y45..68). The list banks sit in row Y70 on the side of their
+ports, and bank 1 lies between X34 and X51, at the inner end of bank 0
+(X7..51).
 
 5.2 Shared Units
 ~~~~~~~~~~~~~~~~
@@ -173,24 +177,24 @@ mass.
 ============================  ===========  ====  ==============  ==============  ========
 Unit                          Logic cells  RAMs  Columns         Rows            Centre
 ============================  ===========  ====  ==============  ==============  ========
-Uplink 0                      2,462        3     X50..66         Y3..23          X57, Y12
-Uplink 1                      2,481        3     X62..78         Y2..23          X70, Y11
-Merge                         622          0     X58..76         Y15..25         X69, Y19
-Classifier                    4,998        20    X32..71         Y75..93         X52, Y84
-Buffer manager                895          3     X59..81         Y43..93         X68, Y77
-Buffer write FIFO             211          3     X74..77         Y89..93         X76, Y91
-SRAM controller               2,742        0     X36..92         Y19..84         X72, Y52
-Cutoff and epoch              2,340        0     X56..85         Y30..48         X69, Y39
-Booking                       1,489        0     X19..102        Y42..87         X65, Y70
-Copy-list store, shared part  227          0     X40..87         Y74..90         X65, Y80
-Register port                 5,996        2     X26..97         Y20..65         X60, Y41
+Uplink 0                      2,465        3     X45..69         Y2..20          X59, Y10
+Uplink 1                      2,483        3     X63..86         Y2..23          X74, Y10
+Merge                         614          0     X67..76         Y15..25         X71, Y20
+Classifier                    5,001        20    X32..71         Y74..92         X53, Y84
+Buffer manager                895          3     X60..76         Y45..92         X67, Y77
+Buffer write FIFO             210          3     X72..77         Y89..93         X75, Y91
+SRAM controller               2,722        0     X34..93         Y25..85         X70, Y56
+Cutoff and epoch              2,334        0     X43..71         Y26..43         X55, Y31
+Booking                       1,494        0     X22..101        Y47..80         X68, Y66
+Copy-list store, shared part  229          0     X40..84         Y73..85         X68, Y78
+Register port                 6,011        2     X29..96         Y20..72         X65, Y42
 ============================  ===========  ====  ==============  ==============  ========
 
-The uplinks and the merge sit in the top middle under their pins, and the
-cutoff and epoch logic below them. The classifier and the buffer
-manager take the bottom middle beside their RAMs in row Y82. The register
-port, the booking step and the SRAM controller are spread over the middle
-of the die, between the four port corners.
+The uplinks and the merge sit in the top middle under the uplinks' receive
+pins, and the cutoff and epoch logic below them. The classifier and the
+buffer manager take the bottom middle beside their RAMs in row Y82. The
+register port, the booking step and the SRAM controller are spread over the
+middle of the die, between the four port corners.
 
 6 Long Paths
 ------------
@@ -204,7 +208,7 @@ them in three ways, and the placement of seed 1 shows each as follows.
 edge of their link (Specification, section 1). The anchors put every RAM of
 a port in the half row of its link's bank, so the link crossings and the
 cipher lane's key store stay on one side of the die. On seed 1 the worst
-crossing from clk_core into clk_link_l or clk_link_r takes 4.74 ns against
+crossing from clk_core into clk_link_l or clk_link_r takes 5.06 ns against
 6.67 ns.
 
 **Shared units in the middle.** The shared units sit in the middle of the
@@ -225,13 +229,13 @@ of its flip-flops.
 =========================  ==================================  ======================  ==========
 Slice                      Path                                Placed at               Flip-flops
 =========================  ==================================  ======================  ==========
-Merge near slice           Merge to classifier                 X70, Y18                171
-Merge far slice            Merge to classifier                 X71, Y19                167
-Request slice              Requests and markers into booking   X69, Y79                141
-List slice                 Booking handles to the four banks   X67, Y73                260
+Merge near slice           Merge to classifier                 X71, Y18                171
+Merge far slice            Merge to classifier                 X72, Y21                167
+Request slice              Requests and markers into booking   X76, Y79                141
+List slice                 Booking handles to the four banks   X74, Y74                260
 Map slice, per port        List entries into the port          Beside the port         69 each
 Copy slice, per port       Copy requests to the framer         Beside the port         129 each
-Release slice, per port    Slot releases into the manager      Medians X58..80         24 each
+Release slice, per port    Slot releases into the manager      Medians X59..73         24 each
 =========================  ==================================  ======================  ==========
 
 The per-port slices are placed as follows.
@@ -239,10 +243,10 @@ The per-port slices are placed as follows.
 ======  ==============  ==============  ==============
 Port    Map slice       Copy slice      Release slice
 ======  ==============  ==============  ==============
-0       X29, Y38        X28, Y28        X58, Y59
-1       X38, Y56        X29, Y57        X62, Y65
-2       X95, Y37        X99, Y28        X80, Y64
-3       X94, Y57        X97, Y60        X78, Y67
+0       X32, Y40        X31, Y31        X59, Y64
+1       X40, Y55        X32, Y59        X60, Y66
+2       X97, Y36        X100, Y29       X73, Y65
+3       X88, Y57        X94, Y61        X70, Y64
 ======  ==============  ==============  ==============
 
 The SRAM data registers are listed below by register, with the number of
@@ -254,27 +258,28 @@ hop register (hop_data) before the parity check.
 =========================  ==========  ==========  ==========  ==========
 Register                   Flip-flops  Median      Columns     At an edge
 =========================  ==========  ==========  ==========  ==========
-Write data, stage 0        72          X64, Y80    X42..91     0
-Write data, stage 1        72          X47, Y80    X3..123     43
-Write data, stage 2        72          X42, Y79    X3..124     57
-Write data, edge           72          X29, Y79    X2..124     71
-Read capture               72          X46, Y72    X35..98     0
-Read hop                   72          X46, Y63    X35..98     0
+Write data, stage 0        72          X40, Y81    X33..93     0
+Write data, stage 1        72          X36, Y80    X2..123     54
+Write data, stage 2        72          X35, Y79    X2..124     63
+Write data, edge           72          X15, Y83    X2..124     70
+Read capture               72          X44, Y62    X29..98     0
+Read hop                   72          X48, Y59    X33..97     0
 =========================  ==========  ==========  ==========  ==========
 
 Three of these depart from the intent of the design documents. Both merge
 slices sit beside the merge at the top, so the path from the far slice to
-the classifier at the bottom spans about 65 rows in one cycle. The read
+the classifier at the bottom spans about 63 rows in one cycle. The read
 capture registers, which the Clock and Reset Plan, section 6.2, places at
-each edge, all lie between X35 and X98 with none at an edge, so the path
-from the I/O cells to them spans up to 98 columns. Stages 1 and 2 of the
-write data were pulled toward the edges with the edge register (43 and 57
-of their 72 flip-flops at an edge), so of the registers that the
-Specification, section 3.3, keeps in the middle of the die only stage 0
-(X42..91) stays there, and the hop across the half die falls between stage
-0 and stage 1. These paths met their clocks on seed 1 (clk_core at 94.89 MHz,
-clk_sram at 161.32 MHz against 150.01 MHz), but no constraint holds them
-there, so another seed or netlist can place them worse.
+each edge, all lie between X29 and X98 with none at an edge. Each of them
+lies 28 to 47 columns from the I/O cell whose input register feeds it.
+Stages 1 and 2 of the write data were pulled toward the edges with the
+edge register (54 and 63 of their 72 flip-flops at an edge), so of the
+registers that the Specification, section 3.3, keeps in the middle of the
+die only stage 0 (X33..93) stays there, and the hop across the half die
+falls between stage 0 and stage 1. These paths met their clocks on seed 1
+(clk_core at 97.27 MHz, clk_sram at 168.18 MHz against 150.01 MHz), but no
+constraint holds them there, so another seed or netlist can place them
+worse.
 
 7 Utilization
 -------------
@@ -285,13 +290,13 @@ nextpnr log.
 ========================  ==========  =========  =====
 Resource                  Used        Available  Share
 ========================  ==========  =========  =====
-LUT4, logic               47,282      83,640     56%
+LUT4, logic               47,264      83,640     56%
 LUT4, carry               10,276      83,640     12%
 LUT4, distributed RAM     3,468       10,455     33%
 LUT4, RAM write ports     1,734       20,910     8%
-LUT4, total               62,760      83,640     75%
+LUT4, total               62,742      83,640     75%
 Flip-flops                43,667      83,640     52%
-Logic cells (COMB)        65,904      83,640     78%
+Logic cells (COMB)        65,886      83,640     78%
 Distributed RAM cells     867         10,455     8%
 DP16KD block RAMs         162         208        77%
 I/O pads                  168         365        46%
@@ -310,7 +315,8 @@ belong to no unit of section 5.
 
 Seeds 2 to 4 of the same run place the same anchors but find their own
 placement of every logic cell, so their units lie elsewhere than in
-section 5. They also met every clock, with clk_core at 90.50, 94.66 and
-95.55 MHz and a worst hold slack of +0.317 ns. Their floorplans are not
-given here. A floorplan of another seed or commit must be taken again from
-its own routed netlist with ``make floorplan-report SEED=N``.
+section 5. They also met every clock, with clk_core at 93.72, 97.58 and
+96.74 MHz and worst hold slacks of +0.317, +0.359 and +0.317 ns. Their
+floorplans are not given here. A floorplan of another seed or commit must
+be taken again from its own routed netlist with
+``make floorplan-report SEED=N``.
