@@ -454,4 +454,5 @@ resync passed (runs/murphi-link-12.md). For R52, sched-test and both
 top-level cases failed on the RTL before the mend and pass after it, and
 sched-mutants catches the mutant that undoes it. With the slot ledger,
 resync_running, stale_flush_ack and link_reset_wait_ack failed on that RTL
-as well (runs/defects-2.md).
+as well (runs/defects-2.md). In the release run of commit 33847eb all 51
+top-level cases passed under coverage with the ledger (runs/release-3.md).
