@@ -107,6 +107,22 @@ stale_flush_ack: note port 1: FLUSH_ACK 2 read by the link 0 cycles after it too
   session compare matched                                (22.72 us, passes)
 ```
 
+The retimed case still finds the fault it was written for. Built on the
+RTL of commit 7d16e3f, which answered SESSION and SYNC_STATE from a
+FLUSH_ACK of any session, with only the scan mend added to its
+sched_port.v, it meets its window and fails as it did in runs/defects-1.md:
+
+```
+stale_flush_ack: FAIL port 1: SESSION read 00000103 at 279.480 us, after FLUSH 3 and FLUSH_ACK 2 and before
+  FLUSH_ACK 3, expected session 3 with ACKED clear (19 of 19 reads)
+stale_flush_ack: FAIL port 1: SYNC_STATE read 4 at 280.060 us, before FLUSH_ACK 3 at 300.623 us (18 of 18 reads)
+stale_flush_ack: note port 1: FLUSH_ACK 2 read by the link 0 cycles after it took FLUSH 3 at 276.851 us,
+  session compare matched
+```
+
+On 7d16e3f without the scan mend it fails on the ledger, REF_ERROR and the
+window, since the scan there still wraps.
+
 ## Not checked
 
 The ledger's abort path is reached by none of the cases that run it. A
