@@ -1168,7 +1168,6 @@ def sc_stale_ack(case, desc):
         case.read(f"REG_SCHEDULER_SYNC_STATE_{port}", "stale_state")
 
     case.checks.append({"kind": "stale_ack", "port": port, "acked_lsb": reg["REG_LINK_SESSION_ACKED_LSB"],
-                        "same_cycle": desc.get("same_cycle", True),
                         "acquiring": reg["REG_SCHEDULER_SYNC_STATE_STATE_ACQUIRING"],
                         "in_sync": reg["REG_SCHEDULER_SYNC_STATE_STATE_IN_SYNC"]})
     case.checks.append({"kind": "resync_restart", "port": port, "resyncs": 2})
@@ -1234,11 +1233,11 @@ def check_stale_ack(checker, check):
     # The old answer must reach the link after the RESYNC that restarts the
     # sequence, and in the cycle in which the link takes the new FLUSH, while
     # its session compare still holds the old session.
-    link_events = link_flush_events(checker, port, first[0])
-    if link_events is None:
+    events = flush_events(checker, port, first[0])
+    if events is None:
         return
-    takes = [time for kind, time, session, _ in link_events if kind == "TAKE" and session == new]
-    stale = [(time, match) for kind, time, session, match in link_events if kind == "ANSWER" and session == old]
+    takes = [time for kind, time, values in events if kind == "TAKE" and values[0] == new]
+    stale = [(time, values[1]) for kind, time, values in events if kind == "ANSWER" and values[0] == old]
     if not takes or not stale:
         checker.fail(f"port {port}: the link log shows {len(takes)} takes of FLUSH {new} and {len(stale)} reads of "
                      f"FLUSH_ACK {old}")
@@ -1248,14 +1247,13 @@ def check_stale_ack(checker, check):
         checker.fail(f"port {port}: FLUSH_ACK {old} reached the link at {stale[0][0] / 1e6:.3f} us, before the RESYNC "
                      f"that restarted its sequence, so no stale answer was tried")
         return
-    if check.get("same_cycle"):
-        offset = round((stale[0][0] - takes[0]) / CORE_PS)
-        checker.notes.append(f"port {port}: FLUSH_ACK {old} read by the link {offset} cycles after it took FLUSH {new} "
-                             f"at {takes[0] / 1e6:.3f} us, session compare {'matched' if stale[0][1] else 'failed'}")
-        if offset != 0:
-            checker.fail(f"port {port}: FLUSH_ACK {old} reached the link at {stale[0][0] / 1e6:.3f} us, {offset} core "
-                         f"cycles from the take of FLUSH {new} at {takes[0] / 1e6:.3f} us, so the case missed the "
-                         f"cycle in which the stale answer meets the new FLUSH")
+    offset = round((stale[0][0] - takes[0]) / CORE_PS)
+    checker.notes.append(f"port {port}: FLUSH_ACK {old} read by the link {offset} cycles after it took FLUSH {new} "
+                         f"at {takes[0] / 1e6:.3f} us, session compare {'matched' if stale[0][1] else 'failed'}")
+    if offset != 0:
+        checker.fail(f"port {port}: FLUSH_ACK {old} reached the link at {stale[0][0] / 1e6:.3f} us, {offset} core "
+                     f"cycles from the take of FLUSH {new} at {takes[0] / 1e6:.3f} us, so the case missed the "
+                     f"cycle in which the stale answer meets the new FLUSH")
 
     # From the later of the new FLUSH and the old answer until the new answer
     reads = [(fields[1], int(fields[3], 16), int(fields[4])) for fields in checker.lines("qspi.log")
@@ -1282,21 +1280,25 @@ def check_stale_ack(checker, check):
                      f"{new} at {answers[new] / 1e6:.3f} us ({len(early)} of {len(states)} reads)")
 
 
-def link_flush_events(checker, port, after):
-    """TAKE and ANSWER lines of the flush log for one port from a time on, as (kind, time, session, match)."""
+FLUSH_LOG_FIELDS = {"STATE": 8, "SCAN_END": 5, "SCAN_REL": 6, "TAKE": 4, "ANSWER": 5}
+
+
+def flush_events(checker, port, after):
+    """Lines of the flush log for one port from a time on, as (kind, time, values), or None on a bad line.
+
+    The values follow the port and time fields, and only the state name of
+    a STATE line stays a string."""
     events = []
     for number, fields in enumerate(checker.lines("flush.log"), 1):
-        if fields[0] not in ("TAKE", "ANSWER"):
-            continue
         try:
-            if len(fields) != (4 if fields[0] == "TAKE" else 5):
+            if len(fields) != FLUSH_LOG_FIELDS[fields[0]]:
                 raise ValueError
-            values = [int(value) for value in fields[1:]]
-        except ValueError:
+            values = ([fields[3]] if fields[0] == "STATE" else [int(fields[3])]) + [int(value) for value in fields[4:]]
+            if int(fields[1]) == port and int(fields[2]) >= after:
+                events.append((fields[0], int(fields[2]), values))
+        except (KeyError, ValueError):
             checker.fail(f"flush.log line {number} does not parse: {' '.join(fields)}")
             return None
-        if values[0] == port and values[1] >= after:
-            events.append((fields[0], values[1], values[2], values[3] if len(values) > 3 else None))
     return events
 
 
@@ -1313,21 +1315,9 @@ def check_rescan_window(checker, check):
     if written is None:
         checker.fail(f"port {port}: RESYNC write {check['after']} never ran")
         return
-    events = []
-    arity = {"STATE": 8, "SCAN_END": 5, "SCAN_REL": 6, "TAKE": 4, "ANSWER": 5}
-    for number, fields in enumerate(checker.lines("flush.log"), 1):
-        try:
-            if len(fields) != arity[fields[0]]:
-                raise ValueError
-            if fields[0] in ("TAKE", "ANSWER"):
-                continue
-            values = [fields[3]] + [int(value) for value in fields[4:]] if fields[0] == "STATE" else \
-                [int(value) for value in fields[3:]]
-            if int(fields[1]) == port and int(fields[2]) >= written[0]:
-                events.append((fields[0], int(fields[2]), values))
-        except (KeyError, ValueError):
-            checker.fail(f"flush.log line {number} does not parse: {' '.join(fields)}")
-            return
+    events = flush_events(checker, port, written[0])
+    if events is None:
+        return
     starts = [index for index, (kind, _, fields) in enumerate(events) if kind == "STATE" and fields[0] == "SCAN"]
     ends = [index for index, (kind, _, _) in enumerate(events) if kind == "SCAN_END"]
     if len(starts) < 2 or not ends or ends[0] > starts[1]:

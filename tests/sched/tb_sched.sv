@@ -2015,17 +2015,22 @@ module tb_sched;
     localparam [2:0] FL_JOIN_STATE = 3'd7;
     localparam       RESYNC_WAIT   = 2700;
 
-    wire [2:0] port_fl_state [0:3];
-    assign port_fl_state[0] = dut.g_port[0].u_port.fl_state;
-    assign port_fl_state[1] = dut.g_port[1].u_port.fl_state;
-    assign port_fl_state[2] = dut.g_port[2].u_port.fl_state;
-    assign port_fl_state[3] = dut.g_port[3].u_port.fl_state;
-
+    // internal state of each port
+    wire [2:0] port_fl_state      [0:3];
     wire [1:0] port_tracker_state [0:3];
-    assign port_tracker_state[0] = dut.g_port[0].u_port.u_tracker.state;
-    assign port_tracker_state[1] = dut.g_port[1].u_port.u_tracker.state;
-    assign port_tracker_state[2] = dut.g_port[2].u_port.u_tracker.state;
-    assign port_tracker_state[3] = dut.g_port[3].u_port.u_tracker.state;
+    wire [8:0] port_disp_index    [0:3];
+    wire [8:0] port_disp_fill     [0:3];
+    wire [1:0] port_ds_state      [0:3];
+    wire [3:0] port_credit_ok;
+
+    for (genvar p_g = 0; p_g < 4; p_g = p_g + 1) begin : g_port_probe
+        assign port_fl_state[p_g]      = dut.g_port[p_g].u_port.fl_state;
+        assign port_tracker_state[p_g] = dut.g_port[p_g].u_port.u_tracker.state;
+        assign port_disp_index[p_g]    = dut.g_port[p_g].u_port.disp_index;
+        assign port_disp_fill[p_g]     = dut.g_port[p_g].u_port.fill[dut.g_port[p_g].u_port.disp_tag];
+        assign port_ds_state[p_g]      = dut.g_port[p_g].u_port.ds_state;
+        assign port_credit_ok[p_g]     = dut.g_port[p_g].u_port.credit_ok;
+    end
 
     // ========================================================================
     // Flush scans and their restarts
@@ -2033,27 +2038,6 @@ module tb_sched;
     localparam [2:0] FL_RUN_STATE     = 3'd0;
     localparam [2:0] FL_QUIESCE_STATE = 3'd1;
     localparam [2:0] FL_SCAN_STATE    = 3'd4;
-
-    wire [8:0] port_disp_index [0:3];
-    assign port_disp_index[0] = dut.g_port[0].u_port.disp_index;
-    assign port_disp_index[1] = dut.g_port[1].u_port.disp_index;
-    assign port_disp_index[2] = dut.g_port[2].u_port.disp_index;
-    assign port_disp_index[3] = dut.g_port[3].u_port.disp_index;
-
-    wire [8:0] port_disp_fill [0:3];
-    assign port_disp_fill[0] = dut.g_port[0].u_port.fill[dut.g_port[0].u_port.disp_tag];
-    assign port_disp_fill[1] = dut.g_port[1].u_port.fill[dut.g_port[1].u_port.disp_tag];
-    assign port_disp_fill[2] = dut.g_port[2].u_port.fill[dut.g_port[2].u_port.disp_tag];
-    assign port_disp_fill[3] = dut.g_port[3].u_port.fill[dut.g_port[3].u_port.disp_tag];
-
-    wire [1:0] port_ds_state [0:3];
-    assign port_ds_state[0] = dut.g_port[0].u_port.ds_state;
-    assign port_ds_state[1] = dut.g_port[1].u_port.ds_state;
-    assign port_ds_state[2] = dut.g_port[2].u_port.ds_state;
-    assign port_ds_state[3] = dut.g_port[3].u_port.ds_state;
-
-    wire [3:0] port_credit_ok = {dut.g_port[3].u_port.credit_ok, dut.g_port[2].u_port.credit_ok,
-                                 dut.g_port[1].u_port.credit_ok, dut.g_port[0].u_port.credit_ok};
 
     // A port sent back to FL_QUIESCE from FL_ACK or FL_JOIN scans again
     // before it runs, and release_ref checks every release of that scan.
